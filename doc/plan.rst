@@ -1,0 +1,578 @@
+Pitaya-ERL plan
+===============
+
+Pitaya-ERL finds echo reflections for the canceller of a full-duplex cable
+node. Every update takes 2,048 pairs of transmit and receive samples,
+correlates them, solves the 32-tap Toeplitz normal equations of 63
+half-overlapping windows of a 1,024-lag response by Levinson recursion, and
+sends you at most 16 tap clusters on a valid/ready link. The block is built
+in IHP SG13G2 for 140 MHz. The top level, ``pitaya_erl``, holds four copies
+of one hardened correlator partition, ``erl_corr``, and the design has about
+76,000 cells and 14 SRAM macros.
+
+This document is the specification. What you see at the ports and registers
+is given in the interface specification (``doc/interface.rst``). The
+reference model (``model/erl_model.py``) implements the numerics below, and
+the RTL must match it bit for bit.
+
+
+Update sequence
+---------------
+
+You start an update by writing ARM to the control register. The arm is
+accepted only in the idle phase, which begins after the handshake of the
+previous update's last cluster word. Any other arm is dropped and raises a
+sticky status bit. After an accepted arm the block runs these phases in
+order.
+
+=========  ==========================================================  ======================
+Phase      Work                                                        Cycles at 8 lanes
+=========  ==========================================================  ======================
+Capture    the next 2,048 admitted pairs are stored, two to a word     set by the capture rate
+Correlate  32 passes over the capture buffer                           32 x 2,100 = 67,200
+Recursion  63 windows, each solved to order 32                         about 90,000
+Pick       1,024 taps thresholded into runs, 16 largest kept           about 1,300
+Output     a header word and up to 16 cluster words                    about 20
+=========  ==========================================================  ======================
+
+The update budget runs from the cycle in which the core stores pair 2047 to
+the handshake of the last cluster word, with ``clus_ready`` held high. It
+must not exceed 170,000 core cycles (1.21 ms), and the plan aims for about
+160,000. A pass is 2,048 samples plus at most 60 cycles of fill, drain and
+write-back, and the stream leaves at least 40 idle cycles between passes. The
+order-32 step of the recursion (m = 31, divide included) must not exceed
+58 cycles, and the plan aims for 50 with a radix-4 divider. An update whose
+r[0] check fails leaves the correlate phase after pass 0 and goes straight to
+the output phase, where it sends the header alone. The node asks for one
+update every 10 ms.
+
+The number of passes is ceil(256 / LANES). Fewer than 8 lanes gives 37 or
+more passes, which breaks the budget unless recursion overlaps correlation,
+so LANES may be 8, 9 or 10, and 8 is planned.
+
+
+Units
+-----
+
+===========================  ===========================================================================
+Instance                     Contents
+===========================  ===========================================================================
+``u_corr0`` to ``u_corr3``   ``erl_corr``, hardened, with LANES 12x12 multiply-accumulate lanes, delay line, lag results and BIST collars
+``u_capture``                asynchronous FIFO from ``clk_cap``, word packer and capture buffer
+``u_stream``                 reads the capture buffer and drives the chain and the broadcast
+``u_solver``                 autocorrelation, normalization, recursion and window memory
+``u_picker``                 response memory, threshold and cluster selection
+``u_link``                   registered valid/ready output with a skid buffer
+``u_axi``                    AXI4-Lite slave in ``clk_axi``
+``u_control``                update sequence, register file and clock-gate enables
+``u_clocks``                 seven clock gates on the spine
+``u_resets``                 reset synchronizers
+``u_mbist``                  March C- controller for the 14 macros
+===========================  ===========================================================================
+
+The lane count is the constant ``LANES`` in the package ``erl_pkg``, and the
+partition is instantiated without a parameter override.
+
+Capture
+~~~~~~~
+
+The write side of the capture FIFO runs on ``clk_cap``. It admits a pair when
+``cap_valid`` is high, the capture-enable level from control (synchronized to
+``clk_cap``) is high, and its own count of pairs admitted since that level
+rose is below 2,048. Every other valid pair is dropped and counted in a
+16-bit Gray counter that is read in the core domain. The FIFO has 8 entries
+of 24 bits with Gray pointers. The read side packs two pairs into each
+48-bit word and writes words 0 to 1023 into the four buffer macros. Word w is
+in buffer w >> 8 at address w & 255, with pair 2w in bits 23:0 and pair
+2w + 1 in bits 47:24. When word 1023 is stored, control drops the
+capture-enable level, so no pair from after the capture waits in the FIFO
+for the next update.
+
+Correlation
+~~~~~~~~~~~
+
+In pass j (0 to 31) the stream reads the whole buffer with k0 = j x LANES. It
+sends rx[n] on the broadcast to all four partitions and tx[n - k0] into the
+chain of ``u_corr0``, with tx of a negative index sent as zero. It also sends
+the undelayed tx[n] to the solver, with the same timing. The broadcast, the
+chain input and the solver's copy pass through the same number of registers.
+
+Each partition delays its chain by 256 broadcast samples and passes it east,
+so partition p sees tx[n - 256p - k0]. The 256 is counted from one
+partition's chain input flop to the next partition's chain input flop, and
+the delay-line read address is offset by the registers on that path. Lane i
+multiplies the broadcast by the chain sample taken i valid cycles earlier and
+accumulates lag 256p + k0 + i over the pass in at least 35 bits. After the
+pass the lane writes its sum, sign-extended to 48 bits, to address k0 + i of
+the lag memory. A lane whose address would be 256 or more neither writes nor
+is read, which matters only for 9 or 10 lanes.
+
+Every tap reads zero until it holds a sample of the current pass. A count of
+samples from the pass's first flag is compared with the tap's depth, which is
+256 less the registers around the delay macro for the delay line, i for
+lane i, and k for autocorrelation lag k. The two ports of the delay line are
+never on one address in one cycle, because the macro has no collision
+handling.
+
+Solver
+~~~~~~
+
+During passes 0 to 7 the solver forms autocorrelation lags 4j to 4j + 3 in
+pass j from a 32-sample shift register of the undelayed tx, using its four
+16x16 multipliers. After pass 0 it checks r[0]. After pass 31 it normalizes,
+applies the bias correction and runs the recursion window by window, reading
+the lag memories through ``lag_rd_*``. Its iterative divider takes a
+numerator of up to 30 bits and a 15-bit divisor and gives a 16-bit quotient.
+The vectors rn[1..31], f[0..31] and x[0..31] (about 1,600 flops) are held in
+registers with four-wide operand selection. The window memory holds the
+normalized and corrected cross-correlation as a ring by lag, in word
+(lag >> 2) & 63, so the next window is loaded while the current one is
+solved. Each window's taps go to the picker as they are finished.
+
+Picker and link
+~~~~~~~~~~~~~~~
+
+The picker writes the stitched taps to the response memory, scans the 1,024
+taps against the threshold, keeps the 16 largest clusters and streams the header and the
+cluster words to the link. The link registers them onto ``clus_*`` through a
+skid buffer at full throughput. The update ends at the handshake of the word
+with ``clus_last``.
+
+
+Numerics
+--------
+
+The rules in this section are binding. The reference model implements them,
+and any difference between the model and the RTL is a fault of the RTL.
+
+Notation
+~~~~~~~~
+
+All products are exact integers before rounding. ``>>>`` is an arithmetic
+shift to the right.
+
+::
+
+   rnd(v, s) = (v + 2^(s-1)) >>> s          round half up
+   sat16(v)  = min(max(v, -32768), 32767)
+
+Samples and correlation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A pair carries tx in ``cap_data[23:12]`` and rx in ``cap_data[11:0]``, both
+12-bit two's complement. Samples are numbered n = 0 to 2047 within an update.
+
+::
+
+   xc[k] = sum over n = 0..2047 of rx[n] * tx[n-k]     k = 0..1023
+   r[k]  = sum over n = 0..2047 of tx[n] * tx[n-k]     k = 0..31
+
+A transmit sample of negative index is zero. Both sums are exact and fit in 35
+bits signed, and lag words are sign-extended to 48 bits.
+
+r[0] check
+~~~~~~~~~~
+
+If r[0] is below R0_MIN = 65,536, the update ends after pass 0 with status
+R0_LOW. The cluster list is empty and the response memory is not written, so
+it keeps its previous content.
+
+Normalization
+~~~~~~~~~~~~~
+
+Let p be the position of the most significant one of r[0] (p >= 16 after the
+check).
+
+::
+
+   sh      = p - 14
+   m0      = r[0] >> sh                       in [2^14, 2^15)
+   inv     = floor((2^29 - 1) / m0)           from the divider
+   norm(v) = sat16(rnd(sat16(v >>> sh) * inv, 15))
+
+``norm`` gives Q1.14 (value / 2^14). The normalized autocorrelation is
+rn[0] = 16384 by definition and rn[k] = norm(r[k]) for k = 1 to 31.
+
+Bias correction
+~~~~~~~~~~~~~~~
+
+Lag k of the cross-correlation sums only 2048 - k products, so a distant echo
+reads weaker than its gain. Each lag is scaled by sc[k], which is Q1.14
+unsigned and lies in [16384, 32768).
+
+::
+
+   d        = 2048 - 32 s                     s = 0..31
+   BASE[s]  = (2^25 * 2 + d) // (2 d)                          round(2^25 / d)
+   SLOPE[s] = (2^25 * 2 + d - 32) // (2 (d - 32)) - BASE[s]    round(2^25 / (d - 32)) - BASE[s]
+   sc[k]    = BASE[k >> 5] + ((SLOPE[k >> 5] * (k & 31)) >> 5)
+   y[k]     = sat16(rnd(norm(xc[k]) * sc[k], 15))             Q2.13
+
+``//`` is integer division rounding down, so both tables round to nearest
+with halves up. The tables come out as follows.
+
+==  =====  =====  ==  =====  =====  ==  =====  =====  ==  =====  =====
+s   BASE   SLOPE  s   BASE   SLOPE  s   BASE   SLOPE  s   BASE   SLOPE
+==  =====  =====  ==  =====  =====  ==  =====  =====  ==  =====  =====
+0   16384  260    8   18725  340    16  21845  465    24  26214  673
+1   16644  269    9   19065  353    17  22310  485    25  26887  707
+2   16913  277    10  19418  366    18  22795  507    26  27594  746
+3   17190  286    11  19784  381    19  23302  529    27  28340  787
+4   17476  296    12  20165  395    20  23831  554    28  29127  832
+5   17772  307    13  20560  412    21  24385  581    29  29959  881
+6   18079  317    14  20972  428    22  24966  609    30  30840  935
+7   18396  329    15  21400  445    23  25575  639    31  31775  993
+==  =====  =====  ==  =====  =====  ==  =====  =====  ==  =====  =====
+
+Levinson recursion
+~~~~~~~~~~~~~~~~~~
+
+Window w (0 to 62) covers lags L = 16w + i for i = 0 to 31, with right-hand
+side b[i] = y[16w + i] and r = rn. The forward vector f is Q4.11 and the
+solution x is Q2.13. The recursion starts at order 1 with f = [2048] and
+x = [b[0]]. Step m, for m = 1 to 31, takes the order from m to m + 1, so the
+order-32 step is m = 31. Inside a step, f and x read as zero outside indices
+0 to m - 1.
+
+1. Forward error ``ef = sat16(rnd(sum over i = 0..m-1 of r[m-i] * f[i], 11))``, Q1.14.
+2. Solution error ``ex = sat16(rnd(sum over i = 0..m-1 of r[m-i] * x[i], 14))``, Q2.13.
+3. ``d = 16384 - rnd(ef * ef, 14)``. If d <= D_FLOOR = 1024, the window is
+   flagged and the recursion stops.
+4. ``q = floor(2^25 / d)``, Q4.11 in [2048, 32767], from the divider.
+5. ``beta = -sat16(rnd(ef * q, 14))``, Q4.11.
+6. For i = 0 to m, ``fn[i] = rnd(q * f[i] + beta * f[m-i], 11)``. If any fn[i]
+   lies outside [-32768, 32767], the window is flagged and the recursion
+   stops. f is not saturated.
+7. ``mu = sat16(b[m] - ex)``, Q2.13.
+8. For i = 0 to m, ``xn[i] = sat16(x[i] + rnd(mu * fn[m-i], 11))``.
+9. f = fn and x = xn, both now of length m + 1.
+
+The window's taps are taps[i] = x[i] for i = 0 to 31, Q2.13. A flagged
+window's taps are all zero. The floor in step 3 keeps the reciprocal in
+range, and the check in step 6 catches a forward vector that grows past its
+format over many steps although every single step passes the floor. A single
+transmit tone makes the autocorrelation rank 2, so flagged windows are an
+ordinary result.
+
+Response stitching
+~~~~~~~~~~~~~~~~~~
+
+Window w writes taps i = 8 to 23 to lags 16w + i. Window 0 also writes
+i = 0 to 7, and window 62 also writes i = 24 to 31. This gives 1,024 taps of
+16 bits. Response memory word a (0 to 255) holds lags 4a to 4a + 3, with lag
+4a + j in bits 16j + 15 to 16j.
+
+Picker
+~~~~~~
+
+The threshold T is the 16-bit unsigned THRESHOLD register, copied at the
+accepted arm.
+
+- A tap is on when ``|tap| >= T``, with ``|tap|`` taken as a 16-bit unsigned
+  value, so ``|-32768|`` = 32768. T = 0 is legal and turns every lag on.
+- A cluster is a maximal run of consecutive on lags, scanned from lag 0 to
+  1023. A run longer than 64 taps is cut into pieces of 64 from its start,
+  and the remainder is the last piece.
+- Each cluster has a start lag (10 bits), a length of 1 to 64 and a peak, the
+  largest ``|tap|`` in it (16 bits unsigned).
+- The 16 clusters with the largest peaks are kept. On equal peaks the lower
+  start lag wins.
+- The kept clusters are sent in ascending order of start lag.
+
+The header and cluster word formats are in the interface specification.
+
+
+Memories
+--------
+
+=============================  ====================================  =====  ===================  ===============================================
+Wrapper instance               Macro                                 Count  Clock                 Use
+=============================  ====================================  =====  ===================  ===============================================
+``u_corr0..3/u_delay``         ``RM_IHPSG13_2P_256x16_c2_bm_bist``   4      partition gate        transmit delay line
+``u_corr0..3/u_lags``          ``RM_IHPSG13_1P_256x48_c2_bm_bist``   4      partition gate        lag results
+``u_capture/u_buffer0..3``     ``RM_IHPSG13_1P_256x48_c2_bm_bist``   4      misc gate             capture buffer
+``u_solver/u_window``          ``RM_IHPSG13_1P_64x64_c2_bm_bist``    1      solver gate           normalized cross-correlation, current and next window
+``u_picker/u_response``        ``RM_IHPSG13_1P_256x64_c2_bm_bist``   1      response gate         response for readback
+=============================  ====================================  =====  ===================  ===============================================
+
+Every macro sits inside a wrapper, and the macro instance inside every
+wrapper is named ``u_macro`` (for example ``u_capture/u_buffer2/u_macro``).
+The single-port wrapper is ``erl_sram_1p`` (256x48, 64x64 and 256x64) and the
+two-port wrapper is ``erl_sram_2p``. The wrappers tie A_DLY and B_DLY to 1,
+connect BIST_CLK to the wrapper clock and tie BIST_BM to all ones. The word
+read at edge k appears after edge k + 1 and holds until the next read.
+
+The macros' clock-to-output at the slow corner is 5.0 to 5.4 ns of the
+7.14 ns period. DOUT therefore goes straight into a register at the macro's
+pins with no logic in between, and the clock tree must not clock a macro
+later than the register that captures its output.
+
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+=============  ==================  ===============================================
+Clock          Frequency           Relation
+=============  ==================  ===============================================
+``clk``        140 MHz, 7.14 ns    core
+``clk_axi``    70 MHz, 14.28 ns    divided by 2 from ``clk``, rising edges aligned
+``clk_cap``    100 MHz, 10 ns      asynchronous to both
+=============  ==================  ===============================================
+
+Because ``clk_axi`` is synchronous to ``clk``, paths between the AXI unit and
+the core are ordinary timed paths. Only the capture unit (its FIFO and drop
+counter) and the reset synchronizers cross between asynchronous clocks.
+
+Clock gates
+~~~~~~~~~~~
+
+Seven gates sit on the spine in ``u_clocks``. Each one is ``erl_clock_gate``,
+an enable register on the rising edge of ``clk`` followed by the kit cell
+``sg13g2_slgcp_1`` with GATE = enable | ``mbist_en`` and SCE = ``test_mode``.
+The enable register sits beside the gate because the gate's clock arrives
+about one tree insertion delay earlier than the registers that set the
+enable.
+
+====================  ===============  ===========================================================================
+Gate                  Enable           Clocks
+====================  ===============  ===========================================================================
+partition 0 to 3      ``en_corr``      one gate for each ``u_corr`` partition
+solver                ``en_solver``    ``u_solver`` and its window memory
+misc                  ``en_misc``      stream, capture read side and buffer, picker logic, link, BIST controller
+resp                  ``en_resp``      response memory and its output register
+====================  ===============  ===========================================================================
+
+Control raises an enable at least 3 cycles before the unit must act and drops
+it only after the unit reports done. Update control, the register file, the
+AXI unit and the capture FIFO's write side are not gated. An AXI read in the
+response range opens the response gate for the access, so that you can read
+the response between updates.
+
+Resets
+~~~~~~
+
+Each clock has its own active-low reset. Each reset is asserted
+asynchronously at its port and is released through synchronizers in
+``u_resets``.
+
+=================  ==========================================  ===========================================================================
+From               Synchronizer                                Resets
+=================  ==========================================  ===========================================================================
+``rst_n``          core reset synchronizer in ``clk``          the core domain and the partitions, with asynchronous assertion
+``rst_n``          two flops in ``clk_axi``                    ``core_down``, which holds the three AXI readies low
+``rst_n``          two flops in ``clk_cap``                    the FIFO write side and its drop counter
+``rst_n``          two flops in ``clk``                        the core-side handshake flops that the AXI unit samples, synchronously
+``rst_axi_n``      two flops in ``clk_axi``                    every AXI-unit flop, synchronously
+``rst_cap_n``      capture reset synchronizer in ``clk_cap``   the FIFO write side and its drop counter, with asynchronous assertion
+``rst_cap_n``      two flops in ``clk``                        the FIFO read side, which restarts the capture at word 0
+=================  ==========================================  ===========================================================================
+
+A reset on its own does the following.
+
+- ``rst_n`` clears all core state. Control returns to idle, the register file
+  (THRESHOLD, STATUS, the counters and MBIST) returns to its reset values, and
+  an update in progress is abandoned without a header. The FIFO's write side
+  and the AXI readies follow through their synchronizers. The SRAM contents,
+  including the response, are not cleared.
+- ``rst_axi_n`` clears only the AXI unit. The registers and an update in
+  progress are not affected. The AXI unit's reset is synchronous, from a
+  ``clk_axi`` synchronizer, so the request lines that the core samples never
+  change between clock edges.
+- ``rst_cap_n`` clears both sides of the capture FIFO and the drop counter.
+  During the capture phase the capture then restarts at word 0 and CAP_RESTART
+  is set. After the buffer is full it has no effect on the update, because
+  control has already dropped the capture-enable level.
+
+Each reset must be held low for at least 16 cycles of ``clk_axi``, which is
+228.6 ns (32 cycles of ``clk`` and about 22 cycles of ``clk_cap``), with all
+three clocks running. This covers the slowest synchronizer, two ``clk_axi``
+flops with synchronous assertion, and the four-phase handshake between the AXI
+unit and the core.
+
+While the logic behind a port is in reset, the port takes no transfer.
+
+=================  ======================================================================================
+Port               Behaviour in reset
+=================  ======================================================================================
+``cap_*``          pairs are ignored, neither stored nor counted, while the FIFO write side is in reset
+``clus_*``         ``clus_valid`` and ``clus_last`` are low while ``rst_n`` is low
+``s_axi_*``        all three readies are low while ``rst_axi_n`` or the synchronized ``rst_n`` is active, ``bvalid`` and ``rvalid`` are low while the AXI unit is in reset
+``mbist_*``        ``mbist_done`` and ``mbist_fail`` are low while ``rst_n`` is low
+``scan_out``       low in the RTL
+=================  ======================================================================================
+
+The outcome of traffic that meets a reset is given in the interface
+specification.
+
+Modes
+~~~~~
+
+==============  ===========  ===================================================================
+Mode            SDC name     Settings
+==============  ===========  ===================================================================
+Functional      ``func``     ``test_mode`` = 0, ``scan_en`` = 0, ``mbist_en`` = 0
+Scan shift      ``shift``    every clock port at 25 MHz, ``test_mode`` = 1, ``scan_en`` = 1
+Memory BIST     ``bist``     ``clk`` at 140 MHz, ``mbist_en`` = 1
+==============  ===========  ===================================================================
+
+``mbist_en`` and ``test_mode`` are static and may change only while ``rst_n``
+is low. Every A_BIST_EN and B_BIST_EN pin is driven from the ``mbist_en``
+port through buffers alone, which is the one partition port that is not
+registered, so the macros see the change during reset. ``mbist_en`` also
+opens every clock gate, and the BIST controller makes its first access at
+least 4 cycles after ``rst_n`` is released. This keeps to the macros' rule of
+no access in the cycle before or after A_BIST_EN changes. Scan chains hold at
+most 400 flops, do not mix clock domains and never end on the first stage of a
+synchronizer.
+
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is 2:3, taller than wide, at 54% utilization. Utilization is
+counted as sign-off counts it, standard cells with signal pins (logic, clock,
+repair and spares, but not decap or filler) plus macros, over the core area.
+
+===============================================  ==========================
+Item                                             Value
+===============================================  ==========================
+cells after repair                               about 250,000 um2
+delay line, 2P 256x16, 419.95 x 136.97 um        57,521 um2
+lag results, 1P 256x48, 596.48 x 118.78 um       70,850 um2
+macros                                           128,371 um2
+core area, (250,000 + 128,000) / 0.54            about 700,000 um2
+core width, sqrt(700,000 x 2 / 3)                683 um
+core height, 683 x 3 / 2                         1,025 um (700,075 um2)
+decap, 9% of the cells                           22,500 um2
+spare groups, 1% of the cells                    2,500 um2
+===============================================  ==========================
+
+The two macros are strips turned by 90 degrees, placed from the north edge
+down. The delay line lies on the west edge with its pins facing east, 137 um
+wide and 420 um tall. The lag results lie on the east edge with their pins
+facing west, 119 um wide and 596 um tall. The lanes fill a column of about
+427 um between them, and the broadcast enters from the south. The chain pins
+sit below the strips, ``chain_in_*`` on the west edge and ``chain_out_*`` on
+the east edge at the same height. ``clk``, ``rst_n``, ``bcast_*``,
+``lag_rd_*``, ``mbist_*`` and ``scan_*`` are on the south edge.
+
+Signals use Metal1 to Metal5. The grid is on Metal5 and TopMetal1, and the
+TopMetal1 straps are the partition's supply pins. The turned macros' Metal4
+supply pins run east to west, so the TopMetal1 straps cross them with stacked
+vias.
+
+Top
+~~~
+
+The four partitions sit in a row along the north edge in one orientation,
+``u_corr0`` to ``u_corr3`` from west to east, with channels of at most 25 um,
+so each chain output faces the next chain input. Four partitions of 683 um
+and three channels of 25 um take 2,807 um, and with the core margins at the
+west and east edges the die is about 2,830 um wide.
+
+The top logic and its six macros lie in a south region about 620 um tall,
+which is set by the turned 256x48 strips (596.48 um). The capture buffer is
+four such strips at the west end, near the capture port and the chain input of
+``u_corr0``. The window memory (784.48 x 64.36 um) and the response memory
+(784.48 x 118.78 um) lie along the south edge with their pins facing north,
+with the solver beside the window and the picker beside the response. The
+partitions (1,025 um), a channel of at most 25 um and the south region
+(620 um) take about 1,670 um, and with the core margins at the north and
+south edges the die is about 1,730 um tall, so it is about 2,830 x 1,730 um.
+
+As an estimate, the south region of 2,830 x 620 um holds 427,000 um2 of
+macros and about 267,000 um2 of top cells (16,000 cells at the partition's
+area per cell), which is about 40%.
+
+The capture port, ``clk_cap`` and ``rst_cap_n`` are on the west edge. The AXI,
+cluster, test, clock and reset pins use the south edge between the macros.
+Signals use Metal1 to Metal5, and the grid is TopMetal1 and TopMetal2. The
+TopMetal2 straps run east to west across the partitions and join their
+TopMetal1 pins.
+
+Supply taps
+~~~~~~~~~~~
+
+The chip grid feeds the block from five VDD and five VSS taps of TopMetal2,
+30 um wide, at the north and south edges of the die.
+
+=================  ===========  ===========  ===========  ===========  ===========
+Position           1/6          1/3          1/2          2/3          5/6
+=================  ===========  ===========  ===========  ===========  ===========
+x at 2,830 um      472 um       943 um       1,415 um     1,887 um     2,358 um
+north edge         VDD          VSS          VDD          VSS          VDD
+south edge         VSS          VDD          VSS          VDD          VSS
+=================  ===========  ===========  ===========  ===========  ===========
+
+
+Power and physical budgets
+--------------------------
+
+The static IR-drop limit of 2% per rail applies at 1.25 times the peak
+correlation-phase power. The drops of the two levels add, so the 2% is
+divided into 1.2% for the top and 0.8% for the partition. Sign-off measures
+the drop at the simulated peak power, so each share is divided by 1.25.
+
+==================================  ===========================  ===========================
+Item                                Top                          Partition
+==================================  ===========================  ===========================
+IR drop at 1.25 x peak power        1.2%                         0.8%
+IR drop at measured peak power      0.96%                        0.64%
+decap                               at least 8%, planned 9%      at least 8%, planned 9%
+spare groups                        1% of cell area              1% of cell area
+==================================  ===========================  ===========================
+
+Peak power is measured over the first eight passes, where the solver's
+multipliers run beside the lanes. Decap and spares are counted against the
+standard-cell area of the level. Every cell must lie within 150 um (x plus y)
+of a spare group, and spare groups have their inputs tied and are kept off
+the scan chains.
+
+Idle standard-cell power between updates must be under 15% of full load, and
+full load is the average standard-cell power over the whole correlation
+phase. While idle only the clock root, the spine up to the gates, the AXI
+unit, the capture FIFO's write side and update control are clocked. The misc
+gate is there because about 1,500 ungated flops in the stream, the buffer
+reads, the picker, the link and the BIST controller would use up the whole
+15% by their clock pins alone.
+
+
+Size and LANES
+--------------
+
+The plan assumes 8 lanes, about 15,000 cells in each partition and about
+16,000 cells in the top's own logic. The counts from the first synthesis are
+recorded here.
+
+==========================  =================  =================
+Item                        Planned            First synthesis
+==========================  =================  =================
+LANES                       8                  to be measured
+cells per partition         15,000             to be measured
+cells in the top logic      16,000             to be measured
+cell area per partition     250,000 um2        to be measured
+==========================  =================  =================
+
+
+Sign-off names
+--------------
+
+=====================  ==============================================================================
+Item                   Names
+=====================  ==============================================================================
+levels                 ``pitaya_erl``, ``erl_corr``
+configurations         ``signoff/pitaya_erl.toml``, ``signoff/erl_corr.toml``
+clocks                 ``clk``, ``clk_axi``, ``clk_cap``
+modes                  ``func``, ``shift``, ``bist``
+port prefixes          ``cap_``, ``clus_``, ``s_axi_``, ``scan_in``, ``scan_out``
+figures                ``update_cycles``, ``step32_cycles``, ``peak_start_ns``, ``peak_end_ns``, ``corr_start_ns``, ``corr_end_ns``, ``idle_start_ns``, ``idle_end_ns``
+=====================  ==============================================================================
+
+The partition is verified where it stands, by the top-level testbench with
+its instance set to ``dut.u_corr0``.
