@@ -13,9 +13,12 @@ module erl_clock_gate (
   logic gate;
 
   // Register the enable beside the gate
+  // Hold the gate open during reset, so that every register behind it is
+  // clocked while reset is asserted and leaves reset in a known state even in
+  // a two-state simulation that sees no reset edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      enable_q <= 1'b0;
+      enable_q <= 1'b1;
     end else begin
       enable_q <= enable;
     end
