@@ -3,7 +3,7 @@
 package erl_pkg;
 
   // Correlator sizing
-  localparam int LANES = 8;
+  localparam int LANES = 10;
   localparam int PASSES = (256 + LANES - 1) / LANES;
   localparam int SAMPLES = 2048;
   localparam int LAGS = 1024;
