@@ -27,6 +27,13 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
+# the top's memories, for the bench that tests the partition where it stands
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # scan chains are stitched by the flow after synthesis
 [[inserted]]
 hold = { scan_en = 0 }
