@@ -527,6 +527,9 @@ module pitaya_erl_tb;
     end
     highest = 0;
     foreach (phase_order[i]) begin
+      if (phase_order[i] == PHASE_IDLE && i + 1 < phase_order.size()) begin
+        fail($sformatf("phase went back to idle from %0d before the update ended", highest));
+      end
       if (phase_order[i] != PHASE_IDLE) begin
         if (phase_order[i] < highest) begin
           fail($sformatf("phase went back from %0d to %0d", highest, phase_order[i]));
@@ -545,6 +548,27 @@ module pitaya_erl_tb;
     capture_cycles(CAPTURE_SETTLE);
   endtask
 
+  // Arm with a STATUS read held beside the write, then read STATUS back to back
+  task automatic arm_with_status_read();
+    int write_resp;
+    int read_resp;
+    logic [31:0] status;
+
+    fork
+      axi_write(ADDR_CTRL, 32'h1, 4'hF, write_resp);
+      axi_read(ADDR_STATUS, status, read_resp);
+    join
+    if (write_resp != OKAY || read_resp != OKAY) begin
+      fail($sformatf("arm with a STATUS read answered %0d and %0d, expected OKAY", write_resp, read_resp));
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (int'(status[2:0]) != PHASE_CAPTURE) begin
+        fail($sformatf("phase %0d in STATUS read %0d after the arm, expected capture", status[2:0], i));
+      end
+      reg_read(ADDR_STATUS, status);
+    end
+  endtask
+
   // Arm and wait until the capture side admits pairs
   task automatic arm_update();
     logic [31:0] threshold;
@@ -552,7 +576,7 @@ module pitaya_erl_tb;
     threshold = {16'h0000, threshold_file[0]};
     reg_write(ADDR_THRESHOLD, threshold);
     reg_expect(ADDR_THRESHOLD, 32'hFFFF_FFFF, threshold, "THRESHOLD");
-    reg_write(ADDR_CTRL, 32'h1);
+    arm_with_status_read();
     start_capture();
   endtask
 
@@ -685,13 +709,83 @@ module pitaya_erl_tb;
     end
   endtask
 
+  // Magnitude of a tap as the picker compares it
+  function automatic int tap_magnitude(input logic [15:0] tap);
+    if (tap[15]) begin
+      return 65536 - int'(tap);
+    end
+    return int'(tap);
+  endfunction
+
+  // Pick the expected list from the model's response for another threshold
+  task automatic pick_expected(input logic [15:0] threshold);
+    int starts [$];
+    int lengths [$];
+    int peaks [$];
+    int start;
+    int peak;
+    int magnitude;
+    int rank;
+    int kept;
+    bit on;
+
+    // Cut the runs of on lags into clusters
+    start = -1;
+    peak = 0;
+    for (int lag = 0; lag <= LAGS; lag++) begin
+      magnitude = (lag < LAGS) ? tap_magnitude(response[lag]) : 0;
+      on = (lag < LAGS) && (magnitude >= int'(threshold));
+      if (start >= 0 && (!on || lag - start == 64)) begin
+        starts.push_back(start);
+        lengths.push_back(lag - start);
+        peaks.push_back(peak);
+        start = -1;
+      end
+      if (on && start < 0) begin
+        start = lag;
+        peak = 0;
+      end
+      if (on && magnitude > peak) begin
+        peak = magnitude;
+      end
+    end
+
+    // Keep the largest peaks, the lower start on equal peaks, in order of start
+    for (int i = 0; i <= CLUSTERS; i++) begin
+      expected[i] = '0;
+    end
+    kept = 0;
+    foreach (starts[i]) begin
+      rank = 0;
+      foreach (starts[j]) begin
+        if (peaks[j] > peaks[i] || (peaks[j] == peaks[i] && starts[j] < starts[i])) begin
+          rank++;
+        end
+      end
+      if (rank < CLUSTERS) begin
+        kept++;
+        expected[kept] = {16'(peaks[i]), 6'(lengths[i] - 1), 10'(starts[i])};
+      end
+    end
+    threshold_file[0] = threshold;
+    expected[0][4:0] = 5'(kept);
+    $display("Case %s at threshold %0d: %0d clusters, %0d kept", case_name, threshold, starts.size(), kept);
+  endtask
+
   // Run one update and check it against the model
   task automatic run_case(input string name, input bit gaps, input bit readback);
+    load_case(name);
+    run_loaded(gaps, readback);
+  endtask
+
+  // Run the loaded case and check it
+  task automatic run_loaded(input bit gaps, input bit readback);
+    string name;
     int first_word;
     int lasts_before;
     realtime start;
 
-    load_case(name);
+    name = case_name;
     first_word = u_sink.word_count;
     lasts_before = u_sink.last_count;
     start = $realtime;
@@ -977,7 +1071,23 @@ module pitaya_erl_tb;
   task automatic test_solver_limits();
     watchdog_ns = 6000000;
     u_sink.mode = READY_HIGH;
-    run_cases_after_reset('{"silent", "weak", "weak_above", "tone", "coloured"});
+    run_cases_after_reset('{"silent", "weak", "tone"});
+
+    // Follow the flagged update without rst_n between them
+    run_case("weak_above", 1'b0, 1'b1);
+    run_cases_after_reset('{"coloured"});
+  endtask
+
+  // Case many, then its response picked again at a lower threshold under back-pressure
+  task automatic test_many();
+    watchdog_ns = 4000000;
+    reset_all();
+    u_sink.mode = READY_HIGH;
+    run_case("many", 1'b0, 1'b1);
+    load_case("many");
+    pick_expected(16'd32);
+    u_sink.mode = READY_RANDOM;
+    run_loaded(1'b0, 1'b0);
   endtask
 
   // Placement cases
@@ -1232,14 +1342,14 @@ module pitaya_erl_tb;
     end
     $display("rst_n met reads and writes at 6 offsets");
 
-    // Reset the core during correlation
-    $display("rst_n during correlation at %0t ns", $time);
+    // Reset the core in mid-recursion, so that the workload update below starts from that reset
+    $display("rst_n during recursion at %0t ns", $time);
     load_case("workload");
     first_word = u_sink.word_count;
     arm_update();
     stream_case(0, SAMPLES, 1'b0);
-    wait_phase(PHASE_CORRELATE, 50);
-    core_cycles(3000);
+    wait_phase(PHASE_RECURSION, 1000);
+    core_cycles(2011);
     pulse_resets(1'b1, 1'b0, 1'b0, 500.0);
     check_reset_values();
     core_cycles(3000);
@@ -1650,7 +1760,7 @@ module pitaya_erl_tb;
       "solver_limits": test_solver_limits();
       "distant_many": test_distant_many();
       "distant": run_cases_after_reset('{"distant"});
-      "many": run_cases_after_reset('{"many"});
+      "many": test_many();
       "resets": test_resets();
       "axi": test_axi();
       "mbist": test_mbist();
