@@ -1,0 +1,40 @@
+# Correlator partition, scan shift mode
+
+# Shift clock
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.2 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Hold scan on for the whole shift
+set_case_analysis 1 [get_ports scan_en]
+
+# Hold BIST off, since its enable is static and changes only in reset
+set_case_analysis 0 [get_ports mbist_en]
+
+# Port drive and load
+set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
+set_load 0.010 [all_outputs]
+
+# Scan budgets
+# Chains get a fifth of the shift period outside each way, as at the top.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 8.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 8.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# Other port budgets
+# These keep the functional split, which the slower clock only relaxes.
+set inputs [get_ports {rst_n chain_in_data[*] bcast_* lag_rd_en lag_rd_addr[*] mbist_write mbist_read mbist_addr[*] mbist_data}]
+set outputs [get_ports {chain_out_data[*] lag_rd_data[*] mbist_fail[*]}]
+set_input_delay {*}$outside -max 4.5 $inputs
+set_input_delay {*}$outside -min 0.0 $inputs
+set_output_delay {*}$outside -max 4.5 $outputs
+set_output_delay {*}$outside -min 0.0 $outputs

@@ -1,0 +1,88 @@
+# Top level, scan shift mode
+
+# Shift clocks
+# The tester drives every clock port at 25 MHz from one source.
+create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name clk_axi -period 40.0 [get_ports clk_axi]
+create_clock -name clk_cap -period 40.0 [get_ports clk_cap]
+
+# Uncertainty
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Hold the test mode on for the whole shift
+set_case_analysis 1 [get_ports test_mode]
+
+# Hold scan on for the whole shift
+set_case_analysis 1 [get_ports scan_en]
+
+# Hold BIST off, since its enable is static and changes only in reset
+set_case_analysis 0 [get_ports mbist_en]
+
+# Port drive and load
+set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
+set_load 0.010 [all_outputs]
+
+# Scan chains
+# Chains get a fifth of the shift period outside each way.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set_input_delay {*}$core -max 8.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 8.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+
+# Capture port
+# Functional budgets are kept, which the slower clocks only relax.
+set capture [at_mean_arrival clk_cap]
+set_input_delay {*}$capture -max 4.5 [get_ports {cap_valid cap_data[*]}]
+set_input_delay {*}$capture -min 0.0 [get_ports {cap_valid cap_data[*]}]
+
+# Cluster link
+set_input_delay {*}$core -max 3.2 [get_ports clus_ready]
+set_input_delay {*}$core -min 0.0 [get_ports clus_ready]
+set_output_delay {*}$core -max 3.2 [get_ports {clus_valid clus_last clus_data[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {clus_valid clus_last clus_data[*]}]
+
+# AXI4-Lite slave
+set axi [at_mean_arrival clk_axi]
+set axi_inputs [get_ports -filter "direction == input" s_axi_*]
+set axi_outputs [get_ports -filter "direction == output" s_axi_*]
+set_input_delay {*}$axi -max 5.0 $axi_inputs
+set_input_delay {*}$axi -min 0.0 $axi_inputs
+set_output_delay {*}$axi -max 5.0 $axi_outputs
+set_output_delay {*}$axi -min 0.0 $axi_outputs
+
+# Bound the BIST results
+# The tester reads them once the run has ended, so one core period bounds
+# them and hold is not checked. The output delay gives the bound an end.
+set_output_delay -clock clk 0.0 [get_ports {mbist_done mbist_fail}]
+set_max_delay -ignore_clock_latency 7.14 -to [get_ports {mbist_done mbist_fail}]
+set_false_path -hold -to [get_ports {mbist_done mbist_fail}]
+
+# Bound the reset inputs
+# Each reset asserts asynchronously and is released through synchronizers
+# in every domain it clears, so only the spread of its arrival is bounded.
+# The input delays give the bound a start and are replaced by it.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock clk_axi 0.0 [get_ports rst_axi_n]
+set_input_delay -clock clk_cap 0.0 [get_ports rst_cap_n]
+set_max_delay -ignore_clock_latency 7.14 -from [get_ports {rst_n rst_axi_n rst_cap_n}]
+set_false_path -hold -from [get_ports {rst_n rst_axi_n rst_cap_n}]
+
+# Bound the capture crossings
+# The functional crossings between the capture and core registers stay
+# bounded as in the functional mode, while scan ports and chains are timed
+# against the common shift clock.
+set capture_registers [all_registers -clock clk_cap]
+set core_registers [all_registers -clock clk]
+set_max_delay -ignore_clock_latency 7.14 -from $capture_registers -to $core_registers
+set_max_delay -ignore_clock_latency 7.14 -from $core_registers -to $capture_registers
+set_false_path -hold -from $capture_registers -to $core_registers
+set_false_path -hold -from $core_registers -to $capture_registers

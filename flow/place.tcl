@@ -1,0 +1,129 @@
+# Placement
+
+source flow/common.tcl
+read_db $build/pdn.odb
+read_timing slow
+read_constraints func
+set_wire_parasitics
+set_routing_layers -signal $route_layers
+
+# Place cells, then pins next to them
+# Chain pins are fixed by the floorplan, the rest follow their cells.
+global_placement -skip_io -density $place_density
+source flow/pins_$level.tcl
+global_placement -timing_driven -density $place_density
+
+# Repair slew, load and setup
+estimate_parasitics -placement
+repair_design -match_cell_footprint
+puts "place: setup WNS [format %.3f [worst_slack -max]] ns before repair"
+repair_timing -setup -sequence unbuffer,sizeup,swap -max_passes 200
+
+# Legalize
+detailed_placement -max_displacement {1000 300}
+optimize_mirroring
+check_placement -verbose -report_file_name $build/reports/place_legal.rpt
+
+# Fail on an illegal macro
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "[$inst getName] lies outside the core"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    error "[$inst getName] is not fixed"
+  }
+  foreach other $macros {
+    if {[string compare [$other getName] [$inst getName]] <= 0} continue
+    set second [$other getBBox]
+    if {[$box xMin] < [$second xMax] && [$second xMin] < [$box xMax] && [$box yMin] < [$second yMax] && [$second yMin] < [$box yMax]} {
+      error "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+
+# Fail on an unconnected supply pin
+# Repair adds cells, so the supply rules are applied again first.
+global_connect
+foreach inst [$block getInsts] {
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
+      error "[$inst getName]/[[$pin getMTerm] getName] has no supply net"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $build/reports/place_$net.rpt
+}
+
+# Report setup at the slow corner
+estimate_parasitics -placement
+set report $build/reports/place_timing.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $report
+report_checks -path_delay min -group_path_count 2 -format full_clock_expanded -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# Fail on an unconstrained endpoint
+# An output that a hardened block drives and still shows here has no arc in
+# the block's view (the partitions' scan outputs before stitching), so it is
+# reported and passed over.
+tee -variable setup_problems -quiet {check_setup -verbose -unconstrained_endpoints -loops -generated_clocks -no_clock}
+set file [open $report a]
+puts $file $setup_problems
+close $file
+set faults {}
+set section ""
+foreach line [split $setup_problems "\n"] {
+  if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoint} $line]} {
+    set section endpoints
+  } elseif {[regexp {^Warning} $line]} {
+    set section other
+    lappend faults $line
+  } elseif {$section eq "endpoints" && [string trim $line] ne ""} {
+    set name [string trim $line]
+    set port [$block findBTerm $name]
+    set excused 0
+    set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+    while {$net ne "NULL"} {
+      set next "NULL"
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set master [[$driver getInst] getMaster]
+        if {[$master isBlock]} {
+          set excused 1
+        } elseif {[string match sg13g2_buf_* [$master getName]]} {
+          set next [[[$driver getInst] findITerm A] getNet]
+        }
+      }
+      set net $next
+    }
+    if {$excused} {
+      puts "place: $name is driven by a block pin without arcs"
+    } else {
+      lappend faults $name
+    }
+  }
+}
+if {[llength $faults]} {
+  puts $setup_problems
+  error "check_setup: [join [lrange $faults 0 9] {, }]"
+}
+
+set wns [worst_slack -max]
+set tns [total_negative_slack -max]
+set summary [open $build/reports/place_summary.txt w]
+puts $summary "setup_wns_ns [format %.3f $wns]"
+puts $summary "setup_tns_ns [format %.3f $tns]"
+close $summary
+report_design_area
+puts "place: slow corner setup WNS [format %.3f $wns] ns, TNS [format %.3f $tns] ns"
+
+write_checkpoint place
