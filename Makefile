@@ -81,12 +81,18 @@ $(BLOCK_VIEWS) &: build/erl_corr/views.stamp
 build/pitaya_erl/place.png: build/pitaya_erl/place.odb flow/image.tcl
 	$(call run,pitaya_erl,image,xvfb-run -a $(OPENROAD) -no_settings -gui flow/image.tcl)
 
+# Trim the picture for the README
+# The GUI pads the die with a tall empty canvas, so the margins are cut and
+# the colours reduced to keep the committed file small.
+doc/place_top.png: build/pitaya_erl/place.png
+	convert $< -trim +repage -resize 900x -colors 32 $@
+
 synth: build/erl_corr/synth.v build/pitaya_erl/synth.v
 floorplan: build/erl_corr/floorplan.odb build/pitaya_erl/floorplan.odb
 pdn: build/erl_corr/pdn.odb build/pitaya_erl/pdn.odb
 place: build/erl_corr/place.odb build/pitaya_erl/place.odb
 views: $(BLOCK_VIEWS)
-image: build/pitaya_erl/place.png
+image: doc/place_top.png
 
 # Floorplan and scan targets
 check-floorplan: build/erl_corr/place.odb

@@ -4,7 +4,9 @@ Pitaya-ERL design review
 The plan of Pitaya-ERL was checked against its requirements before design
 work, by working concrete cases through it and recomputing its budgets. Each
 row below is a fault shown by a failing case, with the fix that the plan and
-the specification now carry and the run that covers it. Findings O are from
+the specification now carry and the run that covers it. The status comes
+from the sign-off bench run of both levels at the commit that the README
+names. Findings O are from
 ordinary operation, L from limits, errors and mode changes, B from the
 budgets, and R from further cases worked through the specification. The
 testbench runs are listed in the interface specification, and the status is
@@ -29,7 +31,7 @@ updated as the runs are made.
        selection. The window memory keeps only the normalized
        cross-correlation of the current and the next window.
      - ``workload`` (``step32_cycles``)
-     - open
+     - passes, 50 cycles
    * - O2
      - With about four registers around the delay macro a word is read 252
        writes after it is written. Zeroing taps until 256 writes then loses
@@ -40,7 +42,7 @@ updated as the runs are made.
      - Each tap reads zero until it holds a sample of the current pass, by a
        count from the first flag compared with the tap's depth.
      - ``workload``, whose capture ends in a strong transmit burst
-     - open
+     - passes
    * - O3
      - After update N has stored its 2,048 pairs, the write side keeps
        filling the FIFO, and those pairs become the first pairs of update
@@ -49,7 +51,7 @@ updated as the runs are made.
      - The write side admits 2,048 pairs after the synchronized enable rises,
        by its own count.
      - ``two_updates``
-     - open
+     - passes
    * - O4
      - Between updates the picker and its memory have no clock, which is
        when software reads the response.
@@ -57,14 +59,14 @@ updated as the runs are made.
      - The response memory and its output register sit on a gate of their
        own, which a read in the response range opens.
      - ``axi``, idle power on the final netlist
-     - open
+     - readback passes, idle power open
    * - O5
      - At 9 lanes pass 28 has k0 = 252, so lanes 4 to 8 would write
        addresses 256 to 260, which wrap onto lags 0 to 4 of every partition.
      - medium
      - A lane whose lag k0 + i is 256 or more neither accumulates nor writes.
-     - ``workload`` at the chosen LANES
-     - open
+     - ``workload`` at LANES 10, and an elaboration check in ``erl_corr``
+     - passes, and synthesis stops at LANES 6
    * - L1
      - If ``mbist_en`` is registered on the gated partition clock, A_BIST_EN
        changes at the first partition edge after reset, where the first BIST
@@ -74,7 +76,7 @@ updated as the runs are made.
        alone, ``mbist_en`` opens every gate, and the first access comes at
        least 4 cycles after reset.
      - ``mbist`` on the RTL and the final netlist
-     - open
+     - passes on RTL, final netlist open
    * - L2
      - A silent transmitter gives r[0] = 0 and a division by zero. A single
        tone puts 1 - e^2 a few LSB either side of zero, past a sign test, and
@@ -85,7 +87,7 @@ updated as the runs are made.
        below the floor is flagged and zeroed, values saturate, and an R0_LOW
        update ends with a status bit and an empty list.
      - ``solver_limits``
-     - open
+     - passes
    * - L3
      - A lone ``rst_axi_n`` during picking clears a threshold kept in the AXI
        domain, so one list is built from two thresholds. A lone core reset
@@ -97,7 +99,7 @@ updated as the runs are made.
        copied at the arm. The AXI readies are low during the synchronized core
        reset.
      - ``resets``, ``axi``
-     - open
+     - passes
    * - L4
      - ``rst_cap_n`` clears the FIFO's read side between core edges, so the
        packer counts a pair that was never stored or goes metastable, and the
@@ -108,7 +110,7 @@ updated as the runs are made.
        0 and sets CAP_RESTART, and the minimum reset length covers the
        synchronizers.
      - ``resets``
-     - open
+     - passes
    * - L5
      - An arm in pass 10 lets new pairs into the buffer that passes 11 to 31
        still read, and an arm in the output phase overwrites the response and
@@ -117,14 +119,14 @@ updated as the runs are made.
      - An arm is accepted only while idle. Any other arm is dropped and sets
        ARM_DROPPED.
      - ``two_updates``
-     - open
+     - passes
    * - B1
      - The wrap of O5, found from the pass count, with 29 passes at 9 lanes
        and 26 at 10 lanes writing past address 255.
      - medium
      - As O5.
      - ``workload`` at the chosen LANES
-     - open
+     - passes, as O5
    * - B2
      - About 1,500 core flops outside the planned gates draw an estimated
        8.5 mW by their clock pins, nearly the whole 15% of an estimated 55 to
@@ -133,7 +135,7 @@ updated as the runs are made.
      - A misc gate stops the stream, the buffer reads, the picker, the link
        and the BIST controller between updates.
      - sign-off power run on the idle window
-     - open
+     - open, needs the final netlist
    * - B3
      - The solver's multipliers run only in the first eight passes, about 12%
        above the phase average, so an IR window over the whole phase covers
@@ -143,7 +145,7 @@ updated as the runs are made.
        ``peak_end_ns`` around the first eight passes. Full load for the idle
        ratio is the whole correlation phase.
      - sign-off power and IR runs at both levels
-     - open
+     - open, needs the final netlist
    * - B4
      - Utilization was counted with decap, which sign-off leaves out, so a
        core of 705 x 1,057 um would read 50.8%.
@@ -151,14 +153,14 @@ updated as the runs are made.
      - The core is sized from cells with signal pins plus macros, 683 x
        1,025 um, and the die becomes about 2,830 um wide.
      - floorplan check, sign-off utilization
-     - fixed in the plan
+     - floorplan check passes
    * - B5
      - 20,000 um2 of decap against 250,000 um2 of cells is exactly 8%, so
        any growth from repair breaks the floor.
      - low
      - Decap is budgeted at 9% of the final cell area.
      - decap check on the routed database
-     - fixed in the plan
+     - open, decap not yet inserted
    * - R1
      - The floor bounds each step, yet the forward vector can grow past
        Q4.11 over many steps while every 1 - e^2 stays above the floor, as a
@@ -167,14 +169,14 @@ updated as the runs are made.
      - Every forward result is checked against its 16-bit format without
        saturation, and a window that leaves it is flagged and zeroed.
      - ``solver_limits`` (case ``coloured``)
-     - open
+     - passes, every window flagged by overflow
    * - R2
      - Lag k sums only 2048 - k products, so an echo at lag 1000 reads at
        about half its gain and can fall below the threshold.
      - medium
      - Each lag is scaled by the bias correction sc[k] before the recursion.
-     - ``distant_many`` (case ``distant``)
-     - open
+     - ``distant``
+     - passes
    * - R3
      - A response read during an update needs the single port of the
        response memory while the picker writes or scans it.
@@ -182,7 +184,7 @@ updated as the runs are made.
      - From the accepted arm to the end of the update a response read gets
        SLVERR and never reaches the memory.
      - ``axi``
-     - open
+     - passes
    * - R4
      - A capture reset after the buffer is full clears the write side's
        count, so it admits new pairs that wait in the FIFO and enter the next
@@ -191,7 +193,7 @@ updated as the runs are made.
      - The write side admits pairs only while the capture-enable level is
        high, and control drops that level when the buffer is full.
      - ``resets``
-     - open
+     - passes
    * - R5
      - ``rst_axi_n`` alone changes the AXI request registers between clock
        edges, while the core samples them.
@@ -199,7 +201,7 @@ updated as the runs are made.
      - Every AXI-unit flop has a synchronous reset from a ``clk_axi``
        synchronizer.
      - ``resets``
-     - open
+     - fixed in RTL, crossings check open
    * - R6
      - An AXI write accepted while the core is in reset is lost, or it is
        answered without being performed.
@@ -208,4 +210,4 @@ updated as the runs are made.
        active, and an accepted access is answered only after the core has
        acknowledged it.
      - ``resets``
-     - open
+     - passes

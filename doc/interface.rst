@@ -400,8 +400,9 @@ Run                Content
 =================  ====================================================================================================
 ``workload``       One update of case ``workload`` with ``clus_ready`` high. Checks the list and the response readback, and prints the figures.
 ``two_updates``    Cases ``workload`` and ``second`` in one run, with pairs streaming between them, arms in every phase, and ``clus_ready`` toggling.
-``solver_limits``  Cases ``silent``, ``weak``, ``weak_above``, ``tone`` and ``coloured``, each after ``rst_n``.
-``distant_many``   Cases ``distant`` and ``many``, each after ``rst_n``.
+``solver_limits``  Cases ``silent``, ``weak``, ``tone``, ``weak_above`` and ``coloured``, each after ``rst_n`` except ``weak_above``, which follows ``tone`` directly.
+``distant``        Case ``distant``, after ``rst_n``.
+``many``           Case ``many``, then a second update of the same record at threshold 32 with random back-pressure.
 ``resets``         Each reset alone in mid-traffic, at its minimum length, all together, and an access in the first cycle after each.
 ``axi``            Every register and its reset value, the SLVERR cases, requests that meet, and response reads during and between updates.
 ``mbist``          The BIST procedure above, with all 14 fail bits clear.
@@ -417,7 +418,7 @@ Figure               Value
 ``corr_start_ns``    time of the first STATUS read that returns PHASE 2
 ``corr_end_ns``      time of the first STATUS read that returns PHASE 3
 ``peak_start_ns``    ``corr_start_ns``
-``peak_end_ns``      ``corr_start_ns`` + (``corr_end_ns`` - ``corr_start_ns``) / 4, the end of pass 7
+``peak_end_ns``      ``corr_start_ns`` + 8 (``corr_end_ns`` - ``corr_start_ns``) / PASSES, the end of pass 7
 ``idle_start_ns``    5 us after the transfer of the last cluster word
 ``idle_end_ns``      ``idle_start_ns`` + 20 us
 ===================  ==================================================================================

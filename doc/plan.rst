@@ -26,29 +26,30 @@ sticky status bit. After an accepted arm the block runs these phases in
 order.
 
 =========  ==========================================================  ======================
-Phase      Work                                                        Cycles at 8 lanes
+Phase      Work                                                        Cycles at 10 lanes
 =========  ==========================================================  ======================
 Capture    the next 2,048 admitted pairs are stored, two to a word     set by the capture rate
-Correlate  32 passes over the capture buffer                           32 x 2,100 = 67,200
-Recursion  63 windows, each solved to order 32                         about 90,000
-Pick       1,024 taps thresholded into runs, 16 largest kept           about 1,300
+Correlate  26 passes over the capture buffer                           26 x 2,091 = 54,400
+Recursion  63 windows, each solved to order 32                         about 69,700
+Pick       1,024 taps thresholded into runs, 16 largest kept           about 1,100
 Output     a header word and up to 16 cluster words                    about 20
 =========  ==========================================================  ======================
 
 The update budget runs from the cycle in which the core stores pair 2047 to
 the handshake of the last cluster word, with ``clus_ready`` held high. It
-must not exceed 170,000 core cycles (1.21 ms), and the plan aims for about
-160,000. A pass is 2,048 samples plus at most 60 cycles of fill, drain and
+must not exceed 170,000 core cycles (1.21 ms). The workload run measures
+125,102 cycles. A pass is 2,048 samples plus at most 60 cycles of fill, drain and
 write-back, and the stream leaves at least 40 idle cycles between passes. The
 order-32 step of the recursion (m = 31, divide included) must not exceed
-58 cycles, and the plan aims for 50 with a radix-4 divider. An update whose
+58 cycles. With the radix-4 divider it takes 50. An update whose
 r[0] check fails leaves the correlate phase after pass 0 and goes straight to
 the output phase, where it sends the header alone. The node asks for one
 update every 10 ms.
 
 The number of passes is ceil(256 / LANES). Fewer than 8 lanes gives 37 or
 more passes, which breaks the budget unless recursion overlaps correlation,
-so LANES may be 8, 9 or 10, and 8 is planned.
+so LANES may be 8, 9 or 10. It is set to 10, as the section on size
+explains.
 
 
 Units
@@ -546,19 +547,35 @@ reads, the picker, the link and the BIST controller would use up the whole
 Size and LANES
 --------------
 
-The plan assumes 8 lanes, about 15,000 cells in each partition and about
-16,000 cells in the top's own logic. The counts from the first synthesis are
-recorded here.
+The plan assumed 8 lanes, about 15,000 cells in each partition and about
+16,000 cells in the top's own logic. The first synthesis of each level gave
+the counts below (cells without buffers, from ``make erl_corr-synth`` and
+``make pitaya_erl-synth``, ``build/<level>/reports/synth_stat.txt``). A lane
+costs about 1,340 cells, so 10 lanes comes nearest the planned 15,000, and
+``LANES`` in ``erl_pkg`` is 10.
 
-==========================  =================  =================
+==========================  =================  ==================
 Item                        Planned            First synthesis
-==========================  =================  =================
-LANES                       8                  to be measured
-cells per partition         15,000             to be measured
-cells in the top logic      16,000             to be measured
-cell area per partition     250,000 um2        to be measured
-==========================  =================  =================
+==========================  =================  ==================
+cells per partition, 8      15,000             10,843
+cells per partition, 10     15,000             13,663
+flops per partition, 10                        1,378
+cells in the top logic      16,000             42,628
+flops in the top logic                         5,855
+cell area per partition     250,000 um2        192,666 um2
+==========================  =================  ==================
 
+The top's own logic is 2.7 times its estimate. The solver alone
+synthesizes to about 25,000 cells: four 16x16 multipliers, 3,300 flops
+(every flop of the kit has a reset pin) and about 6,000 cells of four-wide
+operand selection over the 98 vector registers. The solver's adders are also
+mapped for depth to meet 7.14 ns, which adds about 9,600 cells. The count
+is above the 32,000 cells that the top's limits name, but inside the 1.5
+times margin that sign-off's size check allows over that figure (48,000),
+and the check passes (``signoff run signoff/pitaya_erl.toml --only size``,
+46,367 cells with buffers).
+The partition's core is sized for its cell area after scan, repair and the
+clock tree, taken as 1.33 times the synthesized area.
 
 Sign-off names
 --------------

@@ -27,6 +27,15 @@ module erl_corr
 );
 
   localparam int SUM_BITS = 35;
+
+  // Check the lane count at elaboration
+  // Lanes whose lag passes 255 are switched off by lane_on, which needs every
+  // pass base to fit the 8-bit lag address. Fewer than 8 lanes breaks the
+  // update budget.
+  if (LANES < 8 || LANES > 10 || (PASSES - 1) * LANES > 255) begin : g_lanes_check
+    $error("LANES must be 8 to 10 with every pass base below 256");
+  end
+
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
 
   logic [11:0]               chain_q;
