@@ -2,6 +2,9 @@ include = "signoff/pitaya_erl.limits.toml"
 design = "design.json"
 patience = 4
 
+# clk_axi is divided 2:1 from the source of clk with rising edges aligned
+related_clocks = [["clk", "clk_axi"]]
+
 [files]
 synth = "build/pitaya_erl/synth.v"
 odb = "build/pitaya_erl/final.odb"
@@ -78,3 +81,64 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+
+# capture FIFO pointers, dropped-pair count and the capture enable
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.dropped_gray[*]_reg", "u_capture.u_fifo.read_gray[*]_reg", "u_capture.u_fifo.write_gray[*]_reg", "u_control.cap_enable_reg"]
+reason = "Gray-coded pointers and count, and a level that changes once per update, each bit through two flops"
+
+# FIFO words read by the core
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture.u_fifo.storage[*][*]_reg"]
+to = ["u_capture.pair_data[*]_reg"]
+reason = "a word is read only after the synchronized write pointer shows it written"
+
+# raw resets reach only their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_resets.u_core.first_reg", "u_resets.u_core.rst_n_out_reg", "u_resets.u_core_at_axi.stage[*]_reg", "u_resets.u_core_at_capture.stage[*]_reg", "u_resets.u_core_handshake.stage[*]_reg"]
+reason = "the core reset synchronizer and the plain synchronizers that carry rst_n into clk_axi, clk_cap and the core handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cap_n"]
+to = ["u_resets.u_capture.first_reg", "u_resets.u_capture.rst_n_out_reg", "u_resets.u_capture_at_core.stage[*]_reg"]
+reason = "the capture reset synchronizer and the plain synchronizer that clears the FIFO read side"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_axi_n"]
+to = ["u_resets.u_axi.stage[*]_reg"]
+reason = "the AXI unit is reset synchronously from this synchronizer, so no flop that the core samples changes between clock edges"
+
+# partition scan outputs before stitching
+[[crossing]]
+scheme = "static"
+from = ["u_corr*.scan_out"]
+to = ["scan_out"]
+reason = "held low in the partition until its chains are stitched"
+
+# AXI encodings and ports before scan
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "only OKAY and SLVERR are answered, so bit 0 of a response is always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out"]
+reason = "held low until the chains are stitched"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in"]
+reason = "read only once the chains are stitched"
