@@ -200,8 +200,9 @@ updated as the runs are made.
      - high
      - Every AXI-unit flop has a synchronous reset from a ``clk_axi``
        synchronizer.
-     - ``resets``
-     - fixed in RTL, crossings check open
+     - ``resets``, and sign-off's crossings check with ``rst_axi_n`` listed
+       as reaching only its synchronizer
+     - passes, crossings preview on the placed top (run 5)
    * - R6
      - An AXI write accepted while the core is in reset is lost, or it is
        answered without being performed.
