@@ -67,6 +67,31 @@ endef
 $(eval $(call level,erl_corr,))
 $(eval $(call level,pitaya_erl,$(BLOCK_VIEWS)))
 
+# Partition stages after placement
+# Scan is stitched on the placed cells, the tree is built on the stitched
+# database, and routing follows the tree.
+PARTITION_STAGE_INPUTS := flow/common.tcl flow/config/erl_corr.tcl constraints/erl_corr/func.sdc
+build/erl_corr/scan.stamp: build/erl_corr/place.odb flow/scan.tcl flow/pins_erl_corr.tcl $(PARTITION_STAGE_INPUTS) FORCE
+	$(stamp)
+build/erl_corr/scan.odb: build/erl_corr/scan.stamp
+	$(call run,erl_corr,scan,$(OPENROAD) flow/scan.tcl)
+
+build/erl_corr/cts.stamp: build/erl_corr/scan.odb flow/cts.tcl $(PARTITION_STAGE_INPUTS) FORCE
+	$(stamp)
+build/erl_corr/cts.odb: build/erl_corr/cts.stamp
+	$(call run,erl_corr,cts,$(OPENROAD) flow/cts.tcl)
+
+build/erl_corr/route.stamp: build/erl_corr/cts.odb flow/route.tcl $(PARTITION_STAGE_INPUTS) FORCE
+	$(stamp)
+build/erl_corr/route.odb: build/erl_corr/route.stamp
+	$(call run,erl_corr,route,$(OPENROAD) flow/route.tcl)
+
+erl_corr-scan: build/erl_corr/scan.odb
+erl_corr-cts: build/erl_corr/cts.odb
+erl_corr-route: build/erl_corr/route.odb
+route: build/erl_corr/route.odb
+.PHONY: erl_corr-scan erl_corr-cts erl_corr-route route
+
 # Partition views
 # Each corner is written in a session of its own, slow first.
 build/erl_corr/views.stamp: build/erl_corr/place.odb flow/common.tcl flow/views.tcl constraints/erl_corr/func.sdc FORCE
@@ -115,10 +140,10 @@ ci:
 	[ $$failed -eq 0 ]
 
 ci-bench-erl_corr:
-	signoff run -j $(CI_CORES) signoff/erl_corr.toml --only lock,design,bench,mutants --out build/ci/erl_corr_bench
+	signoff run -j $(CI_CORES) signoff/erl_corr.toml --only lock,design,bench,mutants,coverage --out build/ci/erl_corr_bench
 
 ci-bench-pitaya_erl:
-	signoff run -j $(CI_CORES) signoff/pitaya_erl.toml --only lock,design,bench,mutants --out build/ci/pitaya_erl_bench
+	signoff run -j $(CI_CORES) signoff/pitaya_erl.toml --only lock,design,bench,mutants,coverage --out build/ci/pitaya_erl_bench
 
 ci-model:
 	python3 -m pytest -q model
