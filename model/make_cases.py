@@ -179,8 +179,28 @@ def many_case(seed=MANY_SEED):
                        "The record is chosen so that the 16th and 17th largest peaks are equal."])
 
 
+LATE_FLAG_TONES = [0.06, 0.15, 0.24, 0.33, 0.42]
+
+
+def late_flag_case():
+    rng = np.random.RandomState(10010)
+    n = np.arange(HISTORY + model.SAMPLES)
+    transmit = clip12(sum(320.0 * np.sin(2.0 * np.pi * frequency * n + 0.7 * index)
+                          for index, frequency in enumerate(LATE_FLAG_TONES)))
+    paths = [(40, 0.30), (300, 0.15), (777, -0.10)]
+    tx, rx = capture(transmit, echoes(transmit, paths, rng, 3.0))
+    return Case("late_flag", "Five transmit tones, so every window is flagged by the floor at step m = 10.",
+                tx, rx, gain_q13(0.05),
+                notes=["Tones at " + ", ".join(str(f) for f in LATE_FLAG_TONES)
+                       + " of the sample rate, amplitude 320 each, phase 0.7 i for tone i.",
+                       "Five tones make the autocorrelation rank 10, so 1 - e^2 first falls below the floor at "
+                       "step m = 10, where bit 3 of m is set.",
+                       "The forward vector stays inside 16 bits up to that step.",
+                       "Echo paths (lag, gain): " + ", ".join(f"({lag}, {gain})" for lag, gain in paths)])
+
+
 CASES = [workload_case, second_case, tone_case, silent_case, weak_case, weak_above_case,
-         coloured_case, distant_case, many_case]
+         coloured_case, distant_case, many_case, late_flag_case]
 
 
 # Check each case's purpose
@@ -197,6 +217,8 @@ def check_case(case, result):
     if case.name == "coloured":
         assert all(window.reason == "overflow" for window in result.windows)
         assert min(window.min_d for window in result.windows) > model.D_FLOOR
+    if case.name == "late_flag":
+        assert all(window.reason == "floor" and window.step == 10 for window in result.windows)
     if case.name == "distant":
         starts = [c[0] for c in result.clusters]
         assert 100 in starts and 1000 in starts

@@ -106,6 +106,25 @@ def test_single_tone_flags_every_window():
     assert result.words[0] == 0x00011FC0
 
 
+def test_five_tones_flag_at_step_ten():
+    case = make_cases.late_flag_case()
+    result = model.run_update(case.tx, case.rx, case.threshold)
+    steps = sorted(set(window.step for window in result.windows))
+    print("flag steps:", steps, "smallest 1 - e^2:", min(window.min_d for window in result.windows))
+    assert steps == [10]
+    assert all(window.reason == "floor" for window in result.windows)
+
+    # Check the steps before the flag against the floor and the forward format
+    trace = []
+    window = model.levinson(result.rn, result.y[:model.ORDER], trace)
+    assert [step["m"] for step in trace] == list(range(1, 10))
+    assert min(step["d"] for step in trace) > model.D_FLOOR
+    assert max(abs(v) for step in trace for v in step["forward"]) <= 32767
+    assert window.min_d <= model.D_FLOOR
+    assert result.response == [0] * model.LAGS
+    assert result.words == [model.header_word(0, False, 63, 1)]
+
+
 def test_silent_transmit_is_r0_low():
     tx = np.zeros(model.SAMPLES, dtype=np.int64)
     rx = np.arange(model.SAMPLES) % 100

@@ -1076,6 +1076,9 @@ module pitaya_erl_tb;
     // Follow the flagged update without rst_n between them
     run_case("weak_above", 1'b0, 1'b1);
     run_cases_after_reset('{"coloured"});
+
+    // Flag at step 10 straight after a flag at step 2
+    run_case("late_flag", 1'b0, 1'b1);
   endtask
 
   // Case many, then its response picked again at a lower threshold under back-pressure

@@ -18,7 +18,7 @@ each level, which meets the bars. The survivors are listed here with what is kno
 | top | 21 | `pitaya_erl.sv`, BIST address bit 1 inverted | Writes and reads see the same inverted address, so March C- still passes on a good memory. Only an injected memory fault would show it. |
 | top | 28 | `erl_picker.sv`, bit 5 of a kept peak inverted during the list rotation | Not caught at thresholds giving 3 to 186 clusters, with back-pressure. Open. |
 | top | 91 | `erl_levinson.sv`, a step flag without reset | Not yet caught by an update after a flagged one or a reset in mid-recursion. Open. |
-| top | 94 | `erl_levinson.sv`, window counter bit 3 stuck at 0 after a flag | Every flagged case flags at step 2, where bit 3 is 0. Needs a case flagged at a step from 8 to 15 or 24 to 31. Open. |
+| top | 94 | `erl_levinson.sv`, step counter `m` bit 3 stuck at 0 after a flag | Not caught by case `late_flag`, which flags every window by the floor at step 10. Cases flagged at each step from 8 to 15 and 24 to 31 by forward overflow, and at the even ones also by the floor, put in place of the flagged cases of `solver_limits`, gave the same words, registers, response and cycle counts with and without the mutant. Open. |
 | top | 103 | `erl_normalize.sv`, `r0_ready` without reset | Open. |
 | partition | 0, 12 | `erl_corr_lane.sv`, lane 9 restart and upper-sum carry | Open. A likely reason is that normalization drops the low bits of each lag, so an error there can vanish before the taps. Not confirmed. |
 | partition | 3, 97 | `erl_mbist_collar.sv`, compare result stuck, write command stuck | Only an injected memory fault would show them. |
