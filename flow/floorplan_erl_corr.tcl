@@ -32,12 +32,13 @@ $delay_macro setPlacementStatus LOCKED
 set delay_bottom $y
 
 # Turn the lag results onto the east edge
-# R90 mirrored brings the pin edge to the west, facing the lanes.
+# MXR90 brings the pin edge to the west, facing the lanes. MYR90, the other
+# mirror, leaves the pins on the die edge behind the macro.
 set length [ord::dbu_to_microns [[$lags_macro getMaster] getWidth]]
 set depth [ord::dbu_to_microns [[$lags_macro getMaster] getHeight]]
 set x [expr {$margin_x + [snap [expr {$core_width - $depth}] $site_width]}]
 set y [expr {$margin_y + [snap [expr {$core_height - $length}] $row_height]}]
-$lags_macro setOrient MYR90
+$lags_macro setOrient MXR90
 $lags_macro setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
 $lags_macro setPlacementStatus LOCKED
 set lags_bottom $y

@@ -2,8 +2,9 @@ Runs
 ====
 
 Each row is one run of the flow or the bench that decided something. WNS
-and TNS are setup at the slow corner with OCV. Hold, overflow and DRC wait
-for the clock tree and routing.
+and TNS are setup at the slow corner with OCV. Hold is the worse of the
+slow and fast corners once the clock tree is built. Cell area leaves out
+the macros from run 4 on.
 
 ====  ==========================  ============  =========  =========  ======  ========  =====  ===================  ================================
 Run   Level                       Stage         WNS (ns)   TNS (ns)   Hold    Overflow  DRC    Cell area (um2)      Record
@@ -13,4 +14,11 @@ Run   Level                       Stage         WNS (ns)   TNS (ns)   Hold    Ov
 3a    pitaya_erl (first mapping)  placement     -1.12      n/a        n/a     n/a       n/a    n/a                  r03_place.rst
 3b    erl_corr                    placement     +0.003     0.000      n/a     n/a       n/a    192,666              r03_place.rst
 3c    pitaya_erl                  placement     -0.025     -0.025     n/a     n/a       n/a    622,513              r03_place.rst
+4a    erl_corr (lags MYR90)       global route  n/a        n/a        n/a     1,682     n/a    n/a                  r04_scan_cts_route.rst
+4b    erl_corr                    placement     +0.326     0.000      n/a     n/a       n/a    201,862              r04_scan_cts_route.rst
+4c    erl_corr                    scan          -0.382     -7.352     n/a     n/a       n/a    225,187              r04_scan_cts_route.rst
+4d    erl_corr (hold 50 ps)       clock tree    +0.021     0.000      +0.053  n/a       n/a    234,056              r04_scan_cts_route.rst
+4e    erl_corr (hold 50 ps)       routed        +0.160     0.000      -0.031  0         0      234,695              r04_scan_cts_route.rst
+4f    erl_corr (hold 100 ps)      clock tree    +0.021     0.000      +0.102  n/a       n/a    234,693              r04_scan_cts_route.rst
+4g    erl_corr (hold 100 ps)      routed        +0.108     0.000      -0.037  0         0      235,346              r04_scan_cts_route.rst
 ====  ==========================  ============  =========  =========  ======  ========  =====  ===================  ================================

@@ -199,7 +199,7 @@ if {$level eq "erl_corr"} {
       }
     } else {
       set lags_box $box
-      if {[$inst getOrient] ne "MYR90" || $core_x1 - [um [$box xMax]] > 0.5} {
+      if {[$inst getOrient] ne "MXR90" || $core_x1 - [um [$box xMax]] > 0.5} {
         lappend wrong "lag results [$inst getOrient] at x [um [$box xMax]]"
       }
     }
@@ -261,17 +261,96 @@ if {$level eq "erl_corr"} {
 }
 judge macro-placement [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join $wrong ", "] : "[llength $macros] macros where the plan puts them"}]
 
-# Scan chain lengths
-# Before stitching, the chains that the ports allow must hold every flop.
-set chains 0
+# Scan chains
+# Stitched chains are traced from each scan input, through buffers, from
+# flop to flop to a scan output. Before stitching, the chains that the ports
+# allow must hold every flop.
+proc scan_loads {net} {
+  set found {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set inst [$pin getInst]
+    if {[[$pin getMTerm] getName] eq "SCD"} {
+      lappend found $inst
+    } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[scan_loads [$output getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+proc scan_ports {net} {
+  set found [lmap port [$net getBTerms] {$port getName}]
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {[$pin isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[scan_ports [$output getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+set inputs {}
 foreach port [$block getBTerms] {
   if {[string match scan_in* [$port getName]]} {
-    incr chains
+    lappend inputs $port
   }
 }
-set chains [expr {$chains - $scan_chains_elsewhere}]
-set longest [expr {$chains ? int(ceil(double($flops) / $chains)) : $flops}]
-judge scan [expr {$chains > 0 && $longest <= 400}] "$flops flops in $chains chains, at least $longest a chain, limit 400"
+set stitched 0
+foreach port $inputs {
+  if {[$port getNet] ne "NULL" && [llength [scan_loads [$port getNet]]]} {
+    set stitched 1
+  }
+}
+if {$stitched} {
+  set wrong {}
+  set lengths {}
+  set chained 0
+  foreach port $inputs {
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+      lappend wrong "[$port getName] is not connected"
+      continue
+    }
+    set length 0
+    set last ""
+    while {1} {
+      set next [scan_loads $net]
+      if {[llength $next] != 1 || $length > $flops} break
+      set last [lindex $next 0]
+      incr length
+      set net [[$last findITerm Q] getNet]
+    }
+    set ends [lsearch -all -inline [scan_ports $net] scan_out*]
+    if {[llength $next] > 1} {
+      lappend wrong "[$port getName] forks after $length flops"
+    } elseif {![llength $ends]} {
+      lappend wrong "[$port getName] reaches no scan output"
+    }
+    if {$length > 400} {
+      lappend wrong "[$port getName] holds $length flops"
+    }
+    if {$last ne "" && [info exists scan_end_forbidden] && [regexp $scan_end_forbidden [$last getName]]} {
+      lappend wrong "[$port getName] ends on a synchronizer's first stage"
+    }
+    lappend lengths $length
+    incr chained $length
+  }
+  if {$chained != $flops} {
+    lappend wrong "$chained of $flops flops chained"
+  }
+  judge scan [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join $wrong ", "] : "[llength $inputs] chains of [join $lengths {, }] flops, limit 400"}]
+} else {
+  set chains [expr {[llength $inputs] - $scan_chains_elsewhere}]
+  set longest [expr {$chains ? int(ceil(double($flops) / $chains)) : $flops}]
+  judge scan [expr {$chains > 0 && $longest <= 400}] "$flops flops in $chains chains, at least $longest a chain, limit 400"
+}
 
 if {$failures} {
   puts "check_floorplan: $level FAILED, $failures checks"

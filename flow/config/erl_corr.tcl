@@ -42,3 +42,30 @@ set route_layers Metal2-Metal5
 
 # Scan
 set scan_chains_elsewhere 0
+set scan_flop_map {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+}
+set scan_chain_limit 400
+set scan_row_bin 20.0
+set scan_end_forbidden {u_sync\w*[./]stage\\?\[0\\?\]}
+set tie_fanout 8
+
+# Clock tree
+# The kit's fanout limit of 8 binds the tree's leaves too, and the root needs
+# a buffer distance to be split at all.
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+# Hold is repaired to 100 ps on the estimates, since the SRAM input pins
+# read up to 90 ps less on extracted routes than on global routes.
+set hold_margin 0.10
+
+# Routing
+# Metal2 carries the pins and is crowded, so global routing leaves most of
+# its tracks to the detailed router.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_slack_floor -0.2
+set antenna_diode sg13g2_antennanp

@@ -1,0 +1,132 @@
+# Routing
+
+source flow/common.tcl
+read_db $build/cts.odb
+read_timing {slow fast}
+set ::clock_tree_built 1
+read_constraints func
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_wire_parasitics
+set_routing_layers -signal $route_layers
+
+# Leave room on the lower layers
+# The adjustments take that share of each layer's tracks away from global
+# routing, so that detailed routing has room around the pins.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route globally and count the overflow
+proc route_globally {report} {
+  tee -variable log [list global_route -congestion_iterations 50 -allow_congestion -verbose -congestion_report_file $report]
+  set overflow 0
+  foreach line [split $log "\n"] {
+    if {[regexp {^Total\s.*\s(\d+)\s*$} $line match total]} {
+      set overflow $total
+    }
+  }
+  return $overflow
+}
+set overflow [route_globally $build/reports/route_congestion.rpt]
+puts "route: global route overflow $overflow"
+
+# Repair timing on the global routes
+# Setup reads worse on the global routes than on the placement estimate, so
+# the tree stage's margin is gone here and is restored before detailed routing.
+estimate_parasitics -global_routing
+puts "route: setup WNS [format %.3f [worst_slack -max]] ns, hold WNS [format %.3f [worst_slack -min]] ns before repair"
+global_route -start_incremental
+repair_design -match_cell_footprint
+repair_timing -setup -max_passes 200
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement -max_displacement {1000 300}
+global_route -end_incremental -congestion_report_file $build/reports/route_congestion.rpt
+
+# Protect gates from antennas
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 10
+check_placement -verbose -report_file_name $build/reports/route_legal.rpt
+global_connect
+set overflow [route_globally $build/reports/route_congestion.rpt]
+
+# Report timing on the global routes
+estimate_parasitics -global_routing
+set summary [open $build/reports/route_summary.txt w]
+puts $summary "global_overflow $overflow"
+foreach corner {slow fast} {
+  set setup [worst_slack -corner $corner -max]
+  set setup_total [total_negative_slack -corner $corner -max]
+  set hold [worst_slack -corner $corner -min]
+  set hold_total [total_negative_slack -corner $corner -min]
+  puts $summary "${corner}_setup_wns_ns [format %.3f $setup]"
+  puts $summary "${corner}_setup_tns_ns [format %.3f $setup_total]"
+  puts $summary "${corner}_hold_wns_ns [format %.3f $hold]"
+  puts $summary "${corner}_hold_tns_ns [format %.3f $hold_total]"
+  puts "route: global routes, $corner corner setup WNS [format %.3f $setup] ns, TNS [format %.3f $setup_total] ns, hold WNS [format %.3f $hold] ns, TNS [format %.3f $hold_total] ns"
+}
+set report $build/reports/route_timing.rpt
+report_checks -corner slow -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3 > $report
+report_checks -corner fast -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3 >> $report
+
+write_checkpoint global_route
+
+# Route in detail only when global routing fits and timing is near met
+# A detailed route of an overflowing or failing design would be thrown away.
+set setup [worst_slack -corner slow -max]
+set hold [worst_slack -corner fast -min]
+if {$overflow > 0 || $setup < $route_slack_floor || $hold < $route_slack_floor} {
+  close $summary
+  error "global route overflow $overflow, setup WNS [format %.3f $setup] ns, hold WNS [format %.3f $hold] ns: no detailed route"
+}
+detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+
+# Repair antennas on the detailed routes
+# Each round puts diodes on the nets still over the ratio and reroutes them.
+proc count_antennas {} {
+  tee -variable log -quiet {check_antennas}
+  set nets 0
+  regexp {Found (\d+) net violations} $log match nets
+  return $nets
+}
+set antennas [count_antennas]
+for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
+  puts "route: antenna round $round, $antennas nets"
+  repair_antennas $antenna_diode -ratio_margin 10
+  detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+  set antennas [count_antennas]
+}
+set markers 0
+if {[file exists $build/reports/route_drc.rpt]} {
+  set file [open $build/reports/route_drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $file]]
+  close $file
+}
+puts $summary "router_violations $markers"
+puts $summary "antenna_nets $antennas"
+puts "route: detailed route with $markers violations, $antennas antenna nets"
+global_connect
+report_design_area
+
+# Report timing on extracted parasitics
+# The database is written first, since extraction drops the router's patches,
+# and takes its name only once the reports are done.
+write_db $build/route.tmp.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route.spef
+read_spef $build/route.spef
+report_checks -corner slow -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3 >> $report
+report_checks -corner fast -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3 >> $report
+foreach corner {slow fast} {
+  set setup [worst_slack -corner $corner -max]
+  set setup_total [total_negative_slack -corner $corner -max]
+  set hold [worst_slack -corner $corner -min]
+  set hold_total [total_negative_slack -corner $corner -min]
+  puts $summary "extracted_${corner}_setup_wns_ns [format %.3f $setup]"
+  puts $summary "extracted_${corner}_setup_tns_ns [format %.3f $setup_total]"
+  puts $summary "extracted_${corner}_hold_wns_ns [format %.3f $hold]"
+  puts $summary "extracted_${corner}_hold_tns_ns [format %.3f $hold_total]"
+  puts "route: extracted, $corner corner setup WNS [format %.3f $setup] ns, TNS [format %.3f $setup_total] ns, hold WNS [format %.3f $hold] ns, TNS [format %.3f $hold_total] ns"
+}
+close $summary
+file rename -force $build/route.tmp.odb $build/route.odb

@@ -1,0 +1,228 @@
+# Scan insertion
+
+source flow/common.tcl
+read_db $build/place.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc um {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+# Find the scan ports
+set scan_en [[$block findBTerm scan_en] getNet]
+set chains 0
+while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
+  incr chains
+}
+
+# Swap every flop for its scan twin
+# The twins have two more pins, so each flop is rebuilt under its own name
+# rather than swapped in place. Overlaps are legalized below.
+set flops {}
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[dict exists $scan_flop_map $name]} {
+    lappend flops $inst
+  } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+    error "[$inst getName] is a $name, which has no scan twin"
+  }
+}
+set chain_flops {}
+foreach inst $flops {
+  set name [$inst getName]
+  set master [$db findMaster [dict get $scan_flop_map [[$inst getMaster] getName]]]
+  set location [$inst getLocation]
+  set orient [$inst getOrient]
+  set nets {}
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getSigType] ni {POWER GROUND} && [$pin getNet] ne "NULL"} {
+      dict set nets [[$pin getMTerm] getName] [$pin getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  set scan [odb::dbInst_create $block $master $name]
+  dict for {pin net} $nets {
+    [$scan findITerm $pin] connect $net
+  }
+  $scan setOrient $orient
+  $scan setLocation {*}$location
+  $scan setPlacementStatus PLACED
+  [$scan findITerm SCE] connect $scan_en
+  lappend chain_flops $scan
+  incr swapped
+}
+puts "scan: $swapped flops swapped for scan flops"
+
+# Give every scan output a net
+set link 0
+foreach inst $chain_flops {
+  set output [$inst findITerm Q]
+  if {[$output getNet] eq "NULL"} {
+    $output connect [odb::dbNet_create $block "scan_link_$link"]
+    incr link
+  }
+}
+
+# Free the scan outputs from their tie cell
+# Synthesis ties the unused outputs to one tie cell, so the ports leave its
+# net and the cell goes when nothing else reads it.
+set tied [[$block findBTerm "scan_out\[0\]"] getNet]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  [$block findBTerm "scan_out\[$chain\]"] disconnect
+}
+set ties {}
+foreach pin [$tied getITerms] {
+  if {[$pin isOutputSignal]} {
+    lappend ties [$pin getInst]
+  }
+}
+if {[llength [$tied getITerms]] == [llength $ties]} {
+  foreach tie $ties {
+    odb::dbInst_destroy $tie
+  }
+  odb::dbNet_destroy $tied
+}
+
+# Share out the tie cells
+# Synthesis ties each constant from one cell, whose net then reaches hundreds
+# of flop and SRAM pins with a slew that repair leaves alone, since the net is
+# constant. Neighbouring pins are taken in groups, each from a tie cell of its own.
+proc pin_xy {pin} {
+  lassign [$pin getAvgXY] found x y
+  if {!$found} {
+    lassign [[$pin getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+set split 0
+foreach tie [$block getInsts] {
+  if {[[$tie getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}} continue
+  set output [lindex [$tie getITerms] [lsearch -exact [lmap pin [$tie getITerms] {$pin isOutputSignal}] 1]]
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  set keyed {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      lassign [pin_xy $pin] x y
+      lappend keyed [list [expr {int([um $y] / $scan_row_bin)}] $x $pin]
+    }
+  }
+  set loads [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+  for {set first $tie_fanout} {$first < [llength $loads]} {incr first $tie_fanout} {
+    set copy [odb::dbInst_create $block [$tie getMaster] "[$tie getName]_split$split"]
+    set copy_net [odb::dbNet_create $block "[$net getName]_split$split"]
+    [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+    set group [lrange $loads $first [expr {$first + $tie_fanout - 1}]]
+    foreach pin $group {
+      $pin disconnect
+      $pin connect $copy_net
+    }
+    $copy setLocation {*}[pin_xy [lindex $group 0]]
+    $copy setPlacementStatus PLACED
+    incr split
+  }
+}
+puts "scan: $split tie cells added, one for every $tie_fanout tied pins"
+
+# Split the flops into columns, one a chain
+# Each chain runs north through the west half of its column and back south
+# through the east half, so that both ends lie at the south edge, where the
+# scan ports are.
+proc x_of {inst} {
+  return [lindex [$inst getLocation] 0]
+}
+proc y_of {inst} {
+  return [lindex [$inst getLocation] 1]
+}
+proc snake {insts bin direction} {
+  set keyed {}
+  foreach inst $insts {
+    set row [expr {int([um [y_of $inst]] / $bin)}]
+    set x [x_of $inst]
+    if {($row % 2) != ($direction eq "north" ? 0 : 1)} {
+      set x [expr {-$x}]
+    }
+    lappend keyed [list [expr {$direction eq "north" ? $row : -$row}] $x $inst]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+set by_x [lsort -command {apply {{a b} {expr {[x_of $a] - [x_of $b]}}}} $chain_flops]
+set total [llength $by_x]
+set orders {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [expr {$chain * $total / $chains}]
+  set last [expr {($chain + 1) * $total / $chains - 1}]
+  set column [lrange $by_x $first $last]
+  set half [expr {[llength $column] / 2}]
+  set order [concat [snake [lrange $column 0 [expr {$half - 1}]] $scan_row_bin north] \
+                    [snake [lrange $column $half end] $scan_row_bin south]]
+  if {[llength $order] > $scan_chain_limit} {
+    error "chain $chain holds [llength $order] flops, limit $scan_chain_limit"
+  }
+
+  # Keep a synchronizer's first stage off the chain's end
+  # That stage can go metastable, and the crossing check fails a chain
+  # output that it drives.
+  set end [expr {[llength $order] - 1}]
+  while {$end >= 0 && [regexp $scan_end_forbidden [[lindex $order $end] getName]]} {
+    incr end -1
+  }
+  if {$end < 0} {
+    error "chain $chain holds only synchronizer first stages"
+  }
+  set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
+  lappend orders $order
+}
+
+# Stitch the chains
+set chain 0
+foreach order $orders {
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach inst $order {
+    [$inst findITerm SCD] connect $previous
+    set previous [[$inst findITerm Q] getNet]
+  }
+  [$block findBTerm "scan_out\[$chain\]"] connect $previous
+  puts "scan: chain $chain holds [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
+  incr chain
+}
+
+# Read timing and constraints
+# The scan enable is left free, so that repair buffers its net and times the
+# shift paths, which sign-off's shift mode holds by case analysis.
+read_timing slow
+read_constraints func
+unset_case_analysis [get_ports scan_en]
+set_wire_parasitics
+set_routing_layers -signal $route_layers
+
+# Legalize the larger flops and move the scan pins to their chains
+detailed_placement -max_displacement {1000 300}
+source flow/pins_$level.tcl
+optimize_mirroring
+check_placement -verbose -report_file_name $build/reports/scan_legal.rpt
+
+# Buffer the scan enable and the chain links
+estimate_parasitics -placement
+repair_design -match_cell_footprint
+detailed_placement -max_displacement {1000 300}
+check_placement -verbose -report_file_name $build/reports/scan_legal.rpt
+global_connect
+
+# Report setup at the slow corner
+estimate_parasitics -placement
+set report $build/reports/scan_timing.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+set wns [worst_slack -max]
+set tns [total_negative_slack -max]
+report_design_area
+puts "scan: slow corner setup WNS [format %.3f $wns] ns, TNS [format %.3f $tns] ns"
+
+write_checkpoint scan
