@@ -21,4 +21,5 @@ Run   Level                       Stage         WNS (ns)   TNS (ns)   Hold    Ov
 4e    erl_corr (hold 50 ps)       routed        +0.160     0.000      -0.031  0         0      234,695              r04_scan_cts_route.rst
 4f    erl_corr (hold 100 ps)      clock tree    +0.021     0.000      +0.102  n/a       n/a    234,693              r04_scan_cts_route.rst
 4g    erl_corr (hold 100 ps)      routed        +0.108     0.000      -0.037  0         0      235,346              r04_scan_cts_route.rst
+4h    pitaya_erl (views of 4b)    placement     -0.052     -0.130     n/a     n/a       n/a    622,513              r04_scan_cts_route.rst
 ====  ==========================  ============  =========  =========  ======  ========  =====  ===================  ================================

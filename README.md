@@ -9,8 +9,9 @@ normal equations of 63 half-overlapping windows by Levinson recursion, and sends
 
 ![Placed top level: four partitions along the north edge, capture buffers at the west end, window and response memories on the south edge](doc/place_top.png)
 
-The design is **not signed off**. It is placed at both levels; scan, clock trees, routing, GDS and the full
-sign-off run are still to come. All figures below come from commit 013c768, where `bash .ci/run` passed on a fresh clone in 8 minutes.
+The design is **not signed off**. The top is placed, and the partition is scanned, clock-tree built and
+routed; the top's tree and routing, GDS and the full sign-off run are still to come. All figures below come
+from commit 32fbdf1, where `bash .ci/run` passed on a fresh clone with an empty HOME in 8 min 32 s.
 
 ## Targets and results
 
@@ -22,19 +23,20 @@ sign-off run are still to come. All figures below come from commit 013c768, wher
 | Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 17 of 20 at each level | `make ci` (mutants at both levels) |
 | Cells per partition | 15,000 planned | 13,663 at LANES 10 | `make erl_corr-synth` |
 | Cells in the top's own logic | 16,000 planned | 42,628 (size check passes, 46,367 with buffers) | `make pitaya_erl-synth`, `signoff --only size` |
-| Setup at 7.14 ns, slow corner, placed | no worse than -0.36 ns | erl_corr +0.003 ns, pitaya_erl -0.025 ns | `make place`, runs/r03_place.rst |
+| Setup at 7.14 ns, slow corner, placed | no worse than -0.36 ns | erl_corr +0.326 ns, pitaya_erl -0.052 ns | `make place`, runs/r03_place.rst, runs/r04_scan_cts_route.rst |
+| Partition routed, extracted | slack not negative, no DRC | setup +0.108 ns, hold -0.016 ns slow and -0.037 ns fast (one SRAM input), 0 router and antenna violations, 0 overflow | `make erl_corr-route`, runs/r04_scan_cts_route.rst |
 | Partition shape | 2:3, taller than wide | 688.80 x 1,031.94 um core | `make erl_corr-floorplan` |
-| Partition utilization | 54% | 46.5% placed, core sized for 54% after scan and the tree | `scripts/check_floorplan.tcl` |
+| Partition utilization | 54% | 51.2% routed, with scan and the tree | `scripts/check_floorplan.tcl` on the routed database |
 | Channels between partitions | at most 25 um | 20.16 um | top place database |
-| Scan chains | at most 400 flops | planned 4 a partition and 16 at the top (at least 345 and 367 flops a chain); not stitched yet | `scripts/check_floorplan.tcl` |
-| Sign-off timing, hold, clocks | slack not negative | not run (no clock tree or routing) | open |
+| Scan chains | at most 400 flops | partition stitched, 4 chains of 344 and 345; top not stitched (16 chains planned, at least 367 flops each) | `scripts/check_floorplan.tcl` |
+| Sign-off timing, hold, clocks | slack not negative | not run | open |
 | Static IR drop | 0.96% top, 0.64% partition | not run | open |
 | Idle power | under 15% of full load | not run | open |
 | Decap | at least 8% of cell area | not inserted | open |
 | Spare groups | 1% of cell area, within 150 um | not inserted | open |
 | DRC, LVS, antennas on the filled GDS | clean, no waiver | not run | open |
 | Memory BIST on all 14 macros | passes on the final netlist | passes on RTL (bench `mbist`) | final netlist open |
-| Coverage | 90% of lines and branches | not run | open |
+| Coverage | 90% of lines and branches | 98.7% and 97.6% at the top, 98.8% and 97.9% in the partition | `make ci` |
 
 ## What is closed and what is open
 
@@ -44,10 +46,12 @@ self-checking testbench, constraints for the `func`, `shift` and `bist` modes at
 through placement on the designed floorplans.
 
 Open:
-- Scan insertion, clock trees with the spine gates, decap, spares, routing, fill, GDS, the partition's timing
-  views from the routed block, and every sign-off check that needs them.
-- Coverage has not been measured.
-- Seven mutants survive at the top and seven in the partition, within the bars. Those that no port-level test
+- The partition's last hold miss (37 ps on one SRAM data input at the fast corner), its decap, spares, fill
+  and GDS, and its timing views from the routed block.
+- The top's scan, clock tree with the spine gates, decap, spares, routing, fill and GDS, and every sign-off
+  check that needs a routed database. Crossings and structure pass in a preview on the placed top
+  (runs/r05_crossings.rst).
+- Seven mutants survive at each level, within the bars. Those that no port-level test
   can reach are listed in `tb/README.md`.
 - The top's own logic is 2.7 times the planned 16,000 cells, mostly the solver (about 25,000 cells). The
   size check passes.
@@ -64,6 +68,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`, and the installed `signoff` command, which is
 | `bash .ci/run` | installs what is missing, then runs `make ci`, the test command |
 | `make ci` | model tests, lock, design, bench and mutants at both levels, the partition flow to placement, the early sign-off at both levels, the floorplan check |
 | `make place` | both levels to a placed database in `build/<level>/place.odb` |
+| `make erl_corr-route` | the partition through scan, clock tree and routing to `build/erl_corr/route.odb` |
 | `make image` | the picture above (needs `xvfb-run` and ImageMagick) |
 | `python3 model/make_cases.py` | regenerates `tests/cases` from the reference model |
 

@@ -8,7 +8,7 @@ specification (`doc/interface.rst`, section Testbench). Sign-off runs them with
 
 ## Mutant survivors
 
-The mutation run at commit 013c768 caught 26 of 30 mutants over all modules and 17 of 20 in control logic at
+The mutation run at commit 32fbdf1 caught 26 of 30 mutants over all modules and 17 of 20 in control logic at
 each level, which meets the bars. The survivors are listed here with what is known of each.
 
 | Level | Mutant | Place | Status |
