@@ -253,7 +253,9 @@ window's taps are all zero. The floor in step 3 keeps the reciprocal in
 range, and the check in step 6 catches a forward vector that grows past its
 format over many steps although every single step passes the floor. A single
 transmit tone makes the autocorrelation rank 2, so flagged windows are an
-ordinary result.
+ordinary result. The forward recursion (steps 1, 3 to 6) depends only on
+rn, which every window shares, so a flag always covers all 63 windows of an
+update, and the flagged-window count reads 0 or 63.
 
 Response stitching
 ~~~~~~~~~~~~~~~~~~
