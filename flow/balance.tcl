@@ -58,6 +58,55 @@ set block_latencies {}
 foreach name $design_blocks {
   dict set block_latencies $name [block_latency $name]
 }
+
+# Split clock nets over the kit's fanout
+# The builder left the clk_axi root driving 16 branches of an H-tree whose
+# upper levels were too short for buffers (run 7). A tree net with more than
+# eight loads gets them in groups of eight, west to east, each group behind
+# a buffer of the tree's kind at its centre, before the arrivals are read.
+set split 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} continue
+  set driver ""
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver $pin
+    } elseif {[$pin isInputSignal]} {
+      lappend loads $pin
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= 8 || [llength [$net getBTerms]]} continue
+  set loads [lsort -command {apply {{a b} {
+    expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
+  }}} $loads]
+  set count [expr {([llength $loads] + 7) / 8}]
+  for {set group 0} {$group < $count} {incr group} {
+    set members [lrange $loads [expr {$group * [llength $loads] / $count}] [expr {($group + 1) * [llength $loads] / $count - 1}]]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] "clksplit_$split"]
+    set branch [odb::dbNet_create $block "clknet_split_$split"]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    set sx 0
+    set sy 0
+    foreach pin $members {
+      lassign [$pin getAvgXY] found x y
+      incr sx $x
+      incr sy $y
+      $pin disconnect
+      $pin connect $branch
+    }
+    $buffer setLocation [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    incr split
+  }
+  puts "balance: [$net getName] had [llength $loads] loads, now $count"
+}
+if {$split} {
+  detailed_placement -max_displacement {1000 300}
+  estimate_parasitics -placement
+}
 estimate_parasitics -placement
 set leaves [collect_leaves]
 

@@ -70,6 +70,90 @@ proc read_constraints {mode} {
   }
 }
 
+# Free the static test inputs for repair
+# The functional constraints hold scan_en, test_mode and mbist_en by case
+# analysis, and repair leaves a constant net alone, so each of these nets
+# would keep the slew of one driver across the die (4.6 ns at the top's
+# capture memories in run 7). Without an input delay they start no timed
+# path, so repair fixes their slew and load only. Scan enable stays free
+# through hold repair, which then covers the shift paths too. Sign-off's
+# modes hold each of them again.
+proc free_test_ports {} {
+  foreach name {scan_en test_mode mbist_en} {
+    set ports [get_ports -quiet $name]
+    if {[llength $ports]} {
+      unset_case_analysis $ports
+    }
+  }
+}
+
+# Remove chains of repair buffers
+# Setup repair can string rebuffer cells in series on one net and then fail
+# on that path: the top's tree stage in run 7 left 32 in a row (3.7 ns)
+# within 20 um on the recursion. Every repair buffer that drives only
+# another one close beside it is removed, the second too, and the caller
+# repairs again without buffering. Repeaters spaced along a long wire stay.
+proc remove_buffer_chains {} {
+  set near [ord::microns_to_dbu 15.0]
+  set block [ord::get_db_block]
+  set names {}
+  foreach inst [$block getInsts] {
+    if {![string match *rebuffer* [$inst getName]]} continue
+    foreach pin [$inst getITerms] {
+      if {![$pin isOutputSignal]} continue
+      set net [$pin getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads [$load getInst]
+        }
+      }
+      if {[llength $loads] != 1 || ![string match *rebuffer* [[lindex $loads 0] getName]]} continue
+      lassign [$inst getLocation] x0 y0
+      lassign [[lindex $loads 0] getLocation] x1 y1
+      if {abs($x1 - $x0) + abs($y1 - $y0) < $near} {
+        lappend names [$inst getName] [[lindex $loads 0] getName]
+      }
+    }
+  }
+  set names [lsort -unique $names]
+  puts "remove_buffer_chains: [llength $names] repair buffers in chains"
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  return [llength $names]
+}
+
+# Repair setup without chains of buffers
+proc repair_setup {} {
+  repair_timing -setup -max_passes 200
+  if {[remove_buffer_chains]} {
+    repair_design -match_cell_footprint
+    repair_timing -setup -sequence unbuffer,sizeup,swap -max_passes 200
+  }
+}
+
+# Read extracted parasitics at each loaded corner
+# Sign-off times the slow corner at maximum RC and the fast at minimum RC,
+# about 11 to 12% either side of the kit's nominal rules (the sign-off
+# command's help, section timing). The flow extracts once at nominal and
+# reads a copy scaled by 1.12 at the slow corner and 0.88 at the fast.
+set corner_rc {slow 1.12 typ 1.0 fast 0.88}
+proc read_corner_parasitics {spef corners} {
+  global corner_rc
+  foreach corner $corners {
+    set factor [dict get $corner_rc $corner]
+    if {$factor == 1.0} {
+      read_spef -corner $corner $spef
+      continue
+    }
+    set copy [file rootname $spef].$corner.spef
+    puts [exec python3 flow/scale_spef.py $spef $copy $factor]
+    read_spef -corner $corner $copy
+  }
+}
+
 # Write a checkpoint
 proc write_checkpoint {stage} {
   global build

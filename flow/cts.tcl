@@ -4,7 +4,7 @@ source flow/common.tcl
 read_db $build/scan.odb
 read_timing {slow fast}
 read_constraints func
-unset_case_analysis [get_ports scan_en]
+free_test_ports
 set_wire_parasitics
 set_routing_layers -signal $route_layers
 
@@ -77,14 +77,14 @@ if {[info exists balance_clocks]} {
 # only exists once the tree is built.
 set ::clock_tree_built 1
 read_constraints func
-unset_case_analysis [get_ports scan_en]
+free_test_ports
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "cts: setup WNS [format %.3f [worst_slack -max]] ns, hold WNS [format %.3f [worst_slack -min]] ns before repair"
 
 # Repair setup, then hold at both corners
 # The scan enable stays free, so hold repair also covers the shift paths.
-repair_timing -setup -max_passes 200
+repair_setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement {1000 300}
 optimize_mirroring

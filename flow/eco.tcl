@@ -5,17 +5,22 @@ read_db $build/route.odb
 read_timing {slow fast}
 set ::clock_tree_built 1
 read_constraints func
-unset_case_analysis [get_ports scan_en]
+free_test_ports
 set_propagated_clock [all_clocks]
 set_wire_parasitics
 set_routing_layers -signal $route_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+if {[info exists route_region_adjustments]} {
+  foreach {box layer adjustment} $route_region_adjustments {
+    set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
+  }
+}
 set block [ord::get_db_block]
 
 # Time the routed design on its extracted parasitics
-read_spef $build/route.spef
+read_corner_parasitics $build/route.spef {slow fast}
 proc report_slack {label} {
   foreach corner {slow fast} {
     puts "eco: $label, $corner corner setup WNS [format %.3f [worst_slack -corner $corner -max]] ns, hold WNS [format %.3f [worst_slack -corner $corner -min]] ns"
@@ -23,26 +28,50 @@ proc report_slack {label} {
 }
 report_slack "before repair"
 
-# Note every cell's place and master
+# Note every cell's place and master, and every net's pins
+proc net_pins {net} {
+  set pins {}
+  foreach pin [$net getITerms] {
+    lappend pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
 
 # Repair on the extracted parasitics
 # Slew and load come first, since routed nets on the SRAM pins exceed the
-# macros' limits. The hold margin covers the 20 ps by which sign-off's
+# macros' limits. Repair estimates the wires anew, which read 64 fF on the lag
+# memory's outputs where the extraction at maximum RC read 87.6, so it works
+# to 80% of each load limit and 90% of each slew limit. The hold margin covers the 20 ps by which sign-off's
 # extraction at the fast corner read less than the flow's.
 set eco_hold_margin 0.06
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 20
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
-repair_timing -setup -max_passes 200
+repair_setup
 detailed_placement -max_displacement {200 60}
 check_placement -verbose -report_file_name $build/reports/eco_legal.rpt
 
-# Free the wires of every net on a new, moved or resized cell
+# Free the wires of every net on a new, moved or resized cell, and of every
+# net whose pins changed (a removed buffer joins two nets, a pin swap
+# exchanges two)
 set touched {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
@@ -93,7 +122,7 @@ write_db $build/eco.tmp.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco.spef
-read_spef $build/eco.spef
+read_corner_parasitics $build/eco.spef {slow fast}
 report_slack "after repair"
 set summary [open $build/reports/eco_summary.txt w]
 foreach corner {slow fast} {

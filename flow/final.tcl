@@ -48,7 +48,7 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
-read_spef $build/final.spef
+read_corner_parasitics $build/final.spef {slow fast}
 set summary [open $build/reports/final_summary.txt w]
 foreach corner {slow fast} {
   set setup [worst_slack -corner $corner -max]

@@ -97,5 +97,20 @@ foreach inst [concat $capture_buffers [list $window_macro $response_macro]] {
 }
 create_blockage -region [list $margin_x $south_top $core_right $core_top]
 
+# Keep the channels between the capture strips for their collars and wires
+# Left open, the channels filled with capture logic, whose nets then crossed
+# the strips on Metal5, the only layer free over them, and global routing
+# overflowed there (run 7). Each channel west of another strip keeps a
+# column beside its strip's pins for that strip's collar, and the rest is
+# left to routing. The last strip's channel opens onto the core.
+for {set strip 0} {$strip < [llength $capture_buffers] - 1} {incr strip} {
+  set box [[lindex $capture_buffers $strip] getBBox]
+  set next [[lindex $capture_buffers [expr {$strip + 1}]] getBBox]
+  set x0 [expr {[ord::dbu_to_microns [$box xMax]] + $macro_pin_halo + $collar_column}]
+  set x1 [expr {[ord::dbu_to_microns [$next xMin]] - $macro_halo}]
+  set y1 [expr {[ord::dbu_to_microns [$box yMax]] + $macro_halo}]
+  create_blockage -region [list $x0 $margin_y $x1 $y1]
+}
+
 # Place the pins
 source flow/pins_pitaya_erl.tcl

@@ -8,11 +8,13 @@ foreach inst [$block getInsts] {
     RM_IHPSG13_1P_64x64_* { set pins_left [ord::dbu_to_microns [[$inst getBBox] xMax]] }
     RM_IHPSG13_1P_256x64_* { set pins_right [ord::dbu_to_microns [[$inst getBBox] xMin]] }
     erl_corr { set south_top [expr {[ord::dbu_to_microns [[$inst getBBox] yMin]] - $partition_channel}] }
+    RM_IHPSG13_1P_256x48_* { set capture_top [expr {[ord::dbu_to_microns [[$inst getBBox] yMax]] + $macro_halo}] }
   }
 }
 set margin_y [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 
-# Put the capture port on the west edge and the rest on the south edge
+# Put the capture port on the west edge above the capture strips, and the
+# rest on the south edge
 set capture_pins {}
 set south_pins {}
 foreach port [$block getBTerms] {
@@ -23,6 +25,62 @@ foreach port [$block getBTerms] {
     lappend south_pins [$port getName]
   }
 }
-set_io_pin_constraint -pin_names $capture_pins -region left:$margin_y-$south_top
+set_io_pin_constraint -pin_names $capture_pins -region left:$capture_top-$south_top
 set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$pins_left + $macro_halo}]-[expr {$pins_right - $macro_halo}]
 place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_south -min_distance 2 -min_distance_in_tracks
+
+# Fix each capture memory's read registers beside its pins
+# Left to the placer, one memory's read registers went east of the next
+# strip, and their wires from the memory crossed that strip on Metal5 at
+# the height of the registers, where global routing overflowed (run 7 and
+# the trials of run 8). Each register that the memory's outputs drive is
+# fixed in the collar column east of its strip, one to a row, at the height
+# of its pin, so that the wires across the strips spread over their height.
+# The registers are placed once, before timing-driven placement.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set fixed 0
+foreach macro [$block getInsts] {
+  if {![string match RM_IHPSG13_1P_256x48_* [[$macro getMaster] getName]]} continue
+  set targets {}
+  foreach pin [$macro getITerms] {
+    if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+    lassign [$pin getAvgXY] found px py
+    foreach load [[$pin getNet] getITerms] {
+      set inst [$load getInst]
+      if {$inst ne $macro && [[$inst getMaster] isSequential] && [$inst getPlacementStatus] ne "FIRM"} {
+        dict set targets [$inst getName] [list $py $inst]
+      }
+    }
+  }
+  set box [$macro getBBox]
+  set x [expr {[$box xMax] + [ord::microns_to_dbu [expr {$macro_pin_halo + 1.0}]]}]
+  set rows {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] <= $x && [$row_box xMax] > $x + [ord::microns_to_dbu 12.0] && [$row_box yMin] >= [$box yMin] && [$row_box yMax] <= [$box yMax]} {
+      lappend rows [list [$row_box yMin] $row]
+    }
+  }
+  set rows [lsort -integer -index 0 $rows]
+  set next 0
+  foreach entry [lsort -integer -index 0 [dict values $targets]] {
+    lassign $entry py inst
+    while {$next < [llength $rows] - 1 && [lindex $rows [expr {$next + 1}] 0] <= $py} {
+      incr next
+    }
+    if {$next >= [llength $rows]} {
+      error "no row left beside [$macro getName] for [$inst getName]"
+    }
+    lassign [lindex $rows $next] row_y row
+    set origin [lindex [$row getOrigin] 0]
+    set sx [expr {$origin + (($x - $origin + $site_width - 1) / $site_width) * $site_width}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $sx $row_y
+    $inst setPlacementStatus FIRM
+    incr fixed
+    incr next
+  }
+}
+if {$fixed} {
+  puts "pins: $fixed capture read registers fixed beside their memories' pins"
+}

@@ -15,6 +15,7 @@ global_placement -timing_driven -density $place_density
 
 # Repair slew, load and setup
 estimate_parasitics -placement
+free_test_ports
 repair_design -match_cell_footprint
 puts "place: setup WNS [format %.3f [worst_slack -max]] ns before repair"
 repair_timing -setup -sequence unbuffer,sizeup,swap -max_passes 200

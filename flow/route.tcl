@@ -5,7 +5,7 @@ read_db $build/cts.odb
 read_timing {slow fast}
 set ::clock_tree_built 1
 read_constraints func
-unset_case_analysis [get_ports scan_en]
+free_test_ports
 set_propagated_clock [all_clocks]
 set_wire_parasitics
 set_routing_layers -signal $route_layers
@@ -15,6 +15,11 @@ set_routing_layers -signal $route_layers
 # routing, so that detailed routing has room around the pins.
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
+}
+if {[info exists route_region_adjustments]} {
+  foreach {box layer adjustment} $route_region_adjustments {
+    set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
+  }
 }
 
 # Protect the gates behind hardened block pins
@@ -43,7 +48,7 @@ estimate_parasitics -global_routing
 puts "route: setup WNS [format %.3f [worst_slack -max]] ns, hold WNS [format %.3f [worst_slack -min]] ns before repair"
 global_route -start_incremental
 repair_design -match_cell_footprint
-repair_timing -setup -max_passes 200
+repair_setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement {1000 300}
 source flow/spares.tcl
@@ -121,7 +126,7 @@ write_db $build/route.tmp.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/route.spef
-read_spef $build/route.spef
+read_corner_parasitics $build/route.spef {slow fast}
 report_checks -corner slow -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3 >> $report
 report_checks -corner fast -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3 >> $report
 foreach corner {slow fast} {

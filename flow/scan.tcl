@@ -100,6 +100,9 @@ if {[llength [$tied getITerms]] == [llength $ties]} {
 # Synthesis ties each constant from one cell, whose net then reaches hundreds
 # of flop and SRAM pins with a slew that repair leaves alone, since the net is
 # constant. Neighbouring pins are taken in groups, each from a tie cell of its own.
+# Each macro pin gets a tie cell to itself: a shared net would run along the
+# macro's pin row, where global routing has no track (the window memory's
+# tied pins in run 7).
 proc pin_xy {pin} {
   lassign [$pin getAvgXY] found x y
   if {!$found} {
@@ -114,18 +117,24 @@ foreach tie [$block getInsts] {
   set net [$output getNet]
   if {$net eq "NULL"} continue
   set keyed {}
+  set groups {}
   foreach pin [$net getITerms] {
-    if {[$pin isInputSignal]} {
+    if {![$pin isInputSignal]} continue
+    if {[[[$pin getInst] getMaster] isBlock]} {
+      lappend groups [list $pin]
+    } else {
       lassign [pin_xy $pin] x y
       lappend keyed [list [expr {int([um $y] / $scan_row_bin)}] $x $pin]
     }
   }
   set loads [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
-  for {set first $tie_fanout} {$first < [llength $loads]} {incr first $tie_fanout} {
+  for {set first 0} {$first < [llength $loads]} {incr first $tie_fanout} {
+    lappend groups [lrange $loads $first [expr {$first + $tie_fanout - 1}]]
+  }
+  foreach group [lrange $groups 1 end] {
     set copy [odb::dbInst_create $block [$tie getMaster] "[$tie getName]_split$split"]
     set copy_net [odb::dbNet_create $block "[$net getName]_split$split"]
     [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
-    set group [lrange $loads $first [expr {$first + $tie_fanout - 1}]]
     foreach pin $group {
       $pin disconnect
       $pin connect $copy_net
@@ -135,7 +144,7 @@ foreach tie [$block getInsts] {
     incr split
   }
 }
-puts "scan: $split tie cells added, one for every $tie_fanout tied pins"
+puts "scan: $split tie cells added, one for every $tie_fanout tied cell pins and one for each tied macro pin"
 
 # Find each flop's clock port
 # The clock net is traced back through buffers and clock gates.
@@ -226,13 +235,19 @@ dict for {clock insts} $domains {
 
     # Keep a synchronizer's first stage off the chain's end
     # That stage can go metastable, and the crossing check fails a chain
-    # output that it drives.
+    # output that it drives. A register that already drives a port stays
+    # off the end too, since the scan output would then share its net, and
+    # the netlist would join the two ports by an assign.
+    proc drives_port {inst} {
+      set net [[$inst findITerm Q] getNet]
+      return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
+    }
     set end [expr {[llength $order] - 1}]
-    while {$end >= 0 && [regexp $scan_end_forbidden [[lindex $order $end] getName]]} {
+    while {$end >= 0 && ([regexp $scan_end_forbidden [[lindex $order $end] getName]] || [drives_port [lindex $order $end]])} {
       incr end -1
     }
     if {$end < 0} {
-      error "a $clock chain holds only synchronizer stages"
+      error "a $clock chain holds only synchronizer stages and port registers"
     }
     set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
     lappend placed_orders [list [x_of [lindex $column 0]] $clock $order]
@@ -277,7 +292,7 @@ foreach order $orders {
 # shift paths, which sign-off's shift mode holds by case analysis.
 read_timing slow
 read_constraints func
-unset_case_analysis [get_ports scan_en]
+free_test_ports
 set_wire_parasitics
 set_routing_layers -signal $route_layers
 

@@ -45,6 +45,14 @@ foreach block $design_blocks {
 # Booth multipliers and Kogge-Stone carry trees keep the lanes' multiply
 # and accumulate inside one cycle at the slow corner.
 set synth_args [list -top $design_top -booth -extra-map +/choices/kogge-stone.v]
+
+# Keep each array word a register of its own
+# The memory passes would join neighbouring words of a register array into
+# one wider word (the partition's 12-bit tap[0] to tap[9] became five 24-bit
+# words), and the registers then lose the names that equivalence pairs them by.
+yosys proc
+opt_clean
+memory -nowiden
 synth {*}$synth_args -run :fine
 opt -purge
 synth {*}$synth_args -run fine:check

@@ -29,7 +29,7 @@ if {$source eq "final"} {
   set ::clock_tree_built 1
   read_sdc $views/func_undriven.sdc
   set_propagated_clock [all_clocks]
-  read_spef $build/final.spef
+  read_corner_parasitics $build/final.spef $corner
 } else {
   read_sdc $views/func_undriven.sdc
   set_wire_rc -clock -resistance 0.0 -capacitance 0.0

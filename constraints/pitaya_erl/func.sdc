@@ -30,6 +30,13 @@ set_case_analysis 0 [get_ports scan_en]
 # Hold BIST off, since its enable is static and changes only in reset
 set_case_analysis 0 [get_ports mbist_en]
 
+# Give test_mode a delay of half the period
+# The case analysis above holds it in this mode. Layout repair frees it so
+# that its net gets buffers, and the clock gates' test enables would then be
+# endpoints without a constraint. It is static, so half a period keeps both
+# checks at those gates far from binding.
+set_input_delay -clock clk 3.57 [get_ports test_mode]
+
 # Port drive and load
 set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
 set_load 0.010 [all_outputs]

@@ -24,6 +24,9 @@ set macro_pin_halo 20.0
 # The capture strips' pins face 120 um channels, since each strip's 270 pins
 # leave through its channel. Channels of 20 and 60 um overflowed there.
 set macro_channel 120.0
+# Of each channel between two strips, a column this wide beside the pins
+# takes the strip's collar, and the rest is kept for routing.
+set collar_column 30.0
 set pin_layer_south Metal2
 set pin_layer_side Metal3
 
@@ -87,5 +90,9 @@ set balance_buffer_step 0.1
 # The top has fewer pins per area than the partition, and the capture strips
 # leave only Metal5 free over them, so the lower layers keep more tracks.
 set route_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+# Over the capture strips Metal5 is the only free layer and has no pins to
+# reach, so global routing keeps none of its tracks back there. The box
+# covers the four strips and their channels.
+set route_region_adjustments {{9.6 11.34 960.0 620.0} Metal5 0.0}
 set route_slack_floor -0.2
 set antenna_diode sg13g2_antennanp
