@@ -36,7 +36,8 @@ place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_south -min_distanc
 # the trials of run 8). Each register that the memory's outputs drive is
 # fixed in the collar column east of its strip, one to a row, at the height
 # of its pin, so that the wires across the strips spread over their height.
-# The registers are placed once, before timing-driven placement.
+# The floorplan fixes them before placement. Scan swaps each for a scan
+# flop, which is fixed again, and its neighbours are then legalized round it.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set fixed 0
 foreach macro [$block getInsts] {
@@ -83,4 +84,14 @@ foreach macro [$block getInsts] {
 }
 if {$fixed} {
   puts "pins: $fixed capture read registers fixed beside their memories' pins"
+  set placed 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      set placed 1
+      break
+    }
+  }
+  if {$placed} {
+    detailed_placement -max_displacement {1000 300}
+  }
 }
