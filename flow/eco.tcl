@@ -12,11 +12,6 @@ set_routing_layers -signal $route_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-if {[info exists route_region_adjustments]} {
-  foreach {box layer adjustment} $route_region_adjustments {
-    set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
-  }
-}
 set block [ord::get_db_block]
 
 # Time the routed design on its extracted parasitics

@@ -32,9 +32,12 @@ define_pdn_grid -name partition -macro -instances $partitions -halo 1.0
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 # Turned SRAMs
-# Their Metal4 supply pins run east to west under the TopMetal1 straps.
+# Their Metal4 supply pins run east to west under the TopMetal1 straps. Each
+# crossing takes one row of cuts, since full via stacks left Metal5 without
+# a free track in the straps' columns over the strips, which every wire
+# across a strip must pass, and global routing overflowed there (run 9).
 define_pdn_grid -name turned_sram -macro -instances $turned -halo 2.0
-add_pdn_connect -grid turned_sram -layers {Metal4 TopMetal1}
+add_pdn_connect -grid turned_sram -layers {Metal4 TopMetal1} -max_rows 1
 
 # SRAMs along the south edge
 # Their Metal4 supply pins run north to south, so Metal5 stripes over each

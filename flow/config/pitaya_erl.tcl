@@ -89,10 +89,9 @@ set balance_buffer_step 0.1
 # Routing
 # The top has fewer pins per area than the partition, and the capture strips
 # leave only Metal5 free over them, so the lower layers keep more tracks.
-set route_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
-# Over the capture strips Metal5 is the only free layer and has no pins to
-# reach, so global routing keeps none of its tracks back there. The box
-# covers the four strips and their channels.
-set route_region_adjustments {{9.6 11.34 960.0 620.0} Metal5 0.0}
+# Metal5 carries no pins at this level and is the only layer free over the
+# capture strips, so global routing keeps none of its tracks back. With 15%
+# kept back, 32 edges overflowed over the strips (run 9).
+set route_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.0}
 set route_slack_floor -0.2
 set antenna_diode sg13g2_antennanp
