@@ -30,4 +30,13 @@ Run   Level                       Stage         WNS (ns)   TNS (ns)   Hold    Ov
 7b    pitaya_erl (balanced tree)  clock tree    -0.476     -3.178     -0.062  n/a       n/a    n/a                  r07_top_tree_congestion.rst
 7c    pitaya_erl (900 um, 60 um)  global route  -1.153     n/a        -1.174  2,602     n/a    n/a                  r07_top_tree_congestion.rst
 7d    pitaya_erl (900, 120 um)    global route  -2.982     n/a        -0.257  365       n/a    n/a                  r07_top_tree_congestion.rst
+8a    erl_corr (max RC)           routed        +0.069     0.000      -0.029  0         0      n/a                  r08_partition_max_rc.rst
+8b    erl_corr (max RC)           ECO           -0.131     n/a        -0.001  0         0      n/a                  r08_partition_max_rc.rst
+8c    erl_corr (sign-off run)     sign-off      -0.131     -0.222     +0.002  n/a       0      242,378              r08_partition_max_rc.rst
+9a    pitaya_erl (registers)      global route  n/a        n/a        n/a     241       n/a    n/a                  r09_top_capture_strips.rst
+9b    pitaya_erl (channels)       global route  -2.335     n/a        -0.735  145       n/a    n/a                  r09_top_capture_strips.rst
+9c    pitaya_erl (split, chains)  clock tree    -0.580     -11.444    -0.083  n/a       n/a    n/a                  r09_top_capture_strips.rst
+9d    pitaya_erl (full vias)      global route  -0.964     n/a        -0.985  87        n/a    n/a                  r09_top_capture_strips.rst
+9e    pitaya_erl (one cut row)    global route  -1.146     n/a        -0.790  37        n/a    n/a                  r09_top_capture_strips.rst
+9f    pitaya_erl (Metal5 0%)      global route  n/a        n/a        n/a     3         n/a    n/a                  r09_top_capture_strips.rst
 ====  ==========================  ============  =========  =========  ======  ========  =====  ===================  ================================

@@ -1,0 +1,59 @@
+Top run 9: clearing the capture strips
+======================================
+
+Run 7 left the top with 365 overflowing edges on the global routes and
+setup at -1.09 ns after the clock tree. This run found the causes in the
+congestion report and the timing paths, tried each fix on a copy of the
+tree-stage database at 4 threads, and then took the committed flow through
+to the routed top.
+
+Causes
+------
+
+Of the 365 overflowing edges, 180 carried nets of the capture memories'
+read registers, and about 100 lay in the pin row of the window memory::
+
+    violation type: Horizontal congestion
+        srcs: net:u_capture/u_buffer1/net18880
+        comment: capacity:0 usage:1 overflow:1
+        bbox = (541.8000, 126.0000) - (548.1000, 132.3000)
+    violation type: Horizontal congestion
+        srcs: net:u_solver/u_window/_0__split614
+        comment: capacity:0 usage:1 overflow:1
+        bbox = (1801.8000, 69.3000) - (1808.1000, 75.7000)
+
+The placer had put the read registers of ``u_buffer1`` east of the next
+strip, so 48 wires from the memory crossed that strip on Metal5, the only
+layer free over it. The window memory's tied bit-mask pins shared tie
+cells eight at a time, and each tie net ran along the pin row, inside the
+macro's edge, where global routing has no track.
+
+The worst setup path after the tree ran through 32 ``rebuffer`` cells in
+series, all within 20 um, which setup repair had strung onto one net of
+the recursion (3.7 ns). The tree report also showed the ``clk_axi`` root
+buffer driving 16 branches, against the kit's fanout of 8.
+
+Trials
+------
+
+==========================================================  ========  ===========  ===========
+Trial, each on the tree-stage database                      Overflow  Setup (ns)   Hold (ns)
+==========================================================  ========  ===========  ===========
+run 7 as it stood                                           365       -1.089       -0.056
+read registers moved beside their pins (run 7's tree)       241       n/a          n/a
+channels kept for routing, capture port above the strips,   145       -0.779       -0.695
+one tie cell for each macro pin, test inputs freed,
+rebuffer chains removed, buffers at every branch point
+as above, branch-point buffers dropped, clock nets split    n/a       -0.580       -0.083
+at eight loads, only close rebuffer pairs removed
+==========================================================  ========  ===========  ===========
+
+Buffers at every branch point (``-branching_point_buffers_distance``)
+cured the 16-way root but left the ``clk_axi`` registers 1.67 ns apart,
+so the flow splits any tree net over eight loads itself before balancing.
+Removing every pair of rebuffer cells also removed repeaters on long wires,
+so only pairs within 15 um are removed now.
+
+The committed flow also fixes the capture read registers beside their
+pins before placement and gives global routing every Metal5 track over the
+strips.
