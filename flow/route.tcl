@@ -43,7 +43,9 @@ estimate_parasitics -global_routing
 puts "route: setup WNS [format %.3f [worst_slack -max]] ns, hold WNS [format %.3f [worst_slack -min]] ns before repair"
 global_route -start_incremental -allow_congestion
 repair_design -match_cell_footprint
-repair_setup
+if {![info exists route_repair_setup] || $route_repair_setup} {
+  repair_setup
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement {1000 300}
 source flow/spares.tcl
@@ -89,7 +91,8 @@ write_checkpoint global_route
 # below zero as hold before the ECO takes over on the extracted routes.
 set setup [worst_slack -corner slow -max]
 set hold [worst_slack -corner fast -min]
-if {$overflow > 20 || $setup < 3 * $route_slack_floor || $hold < $route_slack_floor} {
+set setup_floor [expr {[info exists route_setup_floor] ? $route_setup_floor : 3 * $route_slack_floor}]
+if {$overflow > 20 || $setup < $setup_floor || $hold < $route_slack_floor} {
   close $summary
   error "global route overflow $overflow, setup WNS [format %.3f $setup] ns, hold WNS [format %.3f $hold] ns: no detailed route"
 }

@@ -57,3 +57,41 @@ so only pairs within 15 um are removed now.
 The committed flow also fixes the capture read registers beside their
 pins before placement and gives global routing every Metal5 track over the
 strips.
+
+Committed flow
+--------------
+
+``make pitaya_erl-final`` at 8 threads. Placement read setup -0.056 ns,
+and scan fixed the 192 capture read registers again beside their pins.
+After the tree::
+
+    balance: clknet_0_clk_axi had 16 loads, now 2
+    balance: sink arrivals 1.783 to 4.570 ns, middle 90% 3.998 to 4.396 ns
+    remove_buffer_chains: 101 repair buffers in chains
+    cts: slow corner setup WNS -0.477 ns, TNS -7.511 ns, hold WNS -0.331 ns
+    cts: fast corner setup WNS 1.969 ns, TNS 0.000 ns, hold WNS -0.109 ns
+
+The slow-corner hold miss is on ``clk`` to ``clk_axi`` paths into
+``s_axi_rdata``, whose leaf the balancing delayed to 5.08 ns against a target
+of 4.11 ns. Hold repair on the global routes takes it up.
+
+=============================================  ========  ===========
+Global routes                                  Overflow  Setup (ns)
+=============================================  ========  ===========
+full via stacks over the strips, Metal5 15%    87        -0.964
+one row of cuts, Metal5 15%                    37        -1.146
+one row of cuts, Metal5 15%, no region rule    32        n/a
+one row of cuts, Metal5 0%                     5         -1.779
+=============================================  ========  ===========
+
+Setup is read on the global routes before repair. With Metal5 kept back by
+0%, more wires take Metal5 and read slower on the global estimate. The
+overflowing edges are all in the columns of the TopMetal1 straps over the
+third and fourth strips or beside them.
+
+Incremental global routing inside repair stopped on GRT-0232 while those 5
+edges stood, so it now runs with ``-allow_congestion``. Repair of slew and
+load on the global routes took 10 minutes and brought setup to -0.841 ns,
+and setup repair then ran 30 minutes without finishing its first pass. The
+top's route stage now repairs setup only in the ECO, on the extracted
+routes.

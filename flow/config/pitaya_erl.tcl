@@ -94,4 +94,10 @@ set balance_buffer_step 0.1
 # kept back, 32 edges overflowed over the strips (run 9).
 set route_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.0}
 set route_slack_floor -0.2
+# Setup repair on the global routes ran for over 30 minutes at this size
+# without finishing its first pass (run 9), so this first pass of the top
+# repairs setup only in the ECO on the extracted routes, and routes in
+# detail at setup down to -2 ns on the global routes.
+set route_repair_setup 0
+set route_setup_floor -2.0
 set antenna_diode sg13g2_antennanp

@@ -9,13 +9,14 @@ normal equations of 63 half-overlapping windows by Levinson recursion, and sends
 
 ![Placed top level: four partitions along the north edge, capture strips at the west end, window and response memories on the south edge](doc/place_top.png)
 
-The design is **not signed off**. The partition `erl_corr` is routed to a filled GDS and has a complete
-sign-off run whose only misses are the three in `signoff/pending`. The top is scanned, its clock tree is built and balanced, and it is
-globally routed, but global routing still overflows on 365 edges around the capture strips, so the top has
-no detailed routing, GDS or full sign-off run yet. RTL freeze is declared at commit 013c768 (see
-`doc/plan.rst`, section RTL freeze). Figures below come from the runs named beside them, on the flow of commit
-71c78af, where `bash .ci/run` passed on a fresh clone with an empty HOME in 14 min 20 s (7 passed, 0 failed).
-The commits after it change only documents.
+The design is **not signed off**. The partition `erl_corr` is routed to a filled GDS and its sign-off run
+(run 8) is OPEN on two items, setup and electrical, both on the lag memory's read path plus unbuffered ports,
+each listed in `signoff/pending`. The top is scanned, its clock tree is built and balanced, and its global
+routes overflow on 5 edges over the capture strips (365 in run 7). The top's detailed routing, ECO, GDS and
+sign-off run are not complete (see the top rows below). RTL freeze is declared at commit 013c768 (see
+`doc/plan.rst`, section RTL freeze), and the RTL has not changed since. Figures below come from the runs
+named beside them. `bash .ci/run` passed on a fresh clone with an empty HOME at commit f038705 in 24 min 55 s
+with 6 cores (7 passed, 0 failed).
 
 ## Targets and results
 
@@ -26,21 +27,21 @@ The commits after it change only documents.
 | Bench against the model | every run passes | 8 of 8 runs, RTL and both netlists of the partition | `signoff run signoff/erl_corr.toml` (bench, gatesim) |
 | Mutants | 85% and 70% caught | 86.7% and 85.0% (partition run) | `signoff run signoff/erl_corr.toml` |
 | Coverage | 90% of lines and branches | 98.8% and 97.9% | `signoff run signoff/erl_corr.toml`, also in CI |
-| Cells per partition | 15,000 planned, 30,000 at most | 13,646 logic cells (14,242 synthesized) | partition sign-off run |
-| Cells in the top's own logic | 16,000 planned | 42,628 (size check passes, 46,367 with buffers) | `make pitaya_erl-synth`, CI |
-| Partition setup, signed off | slack not negative | -0.318 ns at the slow corner, max RC (12 endpoints); flow's own extraction -0.084 ns | partition sign-off run, runs/r06_partition_final.rst |
-| Partition hold, signed off | slack not negative | +0.053 ns (fast corner) | partition sign-off run |
-| Partition clock | built tree | 1.354 ns latency, 0.188 ns skew, 60 ps slew | partition sign-off run |
-| Partition DRC, LVS, antennas | clean, no waiver | DRC with density, LVS, routing and antenna pass | partition sign-off run |
-| Partition power and IR drop | 0.64% drop | 29.2 mW over the peak window, 0.046% (0.55 mV) | partition sign-off run |
-| Partition utilization | 54% | 51.9% | `make check-physical-erl_corr` |
-| Decap | at least 8% of cell area | 8.97% in the partition; top not measured | `make check-physical-erl_corr` |
-| Spare groups | 1% of cell area, within 150 um | 2.22%, worst row point 122.8 um (44 groups) in the partition; top not measured | `make check-physical-erl_corr` |
-| Scan chains | at most 400 flops | partition 344 and 345, shifted clean; top 283, 147 and 14 of 387 or 388, shifted clean through all 32 chains on the netlist of the clock-tree stage | `make scan-sim-erl_corr`, `scripts/scan_shift/run.sh` |
+| Cells per partition | 15,000 planned, 30,000 at most | 13,588 logic cells (14,180 synthesized) | partition sign-off run 8 |
+| Cells in the top's own logic | 16,000 planned | 42,604 (46,457 with buffers) | `make pitaya_erl-synth`, CI |
+| Partition setup, signed off | slack not negative | -0.131 ns at the slow corner, max RC (2 endpoints, lag memory read path); the flow reads the same | partition sign-off run 8, runs/r08_partition_max_rc.rst |
+| Partition hold, signed off | slack not negative | +0.002 ns (fast corner) | partition sign-off run 8 |
+| Partition clock | built tree | 1.358 ns latency, 0.185 ns skew, 56 ps slew | partition sign-off run 8 |
+| Partition DRC, LVS, antennas | clean, no waiver | DRC with density, LVS, routing and antenna pass | partition sign-off run 8 |
+| Partition power and IR drop | 0.64% drop | 29.2 mW over the peak window, 0.045% (0.54 mV) | partition sign-off run 8 |
+| Partition utilization | 54% | 52.2% | `make check-physical-erl_corr` on run 8 |
+| Decap | at least 8% of cell area | 9.01% in the partition; top not measured | `make check-physical-erl_corr` on run 8 |
+| Spare groups | 1% of cell area, within 150 um | 2.21%, worst row point 122.8 um (44 groups) in the partition; top not measured | `make check-physical-erl_corr` on run 8 |
+| Scan chains | at most 400 flops | partition 344 and 345, shifted clean on run 8; top 283, 147 and 14 of 387 or 388, shifted clean through all 32 chains on the clock-tree netlist of run 7 | `make scan-sim-erl_corr`, `scripts/scan_shift/run.sh` |
 | Reset in four states | no control output unknown | 13 control outputs known after reset, on the top netlist of the clock-tree stage and on RTL | `scripts/reset_sim/run.sh` |
 | Idle power | under 15% of full load | 3.5% (5.16 of 145.6 mW), an estimate on the synthesized netlists without tree or parasitics | `scripts/idle_power/idle_power.sh -s` |
-| Top global route | no overflow | 365 edges, around the capture strips | `make pitaya_erl-route`, runs/r07_top_tree_congestion.rst |
-| Top clock tree | registers at ports near the mean | 90% of sinks within 3.98 to 4.24 ns after balancing (slow corner) | `make pitaya_erl-cts`, runs/r07_top_tree_congestion.rst |
+| Top global route | no overflow | 5 edges over the capture strips (365 in run 7) | `make pitaya_erl-route`, runs/r09_top_capture_strips.rst |
+| Top clock tree | registers at ports near the mean | 90% of sinks within 4.00 to 4.40 ns after balancing (slow corner); setup -0.477 ns, hold -0.331 ns after the tree | `make pitaya_erl-cts`, runs/r09_top_capture_strips.rst |
 | Static IR drop, top | 0.96% | not run | open |
 | Flat timing | slack not negative | not run: the top has no final netlist | open |
 
@@ -53,21 +54,21 @@ flat timing, idle power, decap, spares and utilization), each seen to fail on a 
 
 Open (each miss of the partition's sign-off run stands in `signoff/pending`, and so do the misses that the
 project's own checks found, under keys of the form `own:LEVEL:ITEM`):
-- Partition setup at sign-off's maximum RC, -0.318 ns on 12 lane endpoints. The flow extracts nominal RC and
-  reads -0.084 ns, so its repair stops short.
-- The lag memory's output pins carry up to 87.6 fF against the macro's 64 fF, and two of its inputs have
-  slew of 0.613 ns against 0.595 ns.
-- The `rtl` check pairs registers by name, and synthesis packed pairs of the 10-entry `tap` array into
-  24-bit words, so 48 registers pair with the wrong RTL registers. The final netlist is proved equal to the
-  synthesized one (`equiv`).
-- Partition utilization is 51.9% against the planned 54%, because the cells grew 25% from synthesis where
-  33% was allowed.
-- Flat timing will fail on the partition's netlist as written: chain 3 ends on the register that also drives
-  `lag_rd_data[41]`, so `scan_out[3]` is an assign of that port, and the flat link leaves the driver without
-  parasitics.
-- The top: global routing overflows on 365 edges over the capture strips, and setup read -2.98 ns on the
-  global routes before repair, so detailed routing, the ECO, fill, GDS, the top's sign-off run, flat timing,
-  idle power on the final netlists and the top's decap and spare figures are still to come.
+- Partition setup, -0.131 ns on 2 endpoints at the slow corner (maximum RC), from the lag memory's outputs to
+  its read registers, and the lag memory's `A_DOUT[29]` drives 77.1 fF against the macro's 64 fF. The read
+  registers stand too far from the memory's pins.
+- No port is buffered at either level, and sign-off's `port_buffers` item fails 59 partition ports.
+- The flow's ECO times the nets that repair adds without wire estimates, so its buffers read faster than they
+  are. It cost the partition 0.2 ns of setup in run 8. A fix for this and for the two items above is on the
+  branch `partition-next`, tried once on the partition and not yet signed off (its trial failed LVS on
+  macro-edge faults not yet understood).
+- Partition utilization is 52.2% against the planned 54%.
+- Partition hold passes by 2 ps only.
+- The top: detailed routing, the ECO, fill, GDS and the top's sign-off run, flat timing, idle power on the
+  final netlists, the top's scan and reset simulations on the final netlist, and the top's decap and spare
+  figures are still to come. Setup repair on the top's global routes did not finish a pass in 30 minutes, so
+  the top repairs setup only in its ECO, and its global routes keep 5 overflowing edges over the capture
+  strips, which detailed routing must clear.
 - Seven mutants survive at each level within the bars; see `tb/README.md`.
 
 ## Build and test
