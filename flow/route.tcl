@@ -41,6 +41,9 @@ puts "route: global route overflow $overflow"
 # the tree stage's margin is gone here and is restored before detailed routing.
 estimate_parasitics -global_routing
 puts "route: setup WNS [format %.3f [worst_slack -max]] ns, hold WNS [format %.3f [worst_slack -min]] ns before repair"
+# Both ends of incremental routing carry on over congestion, since the top's
+# global routes keep a few overflowing edges (GRT-0232 stopped the stage
+# at either end in run 9).
 global_route -start_incremental -allow_congestion
 repair_design -match_cell_footprint
 if {![info exists route_repair_setup] || $route_repair_setup} {
@@ -49,7 +52,7 @@ if {![info exists route_repair_setup] || $route_repair_setup} {
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement {1000 300}
 source flow/spares.tcl
-global_route -end_incremental -congestion_report_file $build/reports/route_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/route_congestion.rpt
 
 # Protect gates from antennas
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 10

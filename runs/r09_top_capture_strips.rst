@@ -95,3 +95,25 @@ load on the global routes took 10 minutes and brought setup to -0.841 ns,
 and setup repair then ran 30 minutes without finishing its first pass. The
 top's route stage now repairs setup only in the ECO, on the extracted
 routes.
+
+With setup repair left out, slew and load repair on the global routes took
+10 minutes and hold repair 5 (hold -0.804 ns before it, on scan paths
+into the capture read registers). Spare groups went in (167 groups, 1,503
+cells, 20,301 um2). The incremental global route that closes the repairs
+then ran 20 minutes and stopped on the same congestion::
+
+    spares: 167 groups, 1503 cells, 20301 um2
+    [ERROR GRT-0232] Routing congestion too high.
+    Error: route.tcl, 52 GRT-0232
+
+That end of incremental routing now also carries on over congestion. The top
+has no detailed routing from this run.
+
+Stage databases
+---------------
+
+When the settings file changed only in routing settings, which no earlier
+stage reads, the top's stage stamps up to the tree were renewed by hand and
+their databases kept. The partition's route and ECO stages, rerun from the
+committed flow after such a change, gave byte-identical databases and
+views.

@@ -12,8 +12,9 @@ normal equations of 63 half-overlapping windows by Levinson recursion, and sends
 The design is **not signed off**. The partition `erl_corr` is routed to a filled GDS and its sign-off run
 (run 8) is OPEN on two items, setup and electrical, both on the lag memory's read path plus unbuffered ports,
 each listed in `signoff/pending`. The top is scanned, its clock tree is built and balanced, and its global
-routes overflow on 5 edges over the capture strips (365 in run 7). The top's detailed routing, ECO, GDS and
-sign-off run are not complete (see the top rows below). RTL freeze is declared at commit 013c768 (see
+routes overflow on 5 edges over the capture strips (365 in run 7). In run 9 the top's route stage stopped
+before detailed routing, at the incremental global route after repair, so the top has no detailed routing,
+ECO, GDS or sign-off run yet (see the top rows below and runs/r09_top_capture_strips.rst). RTL freeze is declared at commit 013c768 (see
 `doc/plan.rst`, section RTL freeze), and the RTL has not changed since. Figures below come from the runs
 named beside them. `bash .ci/run` passed on a fresh clone with an empty HOME at commit f038705 in 24 min 55 s
 with 6 cores (7 passed, 0 failed).
