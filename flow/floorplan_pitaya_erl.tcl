@@ -112,5 +112,11 @@ for {set strip 0} {$strip < [llength $capture_buffers] - 1} {incr strip} {
   create_blockage -region [list $x0 $margin_y $x1 $y1]
 }
 
+# Cut the rows under the macros before the pins script fixes registers
+# cut_rows leaves whole any row that holds a placed cell (ODB-0386), and
+# such a row carries its Metal1 rails through the capture memories, where
+# they short to the memories' inner Metal1.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
 # Place the pins
 source flow/pins_pitaya_erl.tcl

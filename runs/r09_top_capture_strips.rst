@@ -117,3 +117,19 @@ stage reads, the top's stage stamps up to the tree were renewed by hand and
 their databases kept. The partition's route and ECO stages, rerun from the
 committed flow after such a change, gave byte-identical databases and
 views.
+
+Rows under the capture memories
+-------------------------------
+
+The capture read registers were fixed before the floorplan cut the rows
+under the macros, and ``cut_rows`` leaves whole any row that holds a placed
+cell. The top's floorplan log showed 48 of these warnings::
+
+    [WARNING ODB-0386] ROW_117 contains 1 placed instances and will not be cut.
+
+Each whole row's Metal1 rails then ran through the capture memories, where
+they would short to the memories' inner Metal1. A partition trial with the
+same kind of fixed registers failed sign-off's LVS on exactly these rails.
+The top's floorplan now cuts the rows before the pins script runs: the log
+has no ODB-0386 warning, and the grid has no Metal1 rail over the strips.
+The top was started again from its floorplan with this change.

@@ -70,6 +70,9 @@ project's own checks found, under keys of the form `own:LEVEL:ITEM`):
   figures are still to come. Setup repair on the top's global routes did not finish a pass in 30 minutes, so
   the top repairs setup only in its ECO, and its global routes keep 5 overflowing edges over the capture
   strips, which detailed routing must clear.
+- The top's floorplan now cuts the rows under the macros before it fixes the capture read registers. Before,
+  48 rows stayed whole and their Metal1 rails ran through the capture memories. The top runs again from its
+  floorplan with this change.
 - Seven mutants survive at each level within the bars; see `tb/README.md`.
 
 ## Build and test
