@@ -16,8 +16,8 @@ routes overflow on 5 edges over the capture strips (365 in run 7). In run 9 the 
 before detailed routing, at the incremental global route after repair, so the top has no detailed routing,
 ECO, GDS or sign-off run yet (see the top rows below and runs/r09_top_capture_strips.rst). RTL freeze is declared at commit 013c768 (see
 `doc/plan.rst`, section RTL freeze), and the RTL has not changed since. Figures below come from the runs
-named beside them. `bash .ci/run` passed on a fresh clone with an empty HOME at commit f038705 in 24 min 55 s
-with 6 cores (7 passed, 0 failed).
+named beside them. `bash .ci/run` passed on a fresh clone with an empty HOME at commit 02d7ff8 in about 22 minutes
+with 7 cores (7 passed, 0 failed). The commits after it change only documents.
 
 ## Targets and results
 
