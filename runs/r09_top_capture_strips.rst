@@ -133,3 +133,21 @@ same kind of fixed registers failed sign-off's LVS on exactly these rails.
 The top's floorplan now cuts the rows before the pins script runs: the log
 has no ODB-0386 warning, and the grid has no Metal1 rail over the strips.
 The top was started again from its floorplan with this change.
+
+Second attempt with the rows cut
+--------------------------------
+
+With the rows cut first, the first global route kept 9 overflowing edges
+and read setup -0.841 ns and hold -0.678 ns before repair. Repair, spares
+(166 groups, 1,494 cells, 20,180 um2) and the closing incremental route
+now went through, and antenna repair inserted 298 diodes. Its own
+incremental route then stopped on the same congestion::
+
+    [INFO GRT-0015] Inserted 298 diodes.
+    [ERROR GRT-0232] Routing congestion too high.
+    Error: route.tcl, 58 GRT-0232
+
+The next run must clear the last overflowing edges over the strips (for
+example by wider channels between the strips or fewer strap crossings), or
+let antenna repair carry on over them too. The top still has no detailed
+routing.

@@ -71,8 +71,9 @@ project's own checks found, under keys of the form `own:LEVEL:ITEM`):
   the top repairs setup only in its ECO, and its global routes keep 5 overflowing edges over the capture
   strips, which detailed routing must clear.
 - The top's floorplan now cuts the rows under the macros before it fixes the capture read registers. Before,
-  48 rows stayed whole and their Metal1 rails ran through the capture memories. The top runs again from its
-  floorplan with this change.
+  48 rows stayed whole and their Metal1 rails ran through the capture memories. Run again with this change,
+  the top's global routes kept 9 overflowing edges, and its route stage stopped on GRT-0232 in antenna
+  repair's incremental global route, so the top still has no detailed routing.
 - Seven mutants survive at each level within the bars; see `tb/README.md`.
 
 ## Build and test
