@@ -87,6 +87,70 @@ proc free_test_ports {} {
   }
 }
 
+# Put a buffer between a port and its logic
+# Sign-off wants a buffer at every port that switches. buffer_ports does this
+# at placement, but it passes over a port with no logic yet (the scan ports
+# and the partition's scan enable) and an output tied to a constant, so
+# scan stitching calls this for those. It returns the net on the logic side,
+# and a port that already meets a buffer keeps it.
+set port_buffer sg13g2_buf_2
+proc buffer_port {name {location {}}} {
+  global port_buffer
+  set block [ord::get_db_block]
+  set port [$block findBTerm $name]
+  set net [$port getNet]
+  set input [expr {[$port getIoType] eq "INPUT"}]
+  set pins [$net getITerms]
+  if {[llength $pins] == 1} {
+    set pin [lindex $pins 0]
+    set inst [$pin getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$pin isInputSignal] == $input} {
+      set pin [$inst findITerm [expr {$input ? "X" : "A"}]]
+      return [$pin getNet]
+    }
+  }
+
+  # Insert the buffer on the port's side of the net
+  # An output port gets a net of its own name, so that the netlist joins it
+  # to the buffer without an assign.
+  set base [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] ${base}_buffer]
+  set added_name [expr {$input ? "${base}_buffered" : $name}]
+  if {[$block findNet $added_name] ne "NULL"} {
+    set added_name ${base}_buffered
+  }
+  set added [odb::dbNet_create $block $added_name]
+  if {$input} {
+    foreach pin $pins {
+      if {[$pin isInputSignal]} {
+        $pin disconnect
+        $pin connect $added
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $added
+    set inner $added
+  } else {
+    $port disconnect
+    $port connect $added
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $added
+    set inner $net
+  }
+
+  # Place it at the given point, else inside the core next to the pin
+  if {![llength $location]} {
+    set core [$block getCoreArea]
+    set box [$port getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [ord::microns_to_dbu 5.0])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [ord::microns_to_dbu 5.0])}]
+    set location [list $x $y]
+  }
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $inner
+}
+
 # Remove chains of repair buffers
 # Setup repair can string rebuffer cells in series on one net and then fail
 # on that path: the top's tree stage in run 7 left 32 in a row (3.7 ns)

@@ -20,6 +20,11 @@ if {[info exists route_region_adjustments]} {
 set block [ord::get_db_block]
 
 # Time the routed design on its extracted parasitics
+# Placement estimates come first and the extraction then replaces them, so
+# that every net that repair adds or changes gets a wire estimate. Without
+# them repair timed its new fanout buffers on rx_operand with no wire, and
+# the lane paths read 0.75 ns worse once extracted.
+estimate_parasitics -placement
 read_corner_parasitics $build/route.spef {slow fast}
 proc report_slack {label} {
   foreach corner {slow fast} {

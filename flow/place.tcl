@@ -11,11 +11,17 @@ set_routing_layers -signal $route_layers
 # Chain pins are fixed by the floorplan, the rest follow their cells.
 global_placement -skip_io -density $place_density
 source flow/pins_$level.tcl
+
+# Buffer every port
+# buffer_ports passes over an input under case analysis, so the static test
+# inputs are freed first. Ports with no logic yet, and outputs tied to a
+# constant, are left to scan stitching (buffer_port).
+free_test_ports
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 global_placement -timing_driven -density $place_density
 
 # Repair slew, load and setup
 estimate_parasitics -placement
-free_test_ports
 repair_design -match_cell_footprint
 puts "place: setup WNS [format %.3f [worst_slack -max]] ns before repair"
 repair_timing -setup -sequence unbuffer,sizeup,swap -max_passes 200

@@ -9,8 +9,8 @@ proc um {value} {
   return [ord::dbu_to_microns $value]
 }
 
-# Find the scan ports
-set scan_en [[$block findBTerm scan_en] getNet]
+# Find the scan ports, each behind a buffer
+set scan_en [buffer_port scan_en]
 set ports 0
 while {[$block findBTerm "scan_in\[$ports\]"] ne "NULL"} {
   incr ports
@@ -277,12 +277,13 @@ foreach entry $placed_orders {
 # Stitch the chains
 set chain 0
 foreach order $orders {
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous [buffer_port "scan_in\[$chain\]" [[lindex $order 0] getLocation]]
   foreach inst $order {
     [$inst findITerm SCD] connect $previous
     set previous [[$inst findITerm Q] getNet]
   }
   [$block findBTerm "scan_out\[$chain\]"] connect $previous
+  buffer_port "scan_out\[$chain\]" [[lindex $order end] getLocation]
   puts "scan: chain $chain ([lindex $order_clocks $chain]) holds [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
   incr chain
 }
