@@ -15,6 +15,11 @@ foreach {layer adjustment} $route_adjustments {
 set block [ord::get_db_block]
 
 # Time the routed design on its extracted parasitics
+# Placement estimates come first and the extraction then replaces them, so
+# that every net that repair adds or changes gets a wire estimate. Without
+# them repair timed its new fanout buffers on rx_operand with no wire, and
+# the lane paths read 0.75 ns worse once extracted.
+estimate_parasitics -placement
 read_corner_parasitics $build/route.spef {slow fast}
 proc report_slack {label} {
   foreach corner {slow fast} {
@@ -47,12 +52,15 @@ foreach net [$block getNets] {
 # macros' limits. Repair estimates the wires anew, which read 64 fF on the lag
 # memory's outputs where the extraction at maximum RC read 87.6, so it works
 # to 80% of each load limit and 90% of each slew limit. The hold margin covers the 20 ps by which sign-off's
-# extraction at the fast corner read less than the flow's.
+# extraction at the fast corner read less than the flow's. Hold is repaired
+# last, so that setup repair cannot spend its margin: with setup repaired
+# after hold, the partition's fast corner came out at -0.000 ns against the
+# 0.06 ns margin asked for.
 set eco_hold_margin 0.06
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 20
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
 repair_setup
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
 detailed_placement -max_displacement {200 60}
 check_placement -verbose -report_file_name $build/reports/eco_legal.rpt
 

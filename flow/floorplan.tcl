@@ -34,11 +34,17 @@ proc snap {value step} {
   return [expr {round(floor($value / $step + 1e-6) * $step * 1000) / 1000.0}]
 }
 
-# Size the die and place macros and pins
+# Size the die and place macros
 source flow/floorplan_$level.tcl
 
 # Cut rows under macros
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Place the pins and fix the memories' read registers
+# This must follow cut_rows, which leaves whole any row that holds a placed
+# cell (ODB-0386). A whole row beside a memory carries its Metal1 rails
+# through the memory, where they short to its inner Metal1.
+source flow/pins_$level.tcl
 
 # Report
 set core [$block getCoreArea]

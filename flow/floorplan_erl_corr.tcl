@@ -73,6 +73,3 @@ for {set bit 0} {$bit < $bits} {incr bit} {
   place_pin -pin_name "chain_in_data\[$bit\]" -layer $pin_layer_side -location [list 0 $y] -pin_size {0.6 0.3} -force_to_die_boundary
   place_pin -pin_name "chain_out_data\[$bit\]" -layer $pin_layer_side -location [list $die_width $y] -pin_size {0.6 0.3} -force_to_die_boundary
 }
-
-# Place the other pins
-source flow/pins_erl_corr.tcl

@@ -55,7 +55,10 @@ source flow/spares.tcl
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/route_congestion.rpt
 
 # Protect gates from antennas
-repair_antennas $antenna_diode -iterations 5 -ratio_margin 10
+# Antenna repair reroutes its nets incrementally, and carries on over the
+# top's few overflowing edges as global routing does (GRT-0232 stopped the
+# top's route stage there in run 9).
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 10 -allow_congestion
 source flow/decap.tcl
 check_placement -verbose -report_file_name $build/reports/route_legal.rpt
 global_connect
@@ -112,7 +115,7 @@ proc count_antennas {} {
 set antennas [count_antennas]
 for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
   puts "route: antenna round $round, $antennas nets"
-  repair_antennas $antenna_diode -ratio_margin 10
+  repair_antennas $antenna_diode -ratio_margin 10 -allow_congestion
   detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
   set antennas [count_antennas]
 }
