@@ -1,7 +1,24 @@
 # Timing ECO on the routed database
+# The stage runs in two rounds, each a session of its own, since extraction
+# drops the router's patches from the database in memory. Round 1 repairs
+# the routed database on its extraction. Round 2 reads round 1's result on
+# a fresh extraction and repairs again only where timing still misses: the
+# partition's first round left hold at -0.016 ns at the fast corner where
+# repair had read +0.060 ns, since the new hold buffers' wires were estimated
+# longer than they were routed.
 
 source flow/common.tcl
-read_db $build/route.odb
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$eco_round == 1} {
+  set eco_input route
+  set eco_output eco1
+  set eco_tag eco
+} else {
+  set eco_input eco1
+  set eco_output eco
+  set eco_tag eco2
+}
+read_db $build/$eco_input.odb
 read_timing {slow fast}
 set ::clock_tree_built 1
 read_constraints func
@@ -20,13 +37,36 @@ set block [ord::get_db_block]
 # them repair timed its new fanout buffers on rx_operand with no wire, and
 # the lane paths read 0.75 ns worse once extracted.
 estimate_parasitics -placement
-read_corner_parasitics $build/route.spef {slow fast}
+read_corner_parasitics $build/$eco_input.spef {slow fast}
 proc report_slack {label} {
+  global eco_tag
   foreach corner {slow fast} {
-    puts "eco: $label, $corner corner setup WNS [format %.3f [worst_slack -corner $corner -max]] ns, hold WNS [format %.3f [worst_slack -corner $corner -min]] ns"
+    puts "$eco_tag: $label, $corner corner setup WNS [format %.3f [worst_slack -corner $corner -max]] ns, hold WNS [format %.3f [worst_slack -corner $corner -min]] ns"
   }
 }
 report_slack "before repair"
+proc write_summary {markers antennas} {
+  global build eco_output
+  set summary [open $build/reports/${eco_output}_summary.txt w]
+  foreach corner {slow fast} {
+    puts $summary "${corner}_setup_wns_ns [format %.3f [worst_slack -corner $corner -max]]"
+    puts $summary "${corner}_hold_wns_ns [format %.3f [worst_slack -corner $corner -min]]"
+  }
+  puts $summary "router_violations $markers"
+  puts $summary "antenna_nets $antennas"
+  close $summary
+  report_checks -corner fast -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3 > $build/reports/${eco_output}_timing.rpt
+  report_checks -corner slow -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3 >> $build/reports/${eco_output}_timing.rpt
+}
+
+# Round 2 passes round 1's result on unchanged where timing is met
+if {$eco_round > 1 && [worst_slack -corner slow -max] >= 0 && [worst_slack -corner slow -min] >= 0 && [worst_slack -corner fast -min] >= 0} {
+  puts "$eco_tag: timing met, no repair"
+  write_summary 0 0
+  file copy -force $build/$eco_input.spef $build/$eco_output.spef
+  file copy -force $build/$eco_input.odb $build/$eco_output.odb
+  exit
+}
 
 # Note every cell's place and master, and every net's pins
 proc net_pins {net} {
@@ -62,7 +102,7 @@ repair_design -slew_margin 10 -cap_margin 20
 repair_setup
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
 detailed_placement -max_displacement {200 60}
-check_placement -verbose -report_file_name $build/reports/eco_legal.rpt
+check_placement -verbose -report_file_name $build/reports/${eco_output}_legal.rpt
 
 # Free the wires of every net on a new, moved or resized cell, and of every
 # net whose pins changed (a removed buffer joins two nets, a pin swap
@@ -91,12 +131,12 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+puts "$eco_tag: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $build/reports/${eco_output}_congestion.rpt
 global_connect
 
 # Route the changed nets
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+detailed_route -output_drc $build/reports/${eco_output}_drc.rpt -verbose 1
 
 # Repair antennas on the rerouted nets
 proc count_antennas {} {
@@ -107,34 +147,25 @@ proc count_antennas {} {
 }
 set antennas [count_antennas]
 for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
-  puts "eco: antenna round $round, $antennas nets"
+  puts "$eco_tag: antenna round $round, $antennas nets"
   repair_antennas $antenna_diode -ratio_margin 10
-  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $build/reports/${eco_output}_drc.rpt -verbose 1
   set antennas [count_antennas]
 }
 set markers 0
-if {[file exists $build/reports/eco_drc.rpt]} {
-  set file [open $build/reports/eco_drc.rpt]
+if {[file exists $build/reports/${eco_output}_drc.rpt]} {
+  set file [open $build/reports/${eco_output}_drc.rpt]
   set markers [regexp -all -line {^violation type} [read $file]]
   close $file
 }
-puts "eco: detailed route with $markers violations, $antennas antenna nets"
+puts "$eco_tag: detailed route with $markers violations, $antennas antenna nets"
 
 # Check the result on fresh parasitics
-write_db $build/eco.tmp.odb
+write_db $build/$eco_output.tmp.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco.spef
-read_corner_parasitics $build/eco.spef {slow fast}
+write_spef $build/$eco_output.spef
+read_corner_parasitics $build/$eco_output.spef {slow fast}
 report_slack "after repair"
-set summary [open $build/reports/eco_summary.txt w]
-foreach corner {slow fast} {
-  puts $summary "${corner}_setup_wns_ns [format %.3f [worst_slack -corner $corner -max]]"
-  puts $summary "${corner}_hold_wns_ns [format %.3f [worst_slack -corner $corner -min]]"
-}
-puts $summary "router_violations $markers"
-puts $summary "antenna_nets $antennas"
-close $summary
-report_checks -corner fast -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3 > $build/reports/eco_timing.rpt
-report_checks -corner slow -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3 >> $build/reports/eco_timing.rpt
-file rename -force $build/eco.tmp.odb $build/eco.odb
+write_summary $markers $antennas
+file rename -force $build/$eco_output.tmp.odb $build/$eco_output.odb

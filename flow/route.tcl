@@ -10,6 +10,56 @@ set_propagated_clock [all_clocks]
 set_wire_parasitics
 set_routing_layers -signal $route_layers
 
+# Hold the clock network in place
+# Every buffer, inverter, delay cell and clock gate between a clock port and
+# the clock sinks is made FIRM, which legalization leaves where it stands.
+# In the top's run 10 trial, legalization after hold repair, spares, decap
+# and diodes moved the cells of one balancing chain up to 140 um apart, and
+# hold between two neighbouring clk_axi registers went from +0.10 to
+# -0.67 ns at the slow corner.
+proc fix_clock_cells {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set names {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend names [get_full_name $source]
+    }
+  }
+  foreach name [lsort -unique $names] {
+    set port [$block findBTerm $name]
+    if {$port ne "NULL" && [$port getNet] ne "NULL"} {
+      lappend nets [$port getNet]
+    }
+  }
+  set fixed 0
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      set inst [$pin getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [dict exists $seen [$inst getName]]} continue
+      set cell [$master getName]
+      if {![regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} $cell]} continue
+      dict set seen [$inst getName] 1
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        incr fixed
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  puts "route: $fixed clock cells held in place"
+}
+fix_clock_cells
+
 # Leave room on the lower layers
 # The adjustments take that share of each layer's tracks away from global
 # routing, so that detailed routing has room around the pins.
@@ -87,7 +137,8 @@ write_checkpoint global_route
 
 # Route in detail only when global routing fits and timing is near met
 # A detailed route of an overflowing or failing design would be thrown away.
-# Up to 20 overflowing edges may stand: the top kept 3 to 5 in Metal5 tiles
+# Up to route_overflow_limit (20 unless the level sets it) overflowing edges
+# may stand: the top kept 3 to 21 in Metal5 tiles
 # over the capture strips, where global routing reads no track although the
 # layer is free there, and detailed routing must then end without
 # violations.
@@ -98,7 +149,8 @@ write_checkpoint global_route
 set setup [worst_slack -corner slow -max]
 set hold [worst_slack -corner fast -min]
 set setup_floor [expr {[info exists route_setup_floor] ? $route_setup_floor : 3 * $route_slack_floor}]
-if {$overflow > 20 || $setup < $setup_floor || $hold < $route_slack_floor} {
+set overflow_limit [expr {[info exists route_overflow_limit] ? $route_overflow_limit : 20}]
+if {$overflow > $overflow_limit || $setup < $setup_floor || $hold < $route_slack_floor} {
   close $summary
   error "global route overflow $overflow, setup WNS [format %.3f $setup] ns, hold WNS [format %.3f $hold] ns: no detailed route"
 }

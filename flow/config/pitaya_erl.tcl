@@ -94,6 +94,12 @@ set balance_buffer_step 0.1
 # kept back, 32 edges overflowed over the strips (run 9).
 set route_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.0}
 set route_slack_floor -0.2
+# The capture strips' supply via stacks stand every 11.24 um along each
+# TopMetal1 strap over the strips, and global routing counts a Metal5 tile
+# that holds part of one as nearly full, so up to 21 edges over the strips
+# overflowed by one track each after antenna repair (run 10 trial), where
+# the detailed router sees the free tracks between the stacks.
+set route_overflow_limit 40
 # Setup repair on the global routes ran for over 30 minutes at this size
 # without finishing its first pass (run 9), so this first pass of the top
 # repairs setup only in the ECO on the extracted routes, and routes in
