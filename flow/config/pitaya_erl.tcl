@@ -104,6 +104,11 @@ set route_overflow_limit 40
 # without finishing its first pass (run 9), so this first pass of the top
 # repairs setup only in the ECO on the extracted routes, and routes in
 # detail at setup down to -2 ns on the global routes.
+# With the clock network held in place, the trial for run 10 read -2.22 ns on
+# the global routes, on a capture collar's compare tree whose last gate
+# drives 290 um across a strip, and -0.64 ns on the reset tree's fanout
+# buffers: both are sizing and buffering that the ECO does on the extracted
+# routes, so the floor is -3 ns.
 set route_repair_setup 0
-set route_setup_floor -2.0
+set route_setup_floor -3.0
 set antenna_diode sg13g2_antennanp
