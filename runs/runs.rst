@@ -39,4 +39,8 @@ Run   Level                       Stage         WNS (ns)   TNS (ns)   Hold    Ov
 9d    pitaya_erl (full vias)      global route  -0.964     n/a        -0.985  87        n/a    n/a                  r09_top_capture_strips.rst
 9e    pitaya_erl (one cut row)    global route  -1.146     n/a        -0.790  37        n/a    n/a                  r09_top_capture_strips.rst
 9f    pitaya_erl (Metal5 0%)      global route  n/a        n/a        n/a     3         n/a    n/a                  r09_top_capture_strips.rst
+10a   erl_corr (port buffers)     routed        +0.366     0.000      -0.127  0         0      n/a                  r10_partition_rebuild_top_trials.rst
+10b   erl_corr (two ECO rounds)   ECO           +0.360     0.000      +0.059  0         0      242,524              r10_partition_rebuild_top_trials.rst
+10c   pitaya_erl (trial a)        global route  -0.855     -240.097   -0.713  21        n/a    n/a                  r10_partition_rebuild_top_trials.rst
+10d   pitaya_erl (trial b, FIRM)  global route  -2.218     -271.203   -0.190  7         n/a    n/a                  r10_partition_rebuild_top_trials.rst
 ====  ==========================  ============  =========  =========  ======  ========  =====  ===================  ================================

@@ -9,15 +9,17 @@ normal equations of 63 half-overlapping windows by Levinson recursion, and sends
 
 ![Placed top level: four partitions along the north edge, capture strips at the west end, window and response memories on the south edge](doc/place_top.png)
 
-The design is **not signed off**. The partition `erl_corr` is routed to a filled GDS and its sign-off run
-(run 8) is OPEN on two items, setup and electrical, both on the lag memory's read path plus unbuffered ports,
-each listed in `signoff/pending`. The top is scanned, its clock tree is built and balanced, and its global
-routes overflow on 5 edges over the capture strips (365 in run 7). In run 9 the top's route stage stopped
-before detailed routing, at the incremental global route after repair, so the top has no detailed routing,
-ECO, GDS or sign-off run yet (see the top rows below and runs/r09_top_capture_strips.rst). RTL freeze is declared at commit 013c768 (see
-`doc/plan.rst`, section RTL freeze), and the RTL has not changed since. Figures below come from the runs
-named beside them. `bash .ci/run` passed on a fresh clone with an empty HOME at commit 02d7ff8 in about 22 minutes
-with 7 cores (7 passed, 0 failed). The commits after it change only documents.
+The design is **not signed off**. The partition `erl_corr` was rebuilt in run 10 with port buffers, its
+read registers fixed beside the lag and delay memories, and a two-round ECO, and is routed to a filled GDS with
+setup +0.360 ns and hold +0.059 ns in the flow's extraction (`runs/r10_partition_rebuild_top_trials.rst`).
+The sign-off run on that layout was stopped in its first minute, with the top's rebuild, and has not been run
+again, so the last sign-off figures of the partition below are still those of run 8, on the layout before. The top is scanned and its clock tree is built and
+balanced (run 9), and two trials of its route stage in run 10 reached the end of global routing with 7
+overflowing edges over the capture strips and setup -2.22 ns on the global routes. The top has no detailed
+routing, ECO, GDS or sign-off run yet. RTL freeze is declared at commit 013c768 (see `doc/plan.rst`, section
+RTL freeze), and the RTL has not changed since. Figures below come from the runs named beside them. `bash .ci/run` passed on a fresh clone with
+an empty HOME at commit e24dd39 in 23 min 51 s with 7 cores (7 passed, 0 failed). The commits after it change
+only documents.
 
 ## Targets and results
 
@@ -31,17 +33,18 @@ with 7 cores (7 passed, 0 failed). The commits after it change only documents.
 | Cells per partition | 15,000 planned, 30,000 at most | 13,588 logic cells (14,180 synthesized) | partition sign-off run 8 |
 | Cells in the top's own logic | 16,000 planned | 42,604 (46,457 with buffers) | `make pitaya_erl-synth`, CI |
 | Partition setup, signed off | slack not negative | -0.131 ns at the slow corner, max RC (2 endpoints, lag memory read path); the flow reads the same | partition sign-off run 8, runs/r08_partition_max_rc.rst |
+| Partition timing in the flow | slack not negative | setup +0.360 ns (slow, max RC), hold +0.059 ns (fast), after two ECO rounds | `make erl_corr-final`, run 10, runs/r10_partition_rebuild_top_trials.rst |
 | Partition hold, signed off | slack not negative | +0.002 ns (fast corner) | partition sign-off run 8 |
 | Partition clock | built tree | 1.358 ns latency, 0.185 ns skew, 56 ps slew | partition sign-off run 8 |
 | Partition DRC, LVS, antennas | clean, no waiver | DRC with density, LVS, routing and antenna pass | partition sign-off run 8 |
 | Partition power and IR drop | 0.64% drop | 29.2 mW over the peak window, 0.045% (0.54 mV) | partition sign-off run 8 |
-| Partition utilization | 54% | 52.2% | `make check-physical-erl_corr` on run 8 |
-| Decap | at least 8% of cell area | 9.01% in the partition; top not measured | `make check-physical-erl_corr` on run 8 |
-| Spare groups | 1% of cell area, within 150 um | 2.21%, worst row point 122.8 um (44 groups) in the partition; top not measured | `make check-physical-erl_corr` on run 8 |
-| Scan chains | at most 400 flops | partition 344 and 345, shifted clean on run 8; top 283, 147 and 14 of 387 or 388, shifted clean through all 32 chains on the clock-tree netlist of run 7 | `make scan-sim-erl_corr`, `scripts/scan_shift/run.sh` |
+| Partition utilization | 54% | 52.18% | `make check-physical-erl_corr` on run 10 |
+| Decap | at least 8% of cell area | 8.98% in the partition; top not measured | `make check-physical-erl_corr` on run 10 |
+| Spare groups | 1% of cell area, within 150 um | 2.21%, worst row point 122.8 um (44 groups) in the partition; top not measured | `make check-physical-erl_corr` on run 10 |
+| Scan chains | at most 400 flops | partition 344 and 345, shifted clean on run 10; top 283, 147 and 14 of 387 or 388, shifted clean through all 32 chains on the clock-tree netlist of run 7 | `make scan-sim-erl_corr`, `scripts/scan_shift/run.sh` |
 | Reset in four states | no control output unknown | 13 control outputs known after reset, on the top netlist of the clock-tree stage and on RTL | `scripts/reset_sim/run.sh` |
 | Idle power | under 15% of full load | 3.5% (5.16 of 145.6 mW), an estimate on the synthesized netlists without tree or parasitics | `scripts/idle_power/idle_power.sh -s` |
-| Top global route | no overflow | 5 edges over the capture strips (365 in run 7) | `make pitaya_erl-route`, runs/r09_top_capture_strips.rst |
+| Top global route | no overflow | 7 edges over the capture strips at the end of the route stage's global routing, setup -2.22 ns there (trial b of run 10 on run 9's tree; 365 edges in run 7) | runs/r10_partition_rebuild_top_trials.rst |
 | Top clock tree | registers at ports near the mean | 90% of sinks within 4.00 to 4.40 ns after balancing (slow corner); setup -0.477 ns, hold -0.331 ns after the tree | `make pitaya_erl-cts`, runs/r09_top_capture_strips.rst |
 | Static IR drop, top | 0.96% | not run | open |
 | Flat timing | slack not negative | not run: the top has no final netlist | open |
@@ -55,25 +58,21 @@ flat timing, idle power, decap, spares and utilization), each seen to fail on a 
 
 Open (each miss of the partition's sign-off run stands in `signoff/pending`, and so do the misses that the
 project's own checks found, under keys of the form `own:LEVEL:ITEM`):
-- Partition setup, -0.131 ns on 2 endpoints at the slow corner (maximum RC), from the lag memory's outputs to
-  its read registers, and the lag memory's `A_DOUT[29]` drives 77.1 fF against the macro's 64 fF. The read
-  registers stand too far from the memory's pins.
-- No port is buffered at either level, and sign-off's `port_buffers` item fails 59 partition ports.
-- The flow's ECO times the nets that repair adds without wire estimates, so its buffers read faster than they
-  are. It cost the partition 0.2 ns of setup in run 8. A fix for this and for the two items above is on the
-  branch `partition-next`, tried once on the partition and not yet signed off (its trial failed LVS on
-  macro-edge faults not yet understood).
-- Partition utilization is 52.2% against the planned 54%.
-- Partition hold passes by 2 ps only.
+- The partition's sign-off run on the run 10 layout. Its flow figures: setup +0.360 ns at the slow corner
+  (maximum RC), hold +0.059 ns at the fast corner, 0 router and antenna violations. Run 8's sign-off misses
+  (setup -0.131 ns on the lag memory's read path, `A_DOUT[29]` at 77.1 fF, 59 unbuffered ports) were what
+  run 10's changes aimed at; whether they are gone is not yet known, so their rows stay in `signoff/pending`.
+- Partition utilization is 52.18% against the planned 54%.
 - The top: detailed routing, the ECO, fill, GDS and the top's sign-off run, flat timing, idle power on the
   final netlists, the top's scan and reset simulations on the final netlist, and the top's decap and spare
-  figures are still to come. Setup repair on the top's global routes did not finish a pass in 30 minutes, so
-  the top repairs setup only in its ECO, and its global routes keep 5 overflowing edges over the capture
-  strips, which detailed routing must clear.
-- The top's floorplan now cuts the rows under the macros before it fixes the capture read registers. Before,
-  48 rows stayed whole and their Metal1 rails ran through the capture memories. Run again with this change,
-  the top's global routes kept 9 overflowing edges, and its route stage stopped on GRT-0232 in antenna
-  repair's incremental global route, so the top still has no detailed routing.
+  figures are still to come. The top's rebuild on the run 10 partition was stopped during placement when the
+  session's time ran out. Two trials of the route stage on run 9's tree (run 10) found the balancing chains
+  pulled apart by legalization (now held FIRM), 7 overflowing global-route edges in Metal5 over the capture
+  strips' supply via stacks (the gate now allows 40), and setup -2.22 ns on the global routes on a collar's
+  compare tree that drives across a strip, left to the ECO (the floor is now -3 ns). Setup repair at the top's
+  scale has not yet run in the ECO.
+- The capture memories' `A_BIST_EN` slew is not yet measured on a routed top (1.22 ns against 1.0 on the
+  global routes before repair in run 9).
 - Seven mutants survive at each level within the bars; see `tb/README.md`.
 
 ## Build and test
