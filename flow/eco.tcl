@@ -60,7 +60,15 @@ proc write_summary {markers antennas} {
 }
 
 # Round 2 passes round 1's result on unchanged where timing is met
-if {$eco_round > 1 && [worst_slack -corner slow -max] >= 0 && [worst_slack -corner slow -min] >= 0 && [worst_slack -corner fast -min] >= 0} {
+# and no pin is over its slew or load limit on the extracted routes: run 10's
+# partition passed round 2 with the lag memory's A_DIN[26] at 0.64 ns of slew
+# against the macro's 0.60, where round 1's repair had judged the net on its
+# estimated wire
+set slew_violations [sta::max_slew_violation_count]
+set cap_violations [sta::max_capacitance_violation_count]
+puts "$eco_tag: $slew_violations pins over their slew limit, $cap_violations over their load limit"
+if {$eco_round > 1 && [worst_slack -corner slow -max] >= 0 && [worst_slack -corner slow -min] >= 0 && [worst_slack -corner fast -min] >= 0
+    && $slew_violations == 0 && $cap_violations == 0} {
   puts "$eco_tag: timing met, no repair"
   write_summary 0 0
   file copy -force $build/$eco_input.spef $build/$eco_output.spef
@@ -167,5 +175,6 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/$eco_output.spef
 read_corner_parasitics $build/$eco_output.spef {slow fast}
 report_slack "after repair"
+puts "$eco_tag: after repair, [sta::max_slew_violation_count] pins over their slew limit, [sta::max_capacitance_violation_count] over their load limit"
 write_summary $markers $antennas
 file rename -force $build/$eco_output.tmp.odb $build/$eco_output.odb
