@@ -64,7 +64,23 @@ proc write_summary {markers antennas} {
 # partition passed round 2 with the lag memory's A_DIN[26] at 0.64 ns of slew
 # against the macro's 0.60, where round 1's repair had judged the net on its
 # estimated wire
+# Note the pins over their slew limit on the extracted routes, before repair
+# replaces the extraction with its own wire estimates
+proc extracted_slew_violators {} {
+  tee -variable text -quiet {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line match pin]} {
+      dict set pins $pin 1
+    }
+  }
+  return [dict keys $pins]
+}
+set slew_pins [extracted_slew_violators]
 set slew_violations [sta::max_slew_violation_count]
+if {$slew_violations > 0 && [llength $slew_pins] == 0} {
+  error "$eco_tag: $slew_violations slew violations counted, but [llength $slew_pins] pins read from the report"
+}
 set cap_violations [sta::max_capacitance_violation_count]
 puts "$eco_tag: $slew_violations pins over their slew limit, $cap_violations over their load limit"
 if {$eco_round > 1 && [worst_slack -corner slow -max] >= 0 && [worst_slack -corner slow -min] >= 0 && [worst_slack -corner fast -min] >= 0
@@ -109,6 +125,50 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 20
 repair_setup
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
+
+# Drive harder where the extraction found a pin over its slew limit
+# Repair judged these nets on its own estimate, which read the lag memory's
+# A_DIN[26] (a buf_1 driving 250 um of wire) under the limit where the
+# extraction read 0.64 ns against 0.60 (run 11). The driver of each such net
+# is replaced by the same cell two drive strengths up, or the strongest the
+# library holds.
+proc stronger_master {name} {
+  if {![regexp {^(.*)_([0-9]+)$} $name match family drive]} {
+    return ""
+  }
+  set stronger {}
+  foreach master [[[ord::get_db] findLib sg13g2_stdcell] getMasters] {
+    if {[regexp "^${family}_(\[0-9\]+)\$" [$master getName] match size] && $size > $drive} {
+      lappend stronger $size
+    }
+  }
+  set stronger [lsort -integer $stronger]
+  if {[llength $stronger] == 0} {
+    return ""
+  }
+  return ${family}_[lindex $stronger [expr {min(1, [llength $stronger] - 1)}]]
+}
+foreach pin_name $slew_pins {
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    puts "$eco_tag: $pin_name is over its slew limit and is no cell pin, left as it is"
+    continue
+  }
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    puts "$eco_tag: $pin_name is over its slew limit and its net has no driving cell, left as it is"
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  set stronger [stronger_master $master]
+  if {$stronger eq ""} {
+    puts "$eco_tag: $pin_name is over its slew limit and its driver [$inst getName] ($master) has no stronger cell"
+    continue
+  }
+  replace_cell [$inst getName] $stronger
+  puts "$eco_tag: $pin_name over its slew limit, driver [$inst getName] $master replaced by $stronger"
+}
 detailed_placement -max_displacement {200 60}
 check_placement -verbose -report_file_name $build/reports/${eco_output}_legal.rpt
 
