@@ -20,6 +20,54 @@ free_test_ports
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 global_placement -timing_driven -density $place_density
 
+# Pull each memory's own logic into the column beside its pins
+# Global placement weighs wire length alone, and a capture strip is no wall
+# to it, so it spread each capture memory's wrapper and BIST collar over the
+# columns of the other strips: the collar's compare tree then took the
+# memory's read data across one to three strips on Metal5, the only layer
+# free over them. In the top's run 11 trial that traffic overflowed 415
+# edges of the closing global route, and the detours put setup at -10.6 ns
+# on a collar's compare tree. Each cell of a group named in column_groups is
+# moved into the column east of its memory, at its own height within the
+# memory's span, and legalization spreads them there.
+if {[info exists column_groups]} {
+  set block [ord::get_db_block]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  foreach {macro_name prefixes} $column_groups {
+    set macro [$block findInst $macro_name]
+    if {$macro eq "NULL"} {
+      error "column_groups: no instance $macro_name"
+    }
+    set box [$macro getBBox]
+    set x0 [expr {[$box xMax] + [ord::microns_to_dbu $macro_pin_halo]}]
+    set x1 [expr {$x0 + [ord::microns_to_dbu $collar_column]}]
+    set moved 0
+    set kept 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      set match 0
+      foreach prefix $prefixes {
+        if {[string match $prefix* $name]} {
+          set match 1
+        }
+      }
+      if {!$match || [$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} continue
+      lassign [$inst getLocation] x y
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      set y_in [expr {min(max($y, [$box yMin]), [$box yMax] - $height)}]
+      if {$x >= $x0 && $x + $width <= $x1 && $y == $y_in} {
+        incr kept
+        continue
+      }
+      set x_in [expr {$x0 + (($x1 - $x0 - $width) / 2 / $site_width) * $site_width}]
+      $inst setLocation $x_in $y_in
+      incr moved
+    }
+    puts "place: $moved cells of [join $prefixes {, }] moved into the column beside $macro_name, $kept already there"
+  }
+}
+
 # Repair slew, load and setup
 estimate_parasitics -placement
 repair_design -match_cell_footprint

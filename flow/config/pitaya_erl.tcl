@@ -27,6 +27,14 @@ set macro_channel 120.0
 # Of each channel between two strips, a column this wide beside the pins
 # takes the strip's collar, and the rest is kept for routing.
 set collar_column 30.0
+# Each capture memory's wrapper and BIST collar are placed in the column
+# beside its pins (flow/place.tcl).
+set column_groups {
+  u_capture/u_buffer0/g_256x48.u_macro {u_capture/u_buffer0/ u_capture/u_collar0/}
+  u_capture/u_buffer1/g_256x48.u_macro {u_capture/u_buffer1/ u_capture/u_collar1/}
+  u_capture/u_buffer2/g_256x48.u_macro {u_capture/u_buffer2/ u_capture/u_collar2/}
+  u_capture/u_buffer3/g_256x48.u_macro {u_capture/u_buffer3/ u_capture/u_collar3/}
+}
 set pin_layer_south Metal2
 set pin_layer_side Metal3
 
