@@ -43,4 +43,8 @@ Run   Level                       Stage         WNS (ns)   TNS (ns)   Hold    Ov
 10b   erl_corr (two ECO rounds)   ECO           +0.360     0.000      +0.059  0         0      242,524              r10_partition_rebuild_top_trials.rst
 10c   pitaya_erl (trial a)        global route  -0.855     -240.097   -0.713  21        n/a    n/a                  r10_partition_rebuild_top_trials.rst
 10d   pitaya_erl (trial b, FIRM)  global route  -2.218     -271.203   -0.190  7         n/a    n/a                  r10_partition_rebuild_top_trials.rst
+11a   erl_corr (sign-off run)     sign-off      +0.355     0.000      +0.061  n/a       0      242,520              r11_partition_signoff_top_columns.rst
+11b   erl_corr (slew ECO)         ECO           +0.345     0.000      +0.046  0         0      n/a                  r11_partition_signoff_top_columns.rst
+11c   erl_corr (sign-off run)     sign-off      +0.348     0.000      +0.047  n/a       0      242,790              r11_partition_signoff_top_columns.rst
+11d   pitaya_erl (run 10 views)   global route  -10.596    -398.445   -0.804  415       n/a    n/a                  r11_partition_signoff_top_columns.rst
 ====  ==========================  ============  =========  =========  ======  ========  =====  ===================  ================================

@@ -9,17 +9,15 @@ normal equations of 63 half-overlapping windows by Levinson recursion, and sends
 
 ![Placed top level: four partitions along the north edge, capture strips at the west end, window and response memories on the south edge](doc/place_top.png)
 
-The design is **not signed off**. The partition `erl_corr` was rebuilt in run 10 with port buffers, its
-read registers fixed beside the lag and delay memories, and a two-round ECO, and is routed to a filled GDS with
-setup +0.360 ns and hold +0.059 ns in the flow's extraction (`runs/r10_partition_rebuild_top_trials.rst`).
-The sign-off run on that layout was stopped in its first minute, with the top's rebuild, and has not been run
-again, so the last sign-off figures of the partition below are still those of run 8, on the layout before. The top is scanned and its clock tree is built and
-balanced (run 9), and two trials of its route stage in run 10 reached the end of global routing with 7
-overflowing edges over the capture strips and setup -2.22 ns on the global routes. The top has no detailed
-routing, ECO, GDS or sign-off run yet. RTL freeze is declared at commit 013c768 (see `doc/plan.rst`, section
-RTL freeze), and the RTL has not changed since. Figures below come from the runs named beside them. `bash .ci/run` passed on a fresh clone with
-an empty HOME at commit e24dd39 in 23 min 51 s with 7 cores (7 passed, 0 failed). The commits after it change
-only documents.
+The design is **not signed off** as a whole. The partition `erl_corr` is signed off: `signoff run
+signoff/erl_corr.toml` ends in `SIGNOFF PASS erl_corr` (28 checks passed) on its run 11 layout, with setup
++0.348 ns and hold +0.047 ns over every mode and corner (`runs/r11_partition_signoff_top_columns.rst`).
+The top `pitaya_erl` is being rebuilt on that partition with each capture memory's wrapper and collar kept
+in the column beside the memory; it has no detailed routing, ECO, GDS or sign-off run yet (see the open
+list). RTL freeze is declared at commit 013c768 (see `doc/plan.rst`, section RTL freeze), and the RTL has
+not changed since. Figures below come from the runs named beside them. `bash .ci/run` passed on a fresh
+clone with an empty HOME at commit e24dd39 in 23 min 51 s with 7 cores (7 passed, 0 failed); the flow has
+changed since (ECO slew step, capture columns) and CI has not yet run on it.
 
 ## Targets and results
 
@@ -27,21 +25,21 @@ only documents.
 |---|---|---|---|
 | Update latency | at most 170,000 cycles | 125,102 cycles | bench `workload`, `FIGURE update_cycles` |
 | Recursion step at order 32 | at most 58 cycles | 50 cycles | bench `workload`, `FIGURE step32_cycles` |
-| Bench against the model | every run passes | 8 of 8 runs, RTL and both netlists of the partition | `signoff run signoff/erl_corr.toml` (bench, gatesim) |
-| Mutants | 85% and 70% caught | 86.7% and 85.0% (partition run) | `signoff run signoff/erl_corr.toml` |
+| Bench against the model | every run passes | every run, RTL and both netlists of the partition | partition sign-off run 11c (bench, gatesim) |
+| Mutants | 85% and 70% caught | 86.7% (26 of 30) and 85.0% (17 of 20) | partition sign-off run 11c |
 | Coverage | 90% of lines and branches | 98.8% and 97.9% | `signoff run signoff/erl_corr.toml`, also in CI |
-| Cells per partition | 15,000 planned, 30,000 at most | 13,588 logic cells (14,180 synthesized) | partition sign-off run 8 |
+| Cells per partition | 15,000 planned, 30,000 at most | 13,588 logic cells (14,180 synthesized) | partition sign-off run 11c |
 | Cells in the top's own logic | 16,000 planned | 42,604 (46,457 with buffers) | `make pitaya_erl-synth`, CI |
-| Partition setup, signed off | slack not negative | -0.131 ns at the slow corner, max RC (2 endpoints, lag memory read path); the flow reads the same | partition sign-off run 8, runs/r08_partition_max_rc.rst |
-| Partition timing in the flow | slack not negative | setup +0.360 ns (slow, max RC), hold +0.059 ns (fast), after two ECO rounds | `make erl_corr-final`, run 10, runs/r10_partition_rebuild_top_trials.rst |
-| Partition hold, signed off | slack not negative | +0.002 ns (fast corner) | partition sign-off run 8 |
-| Partition clock | built tree | 1.358 ns latency, 0.185 ns skew, 56 ps slew | partition sign-off run 8 |
-| Partition DRC, LVS, antennas | clean, no waiver | DRC with density, LVS, routing and antenna pass | partition sign-off run 8 |
-| Partition power and IR drop | 0.64% drop | 29.2 mW over the peak window, 0.045% (0.54 mV) | partition sign-off run 8 |
-| Partition utilization | 54% | 52.18% | `make check-physical-erl_corr` on run 10 |
-| Decap | at least 8% of cell area | 8.98% in the partition; top not measured | `make check-physical-erl_corr` on run 10 |
-| Spare groups | 1% of cell area, within 150 um | 2.21%, worst row point 122.8 um (44 groups) in the partition; top not measured | `make check-physical-erl_corr` on run 10 |
-| Scan chains | at most 400 flops | partition 344 and 345, shifted clean on run 10; top 283, 147 and 14 of 387 or 388, shifted clean through all 32 chains on the clock-tree netlist of run 7 | `make scan-sim-erl_corr`, `scripts/scan_shift/run.sh` |
+| Partition setup, signed off | slack not negative | +0.348 ns (every mode and corner, slow at maximum RC) | partition sign-off run 11c, runs/r11_partition_signoff_top_columns.rst |
+| Partition timing in the flow | slack not negative | setup +0.345 ns (slow, max RC), hold +0.046 ns (fast), 0 pins over slew or load limits, after two ECO rounds | `make erl_corr-final`, run 11b |
+| Partition hold, signed off | slack not negative | +0.047 ns | partition sign-off run 11c |
+| Partition clock | built tree | clocks check passes (15 of 15 items) | partition sign-off run 11c; latency 1.358 ns and skew 0.185 ns were read in run 8 |
+| Partition DRC, LVS, antennas | clean, no waiver | DRC with density, LVS, routing and antenna pass | partition sign-off run 11c |
+| Partition power and IR drop | 0.64% drop | 29.19 mW over the peak window; static drop 0.03% on VDD, 0.04% on VSS | partition sign-off run 11c |
+| Partition utilization | 54% | 52.22% | `scripts/check_physical.tcl` on run 11b |
+| Decap | at least 8% of cell area | 8.97% in the partition; top not measured | `scripts/check_physical.tcl` on run 11b |
+| Spare groups | 1% of cell area, within 150 um | 2.20%, worst row point 122.8 um (44 groups) in the partition; top not measured | `scripts/check_physical.tcl` on run 11b |
+| Scan chains | at most 400 flops | partition 344 and 345, shifted clean on run 11b; top 283, 147 and 14 of 387 or 388, shifted clean through all 32 chains on the clock-tree netlist of run 7 | `make scan-sim-erl_corr`, `scripts/scan_shift/run.sh` |
 | Reset in four states | no control output unknown | 13 control outputs known after reset, on the top netlist of the clock-tree stage and on RTL | `scripts/reset_sim/run.sh` |
 | Idle power | under 15% of full load | 3.5% (5.16 of 145.6 mW), an estimate on the synthesized netlists without tree or parasitics | `scripts/idle_power/idle_power.sh -s` |
 | Top global route | no overflow | 7 edges over the capture strips at the end of the route stage's global routing, setup -2.22 ns there (trial b of run 10 on run 9's tree; 365 edges in run 7) | runs/r10_partition_rebuild_top_trials.rst |
@@ -53,24 +51,18 @@ only documents.
 
 Closed: the specification, interface specification and review table; the reference model; the RTL, frozen
 at 013c768; the testbench; constraints for `func`, `shift` and `bist` at both levels; the make-driven flow
-through scan, clock tree, routing, ECO, fill and GDS; the project's own checks (scan shift, four-state reset,
+through scan, clock tree, routing, ECO, fill and GDS; the partition `erl_corr`, signed off in run 11c; the project's own checks (scan shift, four-state reset,
 flat timing, idle power, decap, spares and utilization), each seen to fail on a bad input.
 
-Open (each miss of the partition's sign-off run stands in `signoff/pending`, and so do the misses that the
-project's own checks found, under keys of the form `own:LEVEL:ITEM`):
-- The partition's sign-off run on the run 10 layout. Its flow figures: setup +0.360 ns at the slow corner
-  (maximum RC), hold +0.059 ns at the fast corner, 0 router and antenna violations. Run 8's sign-off misses
-  (setup -0.131 ns on the lag memory's read path, `A_DOUT[29]` at 77.1 fF, 59 unbuffered ports) were what
-  run 10's changes aimed at; whether they are gone is not yet known, so their rows stay in `signoff/pending`.
-- Partition utilization is 52.18% against the planned 54%.
+Open (each miss of a sign-off run stands in `signoff/pending`, and so do the misses that the project's own
+checks found, under keys of the form `own:LEVEL:ITEM`):
 - The top: detailed routing, the ECO, fill, GDS and the top's sign-off run, flat timing, idle power on the
   final netlists, the top's scan and reset simulations on the final netlist, and the top's decap and spare
-  figures are still to come. The top's rebuild on the run 10 partition was stopped during placement when the
-  session's time ran out. Two trials of the route stage on run 9's tree (run 10) found the balancing chains
-  pulled apart by legalization (now held FIRM), 7 overflowing global-route edges in Metal5 over the capture
-  strips' supply via stacks (the gate now allows 40), and setup -2.22 ns on the global routes on a collar's
-  compare tree that drives across a strip, left to the ECO (the floor is now -3 ns). Setup repair at the top's
-  scale has not yet run in the ECO.
+  figures. A route trial on the run 10 partition's views (run 11d) overflowed 415 global-route edges over
+  the capture strips, with setup -10.6 ns on a collar's compare tree, because placement had spread each
+  capture memory's collar over the other strips' columns. Placement now keeps each memory's wrapper and
+  collar in the column beside its pins, and the top was rebuilt on the signed-off partition (run 11e).
+- Partition utilization is 52.22% against the planned 54%.
 - The capture memories' `A_BIST_EN` slew is not yet measured on a routed top (1.22 ns against 1.0 on the
   global routes before repair in run 9).
 - Seven mutants survive at each level within the bars; see `tb/README.md`.
