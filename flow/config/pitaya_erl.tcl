@@ -101,7 +101,14 @@ set balance_buffer_step 0.1
 # capture strips, so global routing keeps none of its tracks back. With 15%
 # kept back, 32 edges overflowed over the strips (run 9).
 set route_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.0}
-set route_slack_floor -0.2
+# Hold on the global routes may stand down to -0.4 ns. The route stage
+# repairs no setup at this level, and hold repair will not delay a path
+# whose setup is failing: in run 11 it stopped after one buffer and left
+# -0.343 ns (fast corner) on scan-data paths between capture registers whose
+# clocks came through different balancing buffers, with setup at -2.17 ns
+# elsewhere on the same drivers. The ECO repairs setup and then hold on the
+# extracted routes.
+set route_slack_floor -0.4
 # The capture strips' supply via stacks stand every 11.24 um along each
 # TopMetal1 strap over the strips, and global routing counts a Metal5 tile
 # that holds part of one as nearly full, so up to 21 edges over the strips
