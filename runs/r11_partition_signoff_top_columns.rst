@@ -147,3 +147,31 @@ Clock tree::
 
     cts: slow corner setup WNS -0.854 ns, TNS -24.305 ns, hold WNS -0.549 ns, TNS -1.276 ns
     cts: fast corner setup WNS 1.787 ns, TNS 0.000 ns, hold WNS -0.261 ns, TNS -0.659 ns
+
+Route stage, first global route and repair::
+
+    route: global route overflow 0
+    route: setup WNS -1.359 ns, hold WNS -0.467 ns before repair
+    [INFO RSZ-0046] Found 151 endpoints with hold violations.
+        final |       0 |       1 |            0 |    +0.1% |  -0.134 |  -0.134 | u_capture/u_collar0/bist_addr[0]_reg/SCD
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Closing global route, after spares, antenna repair and decap::
+
+    Total          2451561        563266           22.98%             0 /  0 /  0
+    route: global routes, slow corner setup WNS -2.168 ns, TNS -268.002 ns, hold WNS -0.222 ns, TNS -0.636 ns
+    route: global routes, fast corner setup WNS 2.006 ns, TNS 0.000 ns, hold WNS -0.343 ns, TNS -8.212 ns
+    Error: route.tcl, 156 global route overflow 0, setup WNS -2.168 ns, hold WNS -0.343 ns: no detailed route
+
+With the collars in their columns, the closing global route has no
+overflow (415 edges in 11d) and its wire length is 4.64 m (4.90 m). The
+worst setup is a reset recovery path from ``u_resets/u_core/rst_n_out_reg``
+through the reset fanout buffers to a collar's address register
+(-2.168 ns), then the solver's recursion to multiplier operands
+(-1.368 ns); the route stage repairs no setup at this level and leaves
+both to the ECO. The stage stopped on hold: -0.343 ns at the fast corner on
+scan-data pins (``SCD``) between capture registers, whose capture clock
+comes through a balancing buffer of 0.422 ns (``balance1_619_0``). Hold
+repair will not delay a driver whose other paths fail setup, and stopped
+after one buffer. The top's hold floor at the route gate is now -0.4 ns,
+and the ECO repairs setup and then hold on the extracted routes (run 11f).

@@ -47,4 +47,5 @@ Run   Level                       Stage         WNS (ns)   TNS (ns)   Hold    Ov
 11b   erl_corr (slew ECO)         ECO           +0.345     0.000      +0.046  0         0      n/a                  r11_partition_signoff_top_columns.rst
 11c   erl_corr (sign-off run)     sign-off      +0.348     0.000      +0.047  n/a       0      242,790              r11_partition_signoff_top_columns.rst
 11d   pitaya_erl (run 10 views)   global route  -10.596    -398.445   -0.804  415       n/a    n/a                  r11_partition_signoff_top_columns.rst
+11e   pitaya_erl (columns)        global route  -2.168     -268.002   -0.343  0         n/a    n/a                  r11_partition_signoff_top_columns.rst
 ====  ==========================  ============  =========  =========  ======  ========  =====  ===================  ================================
