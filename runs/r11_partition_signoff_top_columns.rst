@@ -1,5 +1,5 @@
 Run 11: partition signed off; capture collars kept beside their memories
-=======================================================================
+========================================================================
 
 This run took the partition of run 10 through the sign-off command,
 repaired the one pin that it found over its slew limit with a new step in
