@@ -12,7 +12,7 @@ RTL := rtl/erl_pkg.sv $(filter-out rtl/erl_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BLOCK_VIEWS := $(foreach corner,slow typ fast,build/erl_corr/views/erl_corr_$(corner).lib) build/erl_corr/views/erl_corr.lef
 EARLY_VIEWS := $(foreach corner,slow typ fast,build/erl_corr/early_views/erl_corr_$(corner).lib) build/erl_corr/early_views/erl_corr.lef
 
-.PHONY: synth floorplan pdn place views image check-floorplan ci clean FORCE
+.PHONY: synth floorplan pdn place views image image-final check-floorplan ci clean FORCE
 
 # Stamp inputs by content
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
@@ -213,6 +213,13 @@ signoff-pitaya_erl: build/pitaya_erl/final.gds
 build/pitaya_erl/place.png: build/pitaya_erl/place.odb flow/image.tcl
 	$(call run,pitaya_erl,image,xvfb-run -a $(OPENROAD) -no_settings -gui flow/image.tcl)
 
+# Picture of the routed top, drawn as the placed one
+build/pitaya_erl/final.png: build/pitaya_erl/final.odb flow/image.tcl
+	$(call run,pitaya_erl,image,xvfb-run -a $(OPENROAD) -no_settings -gui flow/image.tcl,IMAGE_STAGE=final)
+
+doc/final_top.png: build/pitaya_erl/final.png
+	convert $< -trim +repage -resize 900x -colors 32 $@
+
 # Trim the picture for the README
 # The GUI pads the die with a tall empty canvas, so the margins are cut and
 # the colours reduced to keep the committed file small.
@@ -225,6 +232,7 @@ pdn: build/erl_corr/pdn.odb build/pitaya_erl/pdn.odb
 place: build/erl_corr/place.odb build/pitaya_erl/place.odb
 views: $(BLOCK_VIEWS)
 image: doc/place_top.png
+image-final: doc/final_top.png
 
 # Floorplan and scan targets
 check-floorplan: build/erl_corr/place.odb

@@ -1,7 +1,9 @@
 # Layout picture
 
 source flow/common.tcl
-read_db $build/place.odb
+# IMAGE_STAGE names the stage's database (place unless given).
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "place"}]
+read_db $build/$stage.odb
 
 # Show cells, macros and the TopMetal2 straps
 gui::set_display_controls "Layers/*" visible false
@@ -14,5 +16,5 @@ gui::set_display_controls "Misc/Instances/names" visible false
 # Save the whole die
 set die [[ord::get_db_block] getDieArea]
 set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-save_image -area $area -width 800 [file normalize $build/place.png]
-puts "image: $build/place.png"
+save_image -area $area -width 800 [file normalize $build/$stage.png]
+puts "image: $build/$stage.png"
