@@ -149,8 +149,9 @@ updated as the runs are made.
        ``peak_end_ns`` around the first eight passes. Full load for the idle
        ratio is the whole correlation phase.
      - sign-off power and IR runs at both levels
-     - passes in the partition: 29.2 mW over the peak window and 0.045%
-       static drop against 0.64% (partition sign-off run of run 8); top open
+     - passes in the partition: 29.19 mW over the peak window and 0.03%
+       (VDD) and 0.04% (VSS) static drop against 0.64% (partition sign-off
+       run 11c); top open
    * - B4
      - Utilization was counted with decap, which sign-off leaves out, so a
        core of 705 x 1,057 um would read 50.8%.

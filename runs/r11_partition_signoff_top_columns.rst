@@ -175,3 +175,34 @@ comes through a balancing buffer of 0.422 ns (``balance1_619_0``). Hold
 repair will not delay a driver whose other paths fail setup, and stopped
 after one buffer. The top's hold floor at the route gate is now -0.4 ns,
 and the ECO repairs setup and then hold on the extracted routes (run 11f).
+
+Top: detailed route (11f)
+-------------------------
+
+With hold down to -0.4 ns allowed at the gate, the same stage (the same
+figures to the gate) went on to detailed routing at 8 threads, which took
+about 75 minutes and converged::
+
+    [INFO DRT-0199]   Number of violations = 39368.
+    [INFO DRT-0199]   Number of violations = 20099.
+    [INFO DRT-0199]   Number of violations = 17756.
+    [INFO DRT-0199]   Number of violations = 1604.
+    [INFO DRT-0199]   Number of violations = 129.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    route: antenna round 1, 91 nets
+    route: antenna round 2, 8 nets
+    route: antenna round 3, 1 nets
+    route: detailed route with 0 violations, 0 antenna nets
+    route: extracted, slow corner setup WNS -1.221 ns, TNS -85.966 ns, hold WNS -0.329 ns, TNS -0.755 ns
+    route: extracted, fast corner setup WNS 2.133 ns, TNS 0.000 ns, hold WNS -0.137 ns, TNS -1.018 ns
+
+Routed wire length 3.59 m, 435,812 vias. The first iteration's violations
+were mostly Metal2 spacing and shorts (19,066 and 10,981). The top's
+routed database (``build/pitaya_erl/route.odb``) is the input of its ECO,
+which did not run in this session; fill, GDS, the top's sign-off run and
+the project's checks on the top's final netlist are still to come.
+
+The picture ``doc/route_top.png`` is drawn from this database by
+``flow/image.tcl`` with ``IMAGE_STAGE=route`` and trimmed as ``make image``
+trims the placed one.

@@ -48,4 +48,5 @@ Run   Level                       Stage         WNS (ns)   TNS (ns)   Hold    Ov
 11c   erl_corr (sign-off run)     sign-off      +0.348     0.000      +0.047  n/a       0      242,790              r11_partition_signoff_top_columns.rst
 11d   pitaya_erl (run 10 views)   global route  -10.596    -398.445   -0.804  415       n/a    n/a                  r11_partition_signoff_top_columns.rst
 11e   pitaya_erl (columns)        global route  -2.168     -268.002   -0.343  0         n/a    n/a                  r11_partition_signoff_top_columns.rst
+11f   pitaya_erl (hold -0.4)      routed        -1.221     -85.966    -0.329  0         0      n/a                  r11_partition_signoff_top_columns.rst
 ====  ==========================  ============  =========  =========  ======  ========  =====  ===================  ================================

@@ -7,17 +7,21 @@ normal equations of 63 half-overlapping windows by Levinson recursion, and sends
 32-bit valid/ready link. The top level `pitaya_erl` holds four copies of the hardened correlator partition
 `erl_corr` and 14 SRAM macros, with an AXI4-Lite slave for control and readback.
 
-![Placed top level: four partitions along the north edge, capture strips at the west end, window and response memories on the south edge](doc/place_top.png)
+![Routed top level (run 11f, before its ECO): four partitions along the north edge, capture strips with their collar columns at the south-west, window and response memories on the south edge](doc/route_top.png)
+
+The picture is drawn from the routed database by `flow/image.tcl` with `IMAGE_STAGE=route` and trimmed as
+`make image` trims the placed one (`doc/place_top.png`).
 
 The design is **not signed off** as a whole. The partition `erl_corr` is signed off: `signoff run
 signoff/erl_corr.toml` ends in `SIGNOFF PASS erl_corr` (28 checks passed) on its run 11 layout, with setup
 +0.348 ns and hold +0.047 ns over every mode and corner (`runs/r11_partition_signoff_top_columns.rst`).
-The top `pitaya_erl` is being rebuilt on that partition with each capture memory's wrapper and collar kept
-in the column beside the memory; it has no detailed routing, ECO, GDS or sign-off run yet (see the open
-list). RTL freeze is declared at commit 013c768 (see `doc/plan.rst`, section RTL freeze), and the RTL has
-not changed since. Figures below come from the runs named beside them. `bash .ci/run` passed on a fresh
-clone with an empty HOME at commit e24dd39 in 23 min 51 s with 7 cores (7 passed, 0 failed); the flow has
-changed since (ECO slew step, capture columns) and CI has not yet run on it.
+The top `pitaya_erl` was rebuilt on that partition with each capture memory's wrapper and collar kept in
+the column beside the memory: its global routes have no overflow (run 11e), and its detailed route ends with
+0 violations and 0 antenna nets, at setup -1.221 ns and hold -0.329 ns (slow) and -0.137 ns (fast) on the
+extraction (run 11f). Its ECO, fill, GDS and sign-off run have not run yet (see the open list). RTL freeze is declared at commit 013c768 (see `doc/plan.rst`, section RTL freeze), and
+the RTL has not changed since. Figures below come from the runs named beside them. `bash .ci/run` passed
+on a fresh clone with an empty HOME at commit af091d7 in 20 min 30 s with 7 cores (7 passed, 0 failed); the
+commits after it change only documents.
 
 ## Targets and results
 
@@ -42,8 +46,9 @@ changed since (ECO slew step, capture columns) and CI has not yet run on it.
 | Scan chains | at most 400 flops | partition 344 and 345, shifted clean on run 11b; top 283, 147 and 14 of 387 or 388, shifted clean through all 32 chains on the clock-tree netlist of run 7 | `make scan-sim-erl_corr`, `scripts/scan_shift/run.sh` |
 | Reset in four states | no control output unknown | 13 control outputs known after reset, on the top netlist of the clock-tree stage and on RTL | `scripts/reset_sim/run.sh` |
 | Idle power | under 15% of full load | 3.5% (5.16 of 145.6 mW), an estimate on the synthesized netlists without tree or parasitics | `scripts/idle_power/idle_power.sh -s` |
-| Top global route | no overflow | 7 edges over the capture strips at the end of the route stage's global routing, setup -2.22 ns there (trial b of run 10 on run 9's tree; 365 edges in run 7) | runs/r10_partition_rebuild_top_trials.rst |
-| Top clock tree | registers at ports near the mean | 90% of sinks within 4.00 to 4.40 ns after balancing (slow corner); setup -0.477 ns, hold -0.331 ns after the tree | `make pitaya_erl-cts`, runs/r09_top_capture_strips.rst |
+| Top global route | no overflow | 0 edges at the end of the route stage's global routing, setup -2.168 ns and hold -0.343 ns (fast) there, left to the ECO (415 edges before the collars were kept in their columns) | run 11e, runs/r11_partition_signoff_top_columns.rst |
+| Top detailed route | 0 violations, timing met after the ECO | 0 violations, 0 antenna nets; extracted setup -1.221 ns (TNS -85.966 ns), hold -0.329 ns (slow) and -0.137 ns (fast), before the ECO | `make pitaya_erl-route`, run 11f |
+| Top clock tree | registers at ports near the mean | 90% of sinks within 4.081 to 4.367 ns of a 4.200 ns target (slow corner); setup -0.854 ns, hold -0.549 ns (slow) and -0.261 ns (fast) after the tree | `make pitaya_erl-cts`, run 11e |
 | Static IR drop, top | 0.96% | not run | open |
 | Flat timing | slack not negative | not run: the top has no final netlist | open |
 
@@ -56,12 +61,10 @@ flat timing, idle power, decap, spares and utilization), each seen to fail on a 
 
 Open (each miss of a sign-off run stands in `signoff/pending`, and so do the misses that the project's own
 checks found, under keys of the form `own:LEVEL:ITEM`):
-- The top: detailed routing, the ECO, fill, GDS and the top's sign-off run, flat timing, idle power on the
-  final netlists, the top's scan and reset simulations on the final netlist, and the top's decap and spare
-  figures. A route trial on the run 10 partition's views (run 11d) overflowed 415 global-route edges over
-  the capture strips, with setup -10.6 ns on a collar's compare tree, because placement had spread each
-  capture memory's collar over the other strips' columns. Placement now keeps each memory's wrapper and
-  collar in the column beside its pins, and the top was rebuilt on the signed-off partition (run 11e).
+- The top: the ECO on the routed database (setup -1.221 ns and hold -0.329 ns on its extraction, run 11f),
+  fill, GDS and the top's sign-off run, flat timing, idle power on the final netlists, the top's scan and
+  reset simulations on the final netlist, and the top's decap and spare figures. Setup repair at the top's
+  scale has not yet run in the ECO.
 - Partition utilization is 52.22% against the planned 54%.
 - The capture memories' `A_BIST_EN` slew is not yet measured on a routed top (1.22 ns against 1.0 on the
   global routes before repair in run 9).
@@ -83,7 +86,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`, and the installed `signoff` command, which is
 | `make scan-sim-<level>`, `make reset-sim` | scan shift through every chain, four-state reset simulation |
 | `make flat-timing`, `make idle-power` | flat timing of both netlists, idle against full-load power |
 | `make check-physical-<level>` | decap, spare groups and utilization of the final database |
-| `make image` | the picture above (needs `xvfb-run` and ImageMagick) |
+| `make image`, `make image-final` | the placed and the final top as pictures in `doc/` (need `xvfb-run` and ImageMagick) |
 | `python3 model/make_cases.py` | regenerates `tests/cases` from the reference model |
 
 Make `build/` a link to a folder outside the checkout if you want results to survive a fresh clone. Stages are
