@@ -123,7 +123,17 @@ foreach net [$block getNets] {
 set eco_hold_margin 0.06
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 20
-repair_setup
+# Setup repair without buffer removal at the top
+# Removing a buffer joins the global routes of its two nets. On the top's
+# routed database the first removal stopped the stage (GRT-0703: no segment
+# of the routing reaches the pin position, run 12a), while the partition's
+# ECO removed one buffer without trouble and keeps its repair as it was.
+# Without removal, repair took the top from -1.172 to -0.753 ns.
+if {$level eq "pitaya_erl"} {
+  repair_timing -setup -skip_buffer_removal -max_passes 200
+} else {
+  repair_setup
+}
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
 
 # Drive harder where the extraction found a pin over its slew limit
@@ -148,8 +158,23 @@ proc stronger_master {name} {
   }
   return ${family}_[lindex $stronger [expr {min(1, [llength $stronger] - 1)}]]
 }
-foreach pin_name $slew_pins {
+# The report prints instance names unescaped, and the database keeps the
+# brackets of a register's name escaped (u_capture/u_collar2/bist_addr\[1\]_reg),
+# so a pin whose first lookup fails is looked up again on its instance
+proc find_pin {block pin_name} {
   set iterm [$block findITerm $pin_name]
+  if {$iterm ne "NULL"} {
+    return $iterm
+  }
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string map {\[ \\\[ \] \\\]} [string range $pin_name 0 [expr {$slash - 1}]]]]
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  return [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+}
+foreach pin_name $slew_pins {
+  set iterm [find_pin $block $pin_name]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     puts "$eco_tag: $pin_name is over its slew limit and is no cell pin, left as it is"
     continue
@@ -167,9 +192,75 @@ foreach pin_name $slew_pins {
     continue
   }
   replace_cell [$inst getName] $stronger
+  # A register held beside a memory's pins is FIRM, and legalization moves
+  # no FIRM cell (see below), so a FIRM cell replaced here is made movable
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
   puts "$eco_tag: $pin_name over its slew limit, driver [$inst getName] $master replaced by $stronger"
 }
-detailed_placement -max_displacement {200 60}
+# Legalize the new and resized cells
+# Decap and filler cells are spacers that legalization does not move. The
+# top's ECO left 16 cells unplaced (DPL-0036, run 12b) at the foot of
+# the capture memories' collar columns, 30 um wide between placement
+# blockages and packed to about 90% near the memories' pins. Where
+# legalization fails, the spacers beside each new, moved or resized cell
+# are removed, in a wider window each time, and legalization runs again
+# with a wider reach up the column: with the spacers cleared within 60 um
+# and the reach of 60 um, 9 cells still found no site (run 12c). Repair
+# also resizes FIRM cells, the registers held beside the memories' pins,
+# and legalization moves none of them: in run 12d two registers grown to
+# sg13g2_sdfrbpq_2 stayed over the clock buffers that abut them. Each retry
+# therefore also makes every resized FIRM cell movable. The final
+# stage fills the gaps that are left. Where the first attempt succeeds, as
+# on the partition, no spacer is removed.
+proc clear_spacers {block before margin} {
+  set margin [ord::microns_to_dbu $margin]
+  set row [ord::microns_to_dbu 3.78]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $row}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $row}]]
+  }
+  set removed 0
+  set area 0.0
+  set freed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "FIRM" && [dict exists $before $name] && [lindex [dict get $before $name] 2] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+      incr freed
+    }
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+    set box [$inst getBBox]
+    foreach window $boxes {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        set area [expr {$area + [ord::dbu_to_microns [$box getDX]] * [ord::dbu_to_microns [$box getDY]]}]
+        odb::dbInst_destroy $inst
+        incr removed
+        break
+      }
+    }
+  }
+  return [list $removed $area [llength $boxes] $freed]
+}
+set legalized 0
+foreach {margin reach} {0 {200 60} 5 {200 60} 20 {200 200} 60 {400 600}} {
+  if {$margin > 0} {
+    lassign [clear_spacers $block $before $margin] removed area cells freed
+    puts "$eco_tag: legalization failed; removed $removed spacer cells ([format %.1f $area] um2) within $margin um of $cells new, moved or resized cells, made $freed resized FIRM cells movable, reach $reach um"
+  }
+  if {![catch {detailed_placement -max_displacement $reach} message]} {
+    set legalized 1
+    break
+  }
+}
+if {!$legalized} {
+  error "$eco_tag: legalization failed with the spacers cleared within 60 um and a reach of 400 by 600 um: $message"
+}
 check_placement -verbose -report_file_name $build/reports/${eco_output}_legal.rpt
 
 # Free the wires of every net on a new, moved or resized cell, and of every
