@@ -167,7 +167,8 @@ updated as the runs are made.
      - Decap is budgeted at 9% of the final cell area.
      - decap check on the routed database
      - passes in the partition, 8.97% (``make check-physical-erl_corr``);
-       top open
+       passes in the routed top before its ECO, 8.99% (run 12); the top
+       after its ECO open
    * - R1
      - The floor bounds each step, yet the forward vector can grow past
        Q4.11 over many steps while every 1 - e^2 stays above the floor, as a

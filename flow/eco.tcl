@@ -291,7 +291,26 @@ foreach net [dict values $touched] {
   }
 }
 puts "$eco_tag: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $build/reports/${eco_output}_congestion.rpt
+# Stop where the changed nets find no room
+# The top's incremental routing of 2,462 nets ran for 80 minutes without an
+# end (run 12e). A trial with 10 congestion iterations ended in a minute with
+# 3,655 overflowing edges, the demand of the changed nets alone being 6.9% of
+# the capacity that the routed wires leave. So routing is bounded, and any
+# overflow stops the stage before detailed routing.
+tee -variable grt_log [list global_route -end_incremental -allow_congestion -congestion_iterations 10 -verbose -congestion_report_file $build/reports/${eco_output}_congestion.rpt]
+set overflow ""
+foreach line [split $grt_log "\n"] {
+  if {[regexp {^Total\s.*\s(\d+)\s*$} $line match total]} {
+    set overflow $total
+  }
+}
+if {$overflow eq ""} {
+  error "$eco_tag: no congestion total in the incremental global route's report"
+}
+puts "$eco_tag: incremental global route overflow $overflow"
+if {$overflow > 0} {
+  error "$eco_tag: incremental global route overflow $overflow on [dict size $touched] changed nets: no detailed route"
+}
 global_connect
 
 # Route the changed nets

@@ -49,4 +49,6 @@ Run   Level                       Stage         WNS (ns)   TNS (ns)   Hold    Ov
 11d   pitaya_erl (run 10 views)   global route  -10.596    -398.445   -0.804  415       n/a    n/a                  r11_partition_signoff_top_columns.rst
 11e   pitaya_erl (columns)        global route  -2.168     -268.002   -0.343  0         n/a    n/a                  r11_partition_signoff_top_columns.rst
 11f   pitaya_erl (hold -0.4)      routed        -1.221     -85.966    -0.329  0         0      n/a                  r11_partition_signoff_top_columns.rst
+12a   pitaya_erl (ECO trial)      ECO repair    -0.753     n/a        +0.062  n/a       n/a    n/a                  r12_top_eco.rst
+12e   pitaya_erl (ECO reroute)    ECO routing   n/a        n/a        n/a     3,655     n/a    n/a                  r12_top_eco.rst
 ====  ==========================  ============  =========  =========  ======  ========  =====  ===================  ================================

@@ -104,7 +104,32 @@ set groups [array names group_box]
 
 # Reach from every row to the nearest group
 # Each row is sampled at both ends, its middle and every 10 um, and the
-# distance is taken to the nearest edge of a group's outline.
+# distance is taken to the nearest edge of a group's outline. A point
+# inside a hard placement blockage or a macro's or partition's outline is
+# skipped, since no cell can stand there: the top's rows run on under its
+# partitions, whose own spares serve them, and the first count on the
+# routed top (run 12) found its worst point there, 1,192.6 um from a group.
+set keepouts {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc kept_out {x y} {
+  global keepouts
+  foreach box $keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
 proc reach {x y} {
   global group_box
   set nearest -1
@@ -121,6 +146,8 @@ proc reach {x y} {
 set rows [$block getRows]
 set worst -1
 set worst_at ""
+set sampled 0
+set skipped 0
 set step [ord::microns_to_dbu 10.0]
 foreach row $rows {
   set box [$row getBBox]
@@ -130,6 +157,11 @@ foreach row $rows {
     lappend points $x
   }
   foreach x $points {
+    if {[kept_out $x $y]} {
+      incr skipped
+      continue
+    }
+    incr sampled
     set distance [reach $x $y]
     if {$distance > $worst} {
       set worst $distance
@@ -137,11 +169,11 @@ foreach row $rows {
     }
   }
 }
-if {![llength $groups] || ![llength $rows]} {
-  judge spare-reach 0 "[llength $groups] spare groups, [llength $rows] rows"
+if {![llength $groups] || !$sampled} {
+  judge spare-reach 0 "[llength $groups] spare groups, $sampled row points outside blockages and macros"
 } else {
   judge spare-reach [expr {[um $worst] <= $spare_reach}] \
-    [format "%d groups, worst row point %s is %.1f um from a group, limit %.0f um" [llength $groups] $worst_at [um $worst] $spare_reach]
+    [format "%d groups, worst of %d row points %s is %.1f um from a group, limit %.0f um; %d points under blockages and macros skipped" [llength $groups] $sampled $worst_at [um $worst] $spare_reach $skipped]
 }
 
 # Spare inputs tied and spare flops off the chains

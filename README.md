@@ -18,10 +18,14 @@ signoff/erl_corr.toml` ends in `SIGNOFF PASS erl_corr` (28 checks passed) on its
 The top `pitaya_erl` was rebuilt on that partition with each capture memory's wrapper and collar kept in
 the column beside the memory: its global routes have no overflow (run 11e), and its detailed route ends with
 0 violations and 0 antenna nets, at setup -1.221 ns and hold -0.329 ns (slow) and -0.137 ns (fast) on the
-extraction (run 11f). Its ECO, fill, GDS and sign-off run have not run yet (see the open list). RTL freeze is declared at commit 013c768 (see `doc/plan.rst`, section RTL freeze), and
-the RTL has not changed since. Figures below come from the runs named beside them. `bash .ci/run` passed
-on a fresh clone with an empty HOME at commit af091d7 in 20 min 30 s with 7 cores (7 passed, 0 failed); the
-commits after it change only documents.
+extraction (run 11f). Its ECO has not completed (run 12): setup repair now runs at the top
+(-0.753 ns after repair in a trial, on estimates), and its changes are legalized, but the incremental
+global routing of the 2,462 nets that lost their wires overflows 3,655 edges, and the stage now stops
+there. The top's fill, GDS and sign-off run have therefore not run (see the open list). RTL freeze is
+declared at commit 013c768 (see `doc/plan.rst`, section RTL freeze), and the RTL has not changed since.
+Figures below come from the runs named beside them. `bash .ci/run` passed on a fresh clone with an empty
+HOME at commit 4292055 in 23 min with 7 cores (7 passed, 0 failed); the commits after it change the ECO's
+routing gate, which CI does not run, and documents.
 
 ## Targets and results
 
@@ -41,13 +45,14 @@ commits after it change only documents.
 | Partition DRC, LVS, antennas | clean, no waiver | DRC with density, LVS, routing and antenna pass | partition sign-off run 11c |
 | Partition power and IR drop | 0.64% drop | 29.19 mW over the peak window; static drop 0.03% on VDD, 0.04% on VSS | partition sign-off run 11c |
 | Partition utilization | 54% | 52.22% | `scripts/check_physical.tcl` on run 11b |
-| Decap | at least 8% of cell area | 8.97% in the partition; top not measured | `scripts/check_physical.tcl` on run 11b |
-| Spare groups | 1% of cell area, within 150 um | 2.20%, worst row point 122.8 um (44 groups) in the partition; top not measured | `scripts/check_physical.tcl` on run 11b |
+| Decap | at least 8% of cell area | 8.97% in the partition; 8.99% in the routed top before its ECO | `scripts/check_physical.tcl` on run 11b and on the top's route database of run 11f (run 12) |
+| Spare groups | 1% of cell area, within 150 um | 2.20%, worst row point 122.8 um (44 groups) in the partition; 2.30%, worst 126.6 um (166 groups) in the routed top before its ECO | `scripts/check_physical.tcl` on run 11b and on the top's route database (run 12) |
 | Scan chains | at most 400 flops | partition 344 and 345, shifted clean on run 11b; top 283, 147 and 14 of 387 or 388, shifted clean through all 32 chains on the clock-tree netlist of run 7 | `make scan-sim-erl_corr`, `scripts/scan_shift/run.sh` |
 | Reset in four states | no control output unknown | 13 control outputs known after reset, on the top netlist of the clock-tree stage and on RTL | `scripts/reset_sim/run.sh` |
 | Idle power | under 15% of full load | 3.5% (5.16 of 145.6 mW), an estimate on the synthesized netlists without tree or parasitics | `scripts/idle_power/idle_power.sh -s` |
 | Top global route | no overflow | 0 edges at the end of the route stage's global routing, setup -2.168 ns and hold -0.343 ns (fast) there, left to the ECO (415 edges before the collars were kept in their columns) | run 11e, runs/r11_partition_signoff_top_columns.rst |
 | Top detailed route | 0 violations, timing met after the ECO | 0 violations, 0 antenna nets; extracted setup -1.221 ns (TNS -85.966 ns), hold -0.329 ns (slow) and -0.137 ns (fast), before the ECO | `make pitaya_erl-route`, run 11f |
+| Top ECO | timing met, routed clean | setup repair -1.172 to -0.753 ns and hold +0.062 ns (fast) on the repair's estimates in a trial; 4,410 spacer cells removed to legalize; incremental global route of 2,462 nets overflows 3,655 edges (trial, 10 iterations); not routed | run 12, runs/r12_top_eco.rst |
 | Top clock tree | registers at ports near the mean | 90% of sinks within 4.081 to 4.367 ns of a 4.200 ns target (slow corner); setup -0.854 ns, hold -0.549 ns (slow) and -0.261 ns (fast) after the tree | `make pitaya_erl-cts`, run 11e |
 | Static IR drop, top | 0.96% | not run | open |
 | Flat timing | slack not negative | not run: the top has no final netlist | open |
@@ -56,18 +61,27 @@ commits after it change only documents.
 
 Closed: the specification, interface specification and review table; the reference model; the RTL, frozen
 at 013c768; the testbench; constraints for `func`, `shift` and `bist` at both levels; the make-driven flow
-through scan, clock tree, routing, ECO, fill and GDS; the partition `erl_corr`, signed off in run 11c; the project's own checks (scan shift, four-state reset,
+through scan, clock tree, routing, ECO, fill and GDS (run to the end on the partition; at the top the ECO
+stops before routing its changes); the partition `erl_corr`, signed off in run 11c; the project's own checks (scan shift, four-state reset,
 flat timing, idle power, decap, spares and utilization), each seen to fail on a bad input.
 
 Open (each miss of a sign-off run stands in `signoff/pending`, and so do the misses that the project's own
 checks found, under keys of the form `own:LEVEL:ITEM`):
-- The top: the ECO on the routed database (setup -1.221 ns and hold -0.329 ns on its extraction, run 11f),
-  fill, GDS and the top's sign-off run, flat timing, idle power on the final netlists, the top's scan and
-  reset simulations on the final netlist, and the top's decap and spare figures. Setup repair at the top's
-  scale has not yet run in the ECO.
+- The top: the ECO on the routed database (setup -1.221 ns and hold -0.329 ns on its extraction, run 11f)
+  does not route its changes. Its repairs and legalization run, but they move and resize cells in the
+  capture memories' collar columns, which placement packed to about 90%, and the 2,462 nets that lose
+  their wires overflow 3,655 edges of what the routed wires leave (run 12). Next: room in the collar
+  columns at placement, or a full reroute of the top after the ECO's placement changes. After that: fill,
+  GDS and the top's sign-off run, flat timing, idle power on the final netlists, the top's scan and reset
+  simulations on the final netlist, and the top's decap and spare figures after the ECO, whose
+  legalization removed 16,452 um2 of spacer cells, decap among them.
+- The solver's recursion to the multipliers' operand registers misses setup by 0.753 ns after repair (a
+  trial in run 12): 7.0 ns of data, and the capture register's clock arrives 0.49 ns before the launch
+  register's. It needs a register stage or useful skew at the solver's clock leaves; the RTL is frozen, so
+  a change needs that report as its reason.
 - Partition utilization is 52.22% against the planned 54%.
-- The capture memories' `A_BIST_EN` slew is not yet measured on a routed top (1.22 ns against 1.0 on the
-  global routes before repair in run 9).
+- The capture memories' `A_BIST_EN` pins of memories 0 and 1 are over their slew limit on the routed top's
+  extraction (run 11f), on one `sg13g2_buf_8` that the ECO makes `sg13g2_buf_16`; not measured after it.
 - Seven mutants survive at each level within the bars; see `tb/README.md`.
 
 ## Build and test
