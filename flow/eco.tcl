@@ -247,13 +247,40 @@ proc clear_spacers {block before margin} {
   }
   return [list $removed $area [llength $boxes] $freed]
 }
+# A level that sets eco_lock_unchanged holds every cell that repair left as
+# it was while legalization runs, so that only new and resized cells move
+# and only their nets lose their wires: in run 12e, legalization moved the
+# neighbours of the top's 2,261 changed cells up to 248 um and 2,462 nets
+# had to be routed again. The last attempt moves every movable cell.
+proc lock_unchanged {block before} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+set lock [expr {[info exists eco_lock_unchanged] && $eco_lock_unchanged}]
 set legalized 0
 foreach {margin reach} {0 {200 60} 5 {200 60} 20 {200 200} 60 {400 600}} {
   if {$margin > 0} {
     lassign [clear_spacers $block $before $margin] removed area cells freed
     puts "$eco_tag: legalization failed; removed $removed spacer cells ([format %.1f $area] um2) within $margin um of $cells new, moved or resized cells, made $freed resized FIRM cells movable, reach $reach um"
   }
-  if {![catch {detailed_placement -max_displacement $reach} message]} {
+  set locked {}
+  if {$lock && $margin < 60} {
+    set locked [lock_unchanged $block $before]
+    puts "$eco_tag: [llength $locked] unchanged cells held in place for legalization"
+  }
+  set failed [catch {detailed_placement -max_displacement $reach} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {!$failed} {
     set legalized 1
     break
   }
@@ -308,7 +335,38 @@ if {$overflow eq ""} {
   error "$eco_tag: no congestion total in the incremental global route's report"
 }
 puts "$eco_tag: incremental global route overflow $overflow"
-if {$overflow > 0} {
+# Route the whole level again where the changed nets find no room
+# A level that sets eco_full_reroute frees every signal wire and routes the
+# whole level from a fresh global route, as its route stage did: the
+# top's changed nets overflowed 3,655 edges of what the routed wires left
+# (run 12e), while its full global route after the route stage's repairs
+# had none (run 11e). The detailed route then takes as long as the route
+# stage's (about 75 minutes at 8 threads in run 11f).
+if {$overflow > 0 && [info exists eco_full_reroute] && $eco_full_reroute} {
+  set freed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  puts "$eco_tag: incremental overflow $overflow; freed the wires of $freed nets to route the whole level again"
+  tee -variable grt_log [list global_route -congestion_iterations 50 -allow_congestion -verbose -congestion_report_file $build/reports/${eco_output}_congestion.rpt]
+  set overflow ""
+  foreach line [split $grt_log "\n"] {
+    if {[regexp {^Total\s.*\s(\d+)\s*$} $line match total]} {
+      set overflow $total
+    }
+  }
+  if {$overflow eq ""} {
+    error "$eco_tag: no congestion total in the full global route's report"
+  }
+  set overflow_limit [expr {[info exists route_overflow_limit] ? $route_overflow_limit : 0}]
+  puts "$eco_tag: full global route overflow $overflow, limit $overflow_limit"
+  if {$overflow > $overflow_limit} {
+    error "$eco_tag: full global route overflow $overflow over the limit of $overflow_limit: no detailed route"
+  }
+} elseif {$overflow > 0} {
   error "$eco_tag: incremental global route overflow $overflow on [dict size $touched] changed nets: no detailed route"
 }
 global_connect
@@ -326,7 +384,13 @@ proc count_antennas {} {
 set antennas [count_antennas]
 for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
   puts "$eco_tag: antenna round $round, $antennas nets"
-  repair_antennas $antenna_diode -ratio_margin 10
+  if {[info exists eco_full_reroute] && $eco_full_reroute} {
+    # Carry on over the few overflowing edges that the full global route
+    # may keep, as the route stage does (GRT-0232 stopped it in run 9)
+    repair_antennas $antenna_diode -ratio_margin 10 -allow_congestion
+  } else {
+    repair_antennas $antenna_diode -ratio_margin 10
+  }
   detailed_route -output_drc $build/reports/${eco_output}_drc.rpt -verbose 1
   set antennas [count_antennas]
 }

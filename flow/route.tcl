@@ -96,8 +96,12 @@ puts "route: setup WNS [format %.3f [worst_slack -max]] ns, hold WNS [format %.3
 # at either end in run 9).
 global_route -start_incremental -allow_congestion
 repair_design -match_cell_footprint
-if {![info exists route_repair_setup] || $route_repair_setup} {
+# A level may repair setup here without buffer removal (the top: removing a
+# buffer stopped its ECO on GRT-0703 in run 12a) or not at all.
+if {![info exists route_repair_setup] || $route_repair_setup eq "1"} {
   repair_setup
+} elseif {$route_repair_setup eq "skip_buffer_removal"} {
+  repair_timing -setup -skip_buffer_removal -max_passes 200
 }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement {1000 300}

@@ -101,9 +101,9 @@ set balance_buffer_step 0.1
 # capture strips, so global routing keeps none of its tracks back. With 15%
 # kept back, 32 edges overflowed over the strips (run 9).
 set route_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.0}
-# Hold on the global routes may stand down to -0.4 ns. The route stage
-# repairs no setup at this level, and hold repair will not delay a path
-# whose setup is failing: in run 11 it stopped after one buffer and left
+# Hold on the global routes may stand down to -0.4 ns. Hold repair will
+# not delay a path whose setup is failing: in run 11, where the route stage
+# repaired no setup at this level, it stopped after one buffer and left
 # -0.343 ns (fast corner) on scan-data paths between capture registers whose
 # clocks came through different balancing buffers, with setup at -2.17 ns
 # elsewhere on the same drivers. The ECO repairs setup and then hold on the
@@ -116,14 +116,22 @@ set route_slack_floor -0.4
 # the detailed router sees the free tracks between the stacks.
 set route_overflow_limit 40
 # Setup repair on the global routes ran for over 30 minutes at this size
-# without finishing its first pass (run 9), so this first pass of the top
-# repairs setup only in the ECO on the extracted routes, and routes in
-# detail at setup down to -2 ns on the global routes.
-# With the clock network held in place, the trial for run 10 read -2.22 ns on
-# the global routes, on a capture collar's compare tree whose last gate
-# drives 290 um across a strip, and -0.64 ns on the reset tree's fanout
-# buffers: both are sizing and buffering that the ECO does on the extracted
-# routes, so the floor is -3 ns.
-set route_repair_setup 0
+# without finishing its first pass (run 9), so runs 10 and 11 repaired setup
+# only in the ECO on the extracted routes and routed in detail at setup down
+# to -3 ns on the global routes (-2.168 ns in run 11e, on reset fanout
+# buffers and the solver's recursion). That ECO took setup from -1.172 to
+# -0.753 ns with repair_timing -skip_buffer_removal (run 12a), but its
+# 2,261 new, moved or resized cells, many in the collar columns that
+# placement had packed to about 90%, could not be routed incrementally
+# (3,655 overflowing edges, run 12e). So the route stage now repairs setup
+# on the global routes in the same way, before spares, decap and detailed
+# routing, and leaves the ECO the changes that the extraction calls for.
+set route_repair_setup skip_buffer_removal
 set route_setup_floor -3.0
+# Where the ECO's changed nets still overflow what the routed wires leave,
+# the ECO frees every signal wire and routes the whole level again.
+set eco_full_reroute 1
+# The ECO's legalization holds the cells that repair did not change, so that
+# only new and resized cells move (see flow/eco.tcl).
+set eco_lock_unchanged 1
 set antenna_diode sg13g2_antennanp
