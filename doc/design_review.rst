@@ -139,7 +139,8 @@ updated as the runs are made.
      - sign-off power run on the idle window
      - estimate passes: 5.16 mW idle against 145.6 mW, 3.5%, on the
        synthesized netlists without tree or parasitics
-       (``scripts/idle_power/idle_power.sh -s``); final netlists open
+       (``scripts/idle_power/idle_power.sh -s``); final netlists open, since
+       the top has no final layout (run 13)
    * - B3
      - The solver's multipliers run only in the first eight passes, about 12%
        above the phase average, so an IR window over the whole phase covers
@@ -151,7 +152,8 @@ updated as the runs are made.
      - sign-off power and IR runs at both levels
      - passes in the partition: 29.19 mW over the peak window and 0.03%
        (VDD) and 0.04% (VSS) static drop against 0.64% (partition sign-off
-       run 11c); top open
+       run 11c, and run 13a on the same GDS); top open, since the top has no
+       final layout (run 13)
    * - B4
      - Utilization was counted with decap, which sign-off leaves out, so a
        core of 705 x 1,057 um would read 50.8%.
@@ -167,8 +169,10 @@ updated as the runs are made.
      - Decap is budgeted at 9% of the final cell area.
      - decap check on the routed database
      - passes in the partition, 8.97% (``make check-physical-erl_corr``);
-       passes in the routed top before its ECO, 8.99% (run 12); the top
-       after its ECO open
+       passes in the routed top before its ECO, 8.99% (run 12); in run 13
+       the flow's decap step read 9.0% at the top's route stage, and the
+       ECO's legalization then removed 2,685 spacer cells (10,990 um2),
+       decap among them; the top after its ECO open
    * - R1
      - The floor bounds each step, yet the forward vector can grow past
        Q4.11 over many steps while every 1 - e^2 stays above the floor, as a

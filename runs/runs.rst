@@ -51,4 +51,9 @@ Run   Level                       Stage         WNS (ns)   TNS (ns)   Hold    Ov
 11f   pitaya_erl (hold -0.4)      routed        -1.221     -85.966    -0.329  0         0      n/a                  r11_partition_signoff_top_columns.rst
 12a   pitaya_erl (ECO trial)      ECO repair    -0.753     n/a        +0.062  n/a       n/a    n/a                  r12_top_eco.rst
 12e   pitaya_erl (ECO reroute)    ECO routing   n/a        n/a        n/a     3,655     n/a    n/a                  r12_top_eco.rst
+13a   erl_corr (clean rebuild)    sign-off      +0.348     0.000      +0.047  n/a       0      242,790              r13_rebuild_top_route_repair.rst
+13b   pitaya_erl (setup at GR)    global route  -2.237     -125.975   -0.497  0         n/a    n/a                  r13_rebuild_top_route_repair.rst
+13c   pitaya_erl (hold -0.6)      routed        -2.445     -131.196   -0.287  0         0      n/a                  r13_rebuild_top_route_repair.rst
+13d   pitaya_erl (ECO round 1)    ECO routing   n/a        n/a        n/a     155       n/a    n/a                  r13_rebuild_top_route_repair.rst
+13e   pitaya_erl (no chains)      GR repair     -1.208     n/a        n/a     0         n/a    n/a                  r13_rebuild_top_route_repair.rst
 ====  ==========================  ============  =========  =========  ======  ========  =====  ===================  ================================

@@ -101,14 +101,18 @@ set balance_buffer_step 0.1
 # capture strips, so global routing keeps none of its tracks back. With 15%
 # kept back, 32 edges overflowed over the strips (run 9).
 set route_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.0}
-# Hold on the global routes may stand down to -0.4 ns. Hold repair will
+# Hold on the global routes may stand down to -0.6 ns. Hold repair will
 # not delay a path whose setup is failing: in run 11, where the route stage
 # repaired no setup at this level, it stopped after one buffer and left
 # -0.343 ns (fast corner) on scan-data paths between capture registers whose
 # clocks came through different balancing buffers, with setup at -2.17 ns
 # elsewhere on the same drivers. The ECO repairs setup and then hold on the
-# extracted routes.
-set route_slack_floor -0.4
+# extracted routes. Hold reads pessimistic on the global routes: -0.343 ns
+# there at the fast corner in run 11e, -0.137 ns on the extraction of the
+# same layout in run 11f. With setup repaired in the route stage, the
+# closing global route read -0.497 ns (run 13a), on a scan-data pin between
+# two of the capture block's address registers, so the floor is -0.6 ns.
+set route_slack_floor -0.6
 # The capture strips' supply via stacks stand every 11.24 um along each
 # TopMetal1 strap over the strips, and global routing counts a Metal5 tile
 # that holds part of one as nearly full, so up to 21 edges over the strips

@@ -15,17 +15,16 @@ The picture is drawn from the routed database by `flow/image.tcl` with `IMAGE_ST
 The design is **not signed off** as a whole. The partition `erl_corr` is signed off: `signoff run
 signoff/erl_corr.toml` ends in `SIGNOFF PASS erl_corr` (28 checks passed) on its run 11 layout, with setup
 +0.348 ns and hold +0.047 ns over every mode and corner (`runs/r11_partition_signoff_top_columns.rst`).
-The top `pitaya_erl` was rebuilt on that partition with each capture memory's wrapper and collar kept in
-the column beside the memory: its global routes have no overflow (run 11e), and its detailed route ends with
-0 violations and 0 antenna nets, at setup -1.221 ns and hold -0.329 ns (slow) and -0.137 ns (fast) on the
-extraction (run 11f). Its ECO has not completed (run 12): setup repair now runs at the top
-(-0.753 ns after repair in a trial, on estimates), and its changes are legalized, but the incremental
-global routing of the 2,462 nets that lost their wires overflows 3,655 edges, and the stage now stops
-there. The top's fill, GDS and sign-off run have therefore not run (see the open list). RTL freeze is
-declared at commit 013c768 (see `doc/plan.rst`, section RTL freeze), and the RTL has not changed since.
-Figures below come from the runs named beside them. `bash .ci/run` passed on a fresh clone with an empty
-HOME at commit 4292055 in 23 min with 7 cores (7 passed, 0 failed); the commits after it change the ECO's
-routing gate, which CI does not run, and documents.
+Run 13 rebuilt it from an empty build folder byte for byte (the same GDS) and signed it off again, with the
+same figures (`runs/r13_rebuild_top_route_repair.rst`). The top `pitaya_erl` is routed in detail with 0
+violations and 0 antenna nets (run 13c; its route stage now repairs setup on the global routes), but its
+extraction reads setup -2.445 ns, since that repair left a chain of 40 `rebuffer` cells on the solver's
+recursion, and hold -0.149 ns (fast). Its ECO now changes 289 cells and 868 nets (2,261 and 2,462 in run
+12); their incremental route still overflows 155 edges, so the ECO routes the whole level again (run
+13d). The top's final database, fill, GDS and sign-off run have not completed (see the open list). RTL
+freeze is declared at commit 013c768 (see `doc/plan.rst`, section RTL freeze), and the RTL has not changed
+since. Figures below come from the runs named beside them. `bash .ci/run` passed on a fresh clone with an
+empty HOME at commit 4d0fd46 in 18.5 min with 7 cores (7 passed, 0 failed).
 
 ## Targets and results
 
@@ -38,9 +37,9 @@ routing gate, which CI does not run, and documents.
 | Coverage | 90% of lines and branches | 98.8% and 97.9% | `signoff run signoff/erl_corr.toml`, also in CI |
 | Cells per partition | 15,000 planned, 30,000 at most | 13,588 logic cells (14,180 synthesized) | partition sign-off run 11c |
 | Cells in the top's own logic | 16,000 planned | 42,604 (46,457 with buffers) | `make pitaya_erl-synth`, CI |
-| Partition setup, signed off | slack not negative | +0.348 ns (every mode and corner, slow at maximum RC) | partition sign-off run 11c, runs/r11_partition_signoff_top_columns.rst |
+| Partition setup, signed off | slack not negative | +0.348 ns (every mode and corner, slow at maximum RC) | partition sign-off runs 11c and 13a (the same GDS), runs/r11_partition_signoff_top_columns.rst |
 | Partition timing in the flow | slack not negative | setup +0.345 ns (slow, max RC), hold +0.046 ns (fast), 0 pins over slew or load limits, after two ECO rounds | `make erl_corr-final`, run 11b |
-| Partition hold, signed off | slack not negative | +0.047 ns | partition sign-off run 11c |
+| Partition hold, signed off | slack not negative | +0.047 ns | partition sign-off runs 11c and 13a |
 | Partition clock | built tree | clocks check passes (15 of 15 items) | partition sign-off run 11c; latency 1.358 ns and skew 0.185 ns were read in run 8 |
 | Partition DRC, LVS, antennas | clean, no waiver | DRC with density, LVS, routing and antenna pass | partition sign-off run 11c |
 | Partition power and IR drop | 0.64% drop | 29.19 mW over the peak window; static drop 0.03% on VDD, 0.04% on VSS | partition sign-off run 11c |
@@ -50,10 +49,10 @@ routing gate, which CI does not run, and documents.
 | Scan chains | at most 400 flops | partition 344 and 345, shifted clean on run 11b; top 283, 147 and 14 of 387 or 388, shifted clean through all 32 chains on the clock-tree netlist of run 7 | `make scan-sim-erl_corr`, `scripts/scan_shift/run.sh` |
 | Reset in four states | no control output unknown | 13 control outputs known after reset, on the top netlist of the clock-tree stage and on RTL | `scripts/reset_sim/run.sh` |
 | Idle power | under 15% of full load | 3.5% (5.16 of 145.6 mW), an estimate on the synthesized netlists without tree or parasitics | `scripts/idle_power/idle_power.sh -s` |
-| Top global route | no overflow | 0 edges at the end of the route stage's global routing, setup -2.168 ns and hold -0.343 ns (fast) there, left to the ECO (415 edges before the collars were kept in their columns) | run 11e, runs/r11_partition_signoff_top_columns.rst |
-| Top detailed route | 0 violations, timing met after the ECO | 0 violations, 0 antenna nets; extracted setup -1.221 ns (TNS -85.966 ns), hold -0.329 ns (slow) and -0.137 ns (fast), before the ECO | `make pitaya_erl-route`, run 11f |
-| Top ECO | timing met, routed clean | setup repair -1.172 to -0.753 ns and hold +0.062 ns (fast) on the repair's estimates in a trial; 4,410 spacer cells removed to legalize; incremental global route of 2,462 nets overflows 3,655 edges (trial, 10 iterations); not routed | run 12, runs/r12_top_eco.rst |
-| Top clock tree | registers at ports near the mean | 90% of sinks within 4.081 to 4.367 ns of a 4.200 ns target (slow corner); setup -0.854 ns, hold -0.549 ns (slow) and -0.261 ns (fast) after the tree | `make pitaya_erl-cts`, run 11e |
+| Top global route | no overflow | 0 edges at the end of the route stage's global routing; setup repaired there from -1.359 to -0.858 ns, then -2.237 ns and hold -0.497 ns (fast) on the closing global route | run 13b, runs/r13_rebuild_top_route_repair.rst |
+| Top detailed route | 0 violations, timing met after the ECO | 0 violations, 0 antenna nets; extracted setup -2.445 ns (TNS -131.196 ns), hold -0.287 ns (slow) and -0.149 ns (fast), before the ECO (run 11f, without setup repair in the route stage: -1.221 ns) | `make pitaya_erl-route`, run 13c |
+| Top ECO | timing met, routed clean | first round: setup -2.307 to -1.749 ns on the repair's estimates, 12 hold buffers, 289 cells changed; incremental route of 868 nets overflows 155 edges, so the whole level is routed again (full global route: 1 edge, within 40); not complete | run 13d, runs/r13_rebuild_top_route_repair.rst |
+| Top clock tree | registers at ports near the mean | 90% of sinks within 4.081 to 4.367 ns of a 4.200 ns target (slow corner, run 11e); setup -0.854 ns, hold -0.549 ns (slow) and -0.261 ns (fast) after the tree, the same in run 13b | `make pitaya_erl-cts`, runs 11e and 13b |
 | Static IR drop, top | 0.96% | not run | open |
 | Flat timing | slack not negative | not run: the top has no final netlist | open |
 
@@ -67,18 +66,24 @@ flat timing, idle power, decap, spares and utilization), each seen to fail on a 
 
 Open (each miss of a sign-off run stands in `signoff/pending`, and so do the misses that the project's own
 checks found, under keys of the form `own:LEVEL:ITEM`):
-- The top: the ECO on the routed database (setup -1.221 ns and hold -0.329 ns on its extraction, run 11f)
-  does not route its changes. Its repairs and legalization run, but they move and resize cells in the
-  capture memories' collar columns, which placement packed to about 90%, and the 2,462 nets that lose
-  their wires overflow 3,655 edges of what the routed wires leave (run 12). Next: room in the collar
-  columns at placement, or a full reroute of the top after the ECO's placement changes. After that: fill,
-  GDS and the top's sign-off run, flat timing, idle power on the final netlists, the top's scan and reset
-  simulations on the final netlist, and the top's decap and spare figures after the ECO, whose
-  legalization removed 16,452 um2 of spacer cells, decap among them.
+- The top: its route stage's setup repair (run 13) calls `repair_timing` directly at this level and so
+  keeps the chains of `rebuffer` cells that the common repair removes; on the extraction the solver's
+  recursion carries 40 of them in series (5.26 ns), and setup reads -2.445 ns (-1.221 ns in run 11f without
+  that repair). Removing the 69 chained cells inside the stage's incremental global routing crashed the
+  router (out of memory, then a segmentation fault in `GlobalRouter::removeNet`); removed after the
+  incremental routing has ended, in a trial, they left -1.591 ns on a fresh global route and -1.208 ns after
+  a second repair by sizing and pin swaps (run 13e), which the flow does not yet do. The ECO's first round
+  changed 289 cells; 8 of them found no site in the capture memories' collar columns with the other cells
+  held, and the incremental route of their 868 nets overflowed 155 edges, so it routes the whole level again.
+  Nine capture registers (`sg13g2_sdfrbpq_2`) and ten `sg13g2_buf_16` drive 88 pins over their slew limit
+  on the extraction and have no stronger cell; their loads need splitting. After that: fill, GDS and the top's sign-off run, flat timing, idle power on the
+  final netlists, the top's scan and reset simulations on the final netlist, and the top's decap and spare
+  figures after the ECO, whose legalization removed spacer cells, decap among them.
 - The solver's recursion to the multipliers' operand registers misses setup by 0.753 ns after repair (a
   trial in run 12): 7.0 ns of data, and the capture register's clock arrives 0.49 ns before the launch
-  register's. It needs a register stage or useful skew at the solver's clock leaves; the RTL is frozen, so
-  a change needs that report as its reason.
+  register's. Paths from those registers have +0.645 ns on placement estimates (run 13), so useful skew at
+  their clock leaves can take back at most about 0.6 ns; the rest needs a register stage, and the RTL is
+  frozen, so a change needs that report as its reason.
 - Partition utilization is 52.22% against the planned 54%.
 - The capture memories' `A_BIST_EN` pins of memories 0 and 1 are over their slew limit on the routed top's
   extraction (run 11f), on one `sg13g2_buf_8` that the ECO makes `sg13g2_buf_16`; not measured after it.
