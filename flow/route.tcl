@@ -98,10 +98,30 @@ global_route -start_incremental -allow_congestion
 repair_design -match_cell_footprint
 # A level may repair setup here without buffer removal (the top: removing a
 # buffer stopped its ECO on GRT-0703 in run 12a) or not at all.
+# Such a repair still strings rebuffer cells in series: in run 13c, 40 of
+# them on the solver's recursion read as a help on the global routes and as
+# 5.26 ns on the extraction. Removing the chains within incremental routing
+# crashed the router at the top (out of memory, then a segmentation fault
+# in GlobalRouter::removeNet, run 13e), so incremental routing ends first,
+# the chains go, every net is routed again, and a second repair sizes and
+# swaps pins in a new incremental session. In the trial of run 13e the
+# closing global route then read setup -1.293 ns and hold -0.259 ns (fast),
+# against -2.237 and -0.497 ns with the chains left in.
 if {![info exists route_repair_setup] || $route_repair_setup eq "1"} {
   repair_setup
 } elseif {$route_repair_setup eq "skip_buffer_removal"} {
   repair_timing -setup -skip_buffer_removal -max_passes 200
+  global_route -end_incremental -allow_congestion
+  if {[remove_buffer_chains]} {
+    route_globally $build/reports/route_congestion.rpt
+    estimate_parasitics -global_routing
+    puts "route: setup WNS [format %.3f [worst_slack -max]] ns after the repair's buffer chains were removed"
+    global_route -start_incremental -allow_congestion
+    repair_design -match_cell_footprint
+    repair_timing -setup -skip_buffer_removal -sequence sizeup,swap -max_passes 200
+  } else {
+    global_route -start_incremental -allow_congestion
+  }
 }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement {1000 300}

@@ -227,10 +227,29 @@ session, by sizing and pin swaps only::
     trial: after chain removal, setup WNS -1.591 ns, hold WNS -0.566 ns
     trial: after second repair, setup WNS -1.208 ns
 
+The trial went on as the route stage does, to its closing global route,
+and stopped before detailed routing::
+
+    spares: 166 groups, 1494 cells, 20180 um2
+    decap: 79213 um2, 9.0% of 878656 um2 of cells
+    Total          2451561        567272           23.14%             0 /  0 /  0
+    route: global routes, slow corner setup WNS -1.293 ns, TNS -89.371 ns, hold WNS -0.173 ns, TNS -0.328 ns
+    route: global routes, fast corner setup WNS 2.120 ns, TNS 0.000 ns, hold WNS -0.259 ns, TNS -2.922 ns
+
 The global-route estimate had read the chain as a help (-0.858 ns with it,
 -1.591 ns without), while the extraction reads it as 5.26 ns of delay.
-This order is not yet in the flow, and the trial did not go on to the
-closing global route or detailed routing.
+Without the chains, the closing global route reads 0.944 ns better in setup
+and 0.238 ns better in hold at the fast corner than 13b. Its worst paths are
+the solver's recursion (-1.293 ns), a collar's write data into capture
+memory 2 (-1.155 ns) and the reset's recovery into collar 2 (-0.415 ns);
+the worst hold is the capture block's write data into memory 0 (-0.259 ns).
+
+Change (``flow/route.tcl``): where a level repairs setup with
+``skip_buffer_removal``, the route stage ends incremental routing after
+the repair, removes the chains, routes every net again and repairs setup a
+second time by sizing and pin swaps in a new incremental session, as in
+this trial. It has not yet run in the flow; the partition takes no part
+of it.
 
 The solver's recursion and useful skew
 --------------------------------------
@@ -260,4 +279,5 @@ Top, decap at the route stage (13b)            78,886 um2, 9.0% of 877,629 um2 (
 Top ECO, round 1 (13d)                         289 cells changed, 868 nets; incremental overflow 155
 Top ECO, full global route (13d)               overflow 1 (limit 40)
 Trial, chains removed (13e)                    69 cells; -1.591 ns, then -1.208 ns after sizing
+Trial, closing global route (13e)              overflow 0; setup -1.293 ns; hold -0.259 ns (fast)
 =============================================  ==============================================

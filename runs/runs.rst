@@ -55,5 +55,5 @@ Run   Level                       Stage         WNS (ns)   TNS (ns)   Hold    Ov
 13b   pitaya_erl (setup at GR)    global route  -2.237     -125.975   -0.497  0         n/a    n/a                  r13_rebuild_top_route_repair.rst
 13c   pitaya_erl (hold -0.6)      routed        -2.445     -131.196   -0.287  0         0      n/a                  r13_rebuild_top_route_repair.rst
 13d   pitaya_erl (ECO round 1)    ECO routing   n/a        n/a        n/a     155       n/a    n/a                  r13_rebuild_top_route_repair.rst
-13e   pitaya_erl (no chains)      GR repair     -1.208     n/a        n/a     0         n/a    n/a                  r13_rebuild_top_route_repair.rst
+13e   pitaya_erl (no chains)      global route  -1.293     -89.371    -0.259  0         n/a    n/a                  r13_rebuild_top_route_repair.rst
 ====  ==========================  ============  =========  =========  ======  ========  =====  ===================  ================================

@@ -71,8 +71,10 @@ checks found, under keys of the form `own:LEVEL:ITEM`):
   recursion carries 40 of them in series (5.26 ns), and setup reads -2.445 ns (-1.221 ns in run 11f without
   that repair). Removing the 69 chained cells inside the stage's incremental global routing crashed the
   router (out of memory, then a segmentation fault in `GlobalRouter::removeNet`); removed after the
-  incremental routing has ended, in a trial, they left -1.591 ns on a fresh global route and -1.208 ns after
-  a second repair by sizing and pin swaps (run 13e), which the flow does not yet do. The ECO's first round
+  incremental routing has ended, in a trial, they left -1.591 ns on a fresh global route, -1.208 ns after a
+  second repair by sizing and pin swaps, and setup -1.293 ns and hold -0.259 ns (fast) on the closing global
+  route, with no overflow (run 13e). The route stage now does the same; it has not yet run to detailed
+  routing in the flow. The ECO's first round
   changed 289 cells; 8 of them found no site in the capture memories' collar columns with the other cells
   held, and the incremental route of their 868 nets overflowed 155 edges, so it routes the whole level again.
   Nine capture registers (`sg13g2_sdfrbpq_2`) and ten `sg13g2_buf_16` drive 88 pins over their slew limit
