@@ -170,9 +170,10 @@ updated as the runs are made.
      - decap check on the routed database
      - passes in the partition, 8.97% (``make check-physical-erl_corr``);
        passes in the routed top before its ECO, 8.99% (run 12); in run 13
-       the flow's decap step read 9.0% at the top's route stage, and the
-       ECO's legalization then removed 2,685 spacer cells (10,990 um2),
-       decap among them; the top after its ECO open
+       the flow's decap step read 9.0% at the top's route stage, and after
+       the ECO's first round, whose legalization removed 2,685 spacer cells
+       (10,990 um2), the check reads 8.40% (run 13d); the top's final
+       database open
    * - R1
      - The floor bounds each step, yet the forward vector can grow past
        Q4.11 over many steps while every 1 - e^2 stays above the floor, as a

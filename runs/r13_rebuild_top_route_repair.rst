@@ -180,6 +180,40 @@ columns (``u_capture/u_collar2/bist_addr[1]_reg``, ``[3]``, ``fanout19924``,
 (Metal4), within the limit of 40, and the ECO routed the whole level in
 detail.
 
+The round's detailed route of the whole level converged, and the round
+ended about 90 minutes after it began::
+
+    [INFO DRT-0199]   Number of violations = 36258.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: antenna round 1, 77 nets
+    eco: antenna round 2, 3 nets
+    eco: detailed route with 0 violations, 0 antenna nets
+    eco: after repair, slow corner setup WNS -2.180 ns, hold WNS -0.232 ns
+    eco: after repair, fast corner setup WNS 2.401 ns, hold WNS -0.142 ns
+    eco: after repair, 117 pins over their slew limit, 47 over their load limit
+
+On the fresh extraction the round gained 0.265 ns of setup and little hold
+(-0.149 to -0.142 ns at the fast corner) where its repair had read -1.749
+and +0.062 ns on its own estimates, and more pins stand over their slew
+limit than before (117 against 129 before repair, with 41 drivers made
+stronger), since the whole level was routed again.
+
+``scripts/check_physical.tcl`` on the round's database
+(``build/pitaya_erl/eco1.odb``)::
+
+    check_physical: decap ok (74133 um2, 8.40% of 882889 um2 of cells, floor 8%)
+    check_physical: spare-area ok (20180 um2 in 1494 cells, 2.29% of cells, floor 1%)
+    check_physical: spare-reach ok (166 groups, worst of 52292 row points (9.6, 912.9) is 126.6 um from a group, limit 150 um; 6504 points under blockages and macros skipped)
+    check_physical: utilization 74.82%, 882889 um2 of cells and 3352136 um2 of macros over 5660471 um2 of core, no target at this level
+
+The round's spacer removal took decap from 9.0% to 8.40%. The second
+round, which had started when this record was written, removed 895 more
+spacer cells (3,418 um2) and was routing the whole level again. On the
+round's extraction, the four capture memories' ``A_BIST_EN`` pins, all on
+``wire19738`` (``sg13g2_buf_8``), read 1.007, 0.995, 0.904 and 0.593 ns of
+slew at the slow corner against a limit of 1.00 ns: memory 0 is over.
+
 The slew step found 88 pins over their limit on the extraction whose
 drivers have no stronger cell: nine capture registers
 (``sg13g2_sdfrbpq_2``: five read data registers such as
@@ -278,6 +312,8 @@ Top, extraction after route (13c)              setup -2.445 ns (TNS -131.196); h
 Top, decap at the route stage (13b)            78,886 um2, 9.0% of 877,629 um2 (flow's decap step)
 Top ECO, round 1 (13d)                         289 cells changed, 868 nets; incremental overflow 155
 Top ECO, full global route (13d)               overflow 1 (limit 40)
+Top ECO, round 1 extracted (13d)               0 violations; setup -2.180 ns; hold -0.232 / -0.142 ns
+Top decap after ECO round 1 (13d)              8.40% (spares 2.29%, worst 126.6 um)
 Trial, chains removed (13e)                    69 cells; -1.591 ns, then -1.208 ns after sizing
 Trial, closing global route (13e)              overflow 0; setup -1.293 ns; hold -0.259 ns (fast)
 =============================================  ==============================================

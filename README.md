@@ -44,8 +44,8 @@ empty HOME at commit 4d0fd46 in 18.5 min with 7 cores (7 passed, 0 failed).
 | Partition DRC, LVS, antennas | clean, no waiver | DRC with density, LVS, routing and antenna pass | partition sign-off run 11c |
 | Partition power and IR drop | 0.64% drop | 29.19 mW over the peak window; static drop 0.03% on VDD, 0.04% on VSS | partition sign-off run 11c |
 | Partition utilization | 54% | 52.22% | `scripts/check_physical.tcl` on run 11b |
-| Decap | at least 8% of cell area | 8.97% in the partition; 8.99% in the routed top before its ECO | `scripts/check_physical.tcl` on run 11b and on the top's route database of run 11f (run 12) |
-| Spare groups | 1% of cell area, within 150 um | 2.20%, worst row point 122.8 um (44 groups) in the partition; 2.30%, worst 126.6 um (166 groups) in the routed top before its ECO | `scripts/check_physical.tcl` on run 11b and on the top's route database (run 12) |
+| Decap | at least 8% of cell area | 8.97% in the partition; 8.99% in the routed top before its ECO (run 11f), 8.40% after the first ECO round of run 13 | `scripts/check_physical.tcl` on run 11b, on the top's route database of run 11f (run 12) and on its first ECO round's database (run 13d) |
+| Spare groups | 1% of cell area, within 150 um | 2.20%, worst row point 122.8 um (44 groups) in the partition; 2.30%, worst 126.6 um (166 groups) in the routed top before its ECO, 2.29% and 126.6 um after its first ECO round | `scripts/check_physical.tcl` on run 11b, on the top's route database (run 12) and on its first ECO round's database (run 13d) |
 | Scan chains | at most 400 flops | partition 344 and 345, shifted clean on run 11b; top 283, 147 and 14 of 387 or 388, shifted clean through all 32 chains on the clock-tree netlist of run 7 | `make scan-sim-erl_corr`, `scripts/scan_shift/run.sh` |
 | Reset in four states | no control output unknown | 13 control outputs known after reset, on the top netlist of the clock-tree stage and on RTL | `scripts/reset_sim/run.sh` |
 | Idle power | under 15% of full load | 3.5% (5.16 of 145.6 mW), an estimate on the synthesized netlists without tree or parasitics | `scripts/idle_power/idle_power.sh -s` |
@@ -87,8 +87,8 @@ checks found, under keys of the form `own:LEVEL:ITEM`):
   their clock leaves can take back at most about 0.6 ns; the rest needs a register stage, and the RTL is
   frozen, so a change needs that report as its reason.
 - Partition utilization is 52.22% against the planned 54%.
-- The capture memories' `A_BIST_EN` pins of memories 0 and 1 are over their slew limit on the routed top's
-  extraction (run 11f), on one `sg13g2_buf_8` that the ECO makes `sg13g2_buf_16`; not measured after it.
+- The capture memories' `A_BIST_EN` pins hang on one `sg13g2_buf_8`; after the top's first ECO round (run
+  13d) memory 0's reads 1.01 ns of slew against its 1.00 ns limit (slow corner), memory 1's 0.995 ns.
 - Seven mutants survive at each level within the bars; see `tb/README.md`.
 
 ## Build and test
