@@ -208,8 +208,18 @@ stronger), since the whole level was routed again.
     check_physical: utilization 74.82%, 882889 um2 of cells and 3352136 um2 of macros over 5660471 um2 of core, no target at this level
 
 The round's spacer removal took decap from 9.0% to 8.40%. The second
-round, which had started when this record was written, removed 895 more
-spacer cells (3,418 um2) and was routing the whole level again. On the
+round repaired again (setup -2.180 to -1.809 ns on its own estimates),
+changed 191 cells, removed 895 more spacer cells (3,418 um2), and the
+incremental route of its 661 nets overflowed 160 edges, so it began to
+route the whole level again::
+
+    eco2: 661 nets to route again
+    eco2: incremental global route overflow 160
+    eco2: incremental overflow 160; freed the wires of 56071 nets to route the whole level again
+
+It was stopped there by hand, since the route stage it stood on had been
+changed (13e) and a second whole-level route would not have ended within
+the session. The top therefore has no final database from this run. On the
 round's extraction, the four capture memories' ``A_BIST_EN`` pins, all on
 ``wire19738`` (``sg13g2_buf_8``), read 1.007, 0.995, 0.904 and 0.593 ns of
 slew at the slow corner against a limit of 1.00 ns: memory 0 is over.

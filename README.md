@@ -20,8 +20,11 @@ same figures (`runs/r13_rebuild_top_route_repair.rst`). The top `pitaya_erl` is 
 violations and 0 antenna nets (run 13c; its route stage now repairs setup on the global routes), but its
 extraction reads setup -2.445 ns, since that repair left a chain of 40 `rebuffer` cells on the solver's
 recursion, and hold -0.149 ns (fast). Its ECO now changes 289 cells and 868 nets (2,261 and 2,462 in run
-12); their incremental route still overflows 155 edges, so the ECO routes the whole level again (run
-13d). The top's final database, fill, GDS and sign-off run have not completed (see the open list). RTL
+12); their incremental route still overflows 155 edges, so the ECO's first round routed the whole level
+again, with 0 violations, to setup -2.180 ns and hold -0.142 ns (fast) (run 13d). Its second round, which
+would have routed the whole level once more, was stopped, since the route stage now removes the repair's
+buffer chains (a trial reads setup -1.293 ns and hold -0.259 ns at the closing global route, run 13e). The
+top's final database, fill, GDS and sign-off run have not completed (see the open list). RTL
 freeze is declared at commit 013c768 (see `doc/plan.rst`, section RTL freeze), and the RTL has not changed
 since. Figures below come from the runs named beside them. `bash .ci/run` passed on a fresh clone with an
 empty HOME at commit 4d0fd46 in 18.5 min with 7 cores (7 passed, 0 failed).
@@ -51,7 +54,7 @@ empty HOME at commit 4d0fd46 in 18.5 min with 7 cores (7 passed, 0 failed).
 | Idle power | under 15% of full load | 3.5% (5.16 of 145.6 mW), an estimate on the synthesized netlists without tree or parasitics | `scripts/idle_power/idle_power.sh -s` |
 | Top global route | no overflow | 0 edges at the end of the route stage's global routing; setup repaired there from -1.359 to -0.858 ns, then -2.237 ns and hold -0.497 ns (fast) on the closing global route | run 13b, runs/r13_rebuild_top_route_repair.rst |
 | Top detailed route | 0 violations, timing met after the ECO | 0 violations, 0 antenna nets; extracted setup -2.445 ns (TNS -131.196 ns), hold -0.287 ns (slow) and -0.149 ns (fast), before the ECO (run 11f, without setup repair in the route stage: -1.221 ns) | `make pitaya_erl-route`, run 13c |
-| Top ECO | timing met, routed clean | first round: setup -2.307 to -1.749 ns on the repair's estimates, 12 hold buffers, 289 cells changed; incremental route of 868 nets overflows 155 edges, so the whole level is routed again (full global route: 1 edge, within 40); not complete | run 13d, runs/r13_rebuild_top_route_repair.rst |
+| Top ECO | timing met, routed clean | first round: 289 cells changed; incremental route of 868 nets overflows 155 edges, so the whole level is routed again (full global route: 1 edge), 0 violations, 0 antenna nets; extracted setup -2.180 ns, hold -0.232 ns (slow) and -0.142 ns (fast), 117 pins over their slew limit; second round stopped | run 13d, runs/r13_rebuild_top_route_repair.rst |
 | Top clock tree | registers at ports near the mean | 90% of sinks within 4.081 to 4.367 ns of a 4.200 ns target (slow corner, run 11e); setup -0.854 ns, hold -0.549 ns (slow) and -0.261 ns (fast) after the tree, the same in run 13b | `make pitaya_erl-cts`, runs 11e and 13b |
 | Static IR drop, top | 0.96% | not run | open |
 | Flat timing | slack not negative | not run: the top has no final netlist | open |
