@@ -52,7 +52,7 @@ empty HOME at commit 4d0fd46 in 18.5 min with 7 cores (7 passed, 0 failed).
 | Scan chains | at most 400 flops | partition 344 and 345, shifted clean on run 11b; top 283, 147 and 14 of 387 or 388, shifted clean through all 32 chains on the clock-tree netlist of run 7 | `make scan-sim-erl_corr`, `scripts/scan_shift/run.sh` |
 | Reset in four states | no control output unknown | 13 control outputs known after reset, on the top netlist of the clock-tree stage and on RTL | `scripts/reset_sim/run.sh` |
 | Idle power | under 15% of full load | 3.5% (5.16 of 145.6 mW), an estimate on the synthesized netlists without tree or parasitics | `scripts/idle_power/idle_power.sh -s` |
-| Top global route | no overflow | 0 edges at the end of the route stage's global routing; setup repaired there from -1.359 to -0.858 ns, then -2.237 ns and hold -0.497 ns (fast) on the closing global route | run 13b, runs/r13_rebuild_top_route_repair.rst |
+| Top global route | no overflow | 0 edges at the end of the route stage's global routing; setup repaired there from -1.359 to -0.858 ns, then -2.237 ns and hold -0.497 ns (fast) on the closing global route; -1.293 ns and -0.259 ns with the repair's buffer chains removed (trial) | runs 13b and 13e, runs/r13_rebuild_top_route_repair.rst |
 | Top detailed route | 0 violations, timing met after the ECO | 0 violations, 0 antenna nets; extracted setup -2.445 ns (TNS -131.196 ns), hold -0.287 ns (slow) and -0.149 ns (fast), before the ECO (run 11f, without setup repair in the route stage: -1.221 ns) | `make pitaya_erl-route`, run 13c |
 | Top ECO | timing met, routed clean | first round: 289 cells changed; incremental route of 868 nets overflows 155 edges, so the whole level is routed again (full global route: 1 edge), 0 violations, 0 antenna nets; extracted setup -2.180 ns, hold -0.232 ns (slow) and -0.142 ns (fast), 117 pins over their slew limit; second round stopped | run 13d, runs/r13_rebuild_top_route_repair.rst |
 | Top clock tree | registers at ports near the mean | 90% of sinks within 4.081 to 4.367 ns of a 4.200 ns target (slow corner, run 11e); setup -0.854 ns, hold -0.549 ns (slow) and -0.261 ns (fast) after the tree, the same in run 13b | `make pitaya_erl-cts`, runs 11e and 13b |
@@ -63,9 +63,10 @@ empty HOME at commit 4d0fd46 in 18.5 min with 7 cores (7 passed, 0 failed).
 
 Closed: the specification, interface specification and review table; the reference model; the RTL, frozen
 at 013c768; the testbench; constraints for `func`, `shift` and `bist` at both levels; the make-driven flow
-through scan, clock tree, routing, ECO, fill and GDS (run to the end on the partition; at the top the ECO
-stops before routing its changes); the partition `erl_corr`, signed off in run 11c; the project's own checks (scan shift, four-state reset,
-flat timing, idle power, decap, spares and utilization), each seen to fail on a bad input.
+through scan, clock tree, routing, ECO, fill and GDS (run to the end on the partition; at the top through
+the ECO's first round, run 13d); the partition `erl_corr`, signed off in runs 11c and 13a; the project's own
+checks (scan shift, four-state reset, flat timing, idle power, decap, spares and utilization), each seen to
+fail on a bad input.
 
 Open (each miss of a sign-off run stands in `signoff/pending`, and so do the misses that the project's own
 checks found, under keys of the form `own:LEVEL:ITEM`):
