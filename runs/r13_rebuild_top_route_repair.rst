@@ -292,8 +292,19 @@ Change (``flow/route.tcl``): where a level repairs setup with
 ``skip_buffer_removal``, the route stage ends incremental routing after
 the repair, removes the chains, routes every net again and repairs setup a
 second time by sizing and pin swaps in a new incremental session, as in
-this trial. It has not yet run in the flow; the partition takes no part
-of it.
+this trial. The partition takes no part of it.
+
+The committed stage (commit 9ba7136) then ran on a copy of the tree
+database at 10 threads, to its gate, with the trial's figures::
+
+    remove_buffer_chains: 69 repair buffers in chains
+    route: setup WNS -1.591 ns after the repair's buffer chains were removed
+    route: global routes, slow corner setup WNS -1.293 ns, TNS -89.371 ns, hold WNS -0.173 ns, TNS -0.328 ns
+    route: global routes, fast corner setup WNS 2.120 ns, TNS 0.000 ns, hold WNS -0.259 ns, TNS -2.922 ns
+
+It passed the gate and began detailed routing, which was stopped after
+about 10 minutes, since it would not have ended, nor the ECO after it,
+within the session.
 
 The solver's recursion and useful skew
 --------------------------------------

@@ -27,7 +27,8 @@ buffer chains (a trial reads setup -1.293 ns and hold -0.259 ns at the closing g
 top's final database, fill, GDS and sign-off run have not completed (see the open list). RTL
 freeze is declared at commit 013c768 (see `doc/plan.rst`, section RTL freeze), and the RTL has not changed
 since. Figures below come from the runs named beside them. `bash .ci/run` passed on a fresh clone with an
-empty HOME at commit 4d0fd46 in 18.5 min with 7 cores (7 passed, 0 failed).
+empty HOME at commit 9ba7136 in 23 min with 5 cores (7 passed, 0 failed); the commits after it change only
+documents.
 
 ## Targets and results
 
@@ -77,8 +78,8 @@ checks found, under keys of the form `own:LEVEL:ITEM`):
   router (out of memory, then a segmentation fault in `GlobalRouter::removeNet`); removed after the
   incremental routing has ended, in a trial, they left -1.591 ns on a fresh global route, -1.208 ns after a
   second repair by sizing and pin swaps, and setup -1.293 ns and hold -0.259 ns (fast) on the closing global
-  route, with no overflow (run 13e). The route stage now does the same; it has not yet run to detailed
-  routing in the flow. The ECO's first round
+  route, with no overflow (run 13e). The route stage now does the same, and gave the same figures at its
+  gate; it has not yet been run through detailed routing and the ECO. The ECO's first round
   changed 289 cells; 8 of them found no site in the capture memories' collar columns with the other cells
   held, and the incremental route of their 868 nets overflowed 155 edges, so it routes the whole level again.
   Nine capture registers (`sg13g2_sdfrbpq_2`) and ten `sg13g2_buf_16` drive 88 pins over their slew limit
