@@ -18,6 +18,17 @@ if {$eco_round == 1} {
   set eco_output eco
   set eco_tag eco2
 }
+
+# Pass round 1's result on where the level runs one round
+if {$eco_round > [expr {[info exists eco_rounds] ? $eco_rounds : 2}]} {
+  puts "$eco_tag: the level runs one round, round 1's result passed on"
+  file copy -force $build/$eco_input.odb $build/$eco_output.odb
+  file copy -force $build/$eco_input.spef $build/$eco_output.spef
+  foreach report {summary.txt timing.rpt} {
+    file copy -force $build/reports/${eco_input}_$report $build/reports/${eco_output}_$report
+  }
+  exit
+}
 read_db $build/$eco_input.odb
 read_timing {slow fast}
 set ::clock_tree_built 1
@@ -173,6 +184,8 @@ proc find_pin {block pin_name} {
   }
   return [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
 }
+set no_stronger {}
+set upsized {}
 foreach pin_name $slew_pins {
   set iterm [find_pin $block $pin_name]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -189,9 +202,13 @@ foreach pin_name $slew_pins {
   set stronger [stronger_master $master]
   if {$stronger eq ""} {
     puts "$eco_tag: $pin_name is over its slew limit and its driver [$inst getName] ($master) has no stronger cell"
+    if {![dict exists $upsized [$inst getName]]} {
+      dict lappend no_stronger [[$iterm getNet] getName] $pin_name
+    }
     continue
   }
   replace_cell [$inst getName] $stronger
+  dict set upsized [$inst getName] 1
   # A register held beside a memory's pins is FIRM, and legalization moves
   # no FIRM cell (see below), so a FIRM cell replaced here is made movable
   if {[$inst getPlacementStatus] eq "FIRM"} {
@@ -199,6 +216,112 @@ foreach pin_name $slew_pins {
   }
   puts "$eco_tag: $pin_name over its slew limit, driver [$inst getName] $master replaced by $stronger"
 }
+# Split the loads where the driver has no stronger cell
+# In the top's first ECO round of run 13d, 88 of the 129 pins over their
+# slew limit hung on nine sg13g2_sdfrbpq_2 registers and ten sg13g2_buf_16,
+# for which the library holds no stronger cell, and 117 pins were still over
+# after the round. Where such a driver's own output is over its limit, a
+# buffer beside the driver takes all its loads, so that the register drives
+# only the buffer's input. Where only loads are over, each group of them
+# within split_reach of one another gets a buffer at its centre, which
+# takes them off the driver's wire.
+set split_cell sg13g2_buf_16
+set split_reach 100.0
+proc pin_location {block pin_name} {
+  set iterm [find_pin $block $pin_name]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+set split_buffers 0
+dict for {net_name pin_names} $no_stronger {
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+  # Leave the clock network alone: its cells are the FIRM buffers, inverters,
+  # delay cells and gates that the route stage held in place
+  if {[[$driver getInst] getPlacementStatus] eq "FIRM" && [regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} [[[$driver getInst] getMaster] getName]]} {
+    puts "$eco_tag: $net_name is a clock net, not split"
+    continue
+  }
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend loads "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    }
+  }
+  set driver_over 0
+  foreach pin_name $pin_names {
+    if {[find_pin $block $pin_name] eq $driver} {
+      set driver_over 1
+    }
+  }
+  if {$driver_over} {
+    set groups [list $loads]
+    set centres [list [pin_location $block $driver_name]]
+  } else {
+    # Gather the loads over their limit into groups around a first pin
+    set groups {}
+    set centres {}
+    foreach pin_name [lsort -unique $pin_names] {
+      lassign [pin_location $block $pin_name] x y
+      set placed 0
+      for {set i 0} {$i < [llength $groups]} {incr i} {
+        lassign [lindex $centres $i] cx cy
+        if {abs($x - $cx) + abs($y - $cy) <= $split_reach} {
+          lset groups $i [concat [lindex $groups $i] [list $pin_name]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list $pin_name]
+        lappend centres [list $x $y]
+      }
+    }
+    # Each buffer stands at the centre of its group
+    set centres {}
+    foreach group $groups {
+      set sx 0.0
+      set sy 0.0
+      foreach pin_name $group {
+        lassign [pin_location $block $pin_name] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      lappend centres [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+    }
+  }
+  foreach group $groups centre $centres {
+    # Build the buffer in the database, since insert_buffer crashed on
+    # this flat netlist (signal 11 in dbBlock::makeNewInstName)
+    incr split_buffers
+    set name eco_split_$split_buffers
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $split_cell] $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType SIGNAL
+    foreach pin_name $group {
+      set iterm [find_pin $block $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] ne $net} {
+        error "$eco_tag: load pin $pin_name of $net_name not found for splitting"
+      }
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $branch
+    lassign $centre x y
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    puts "$eco_tag: $net_name split, [llength $group] of [llength $loads] loads behind $split_cell at [format %.1f [lindex $centre 0]] [format %.1f [lindex $centre 1]] um"
+  }
+}
+puts "$eco_tag: $split_buffers buffers inserted for drivers without a stronger cell"
+
 # Legalize the new and resized cells
 # Decap and filler cells are spacers that legalization does not move. The
 # top's ECO left 16 cells unplaced (DPL-0036, run 12b) at the foot of

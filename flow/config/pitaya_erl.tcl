@@ -138,4 +138,9 @@ set eco_full_reroute 1
 # The ECO's legalization holds the cells that repair did not change, so that
 # only new and resized cells move (see flow/eco.tcl).
 set eco_lock_unchanged 1
+# The top runs one ECO round. Each round whose changed nets overflow routes
+# the whole level again (about 90 minutes at 10 threads, run 13d), and a
+# second round cannot close setup, whose worst paths are the solver's
+# recursion (see runs 12 and 13).
+set eco_rounds 1
 set antenna_diode sg13g2_antennanp
