@@ -134,16 +134,17 @@ foreach net [$block getNets] {
 set eco_hold_margin 0.06
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 20
-# Setup repair without buffer removal at the top
-# Removing a buffer joins the global routes of its two nets. On the top's
-# routed database the first removal stopped the stage (GRT-0703: no segment
-# of the routing reaches the pin position, run 12a), while the partition's
-# ECO removed one buffer without trouble and keeps its repair as it was.
-# Without removal, repair took the top from -1.172 to -0.753 ns.
-if {$level eq "pitaya_erl"} {
-  repair_timing -setup -skip_buffer_removal -max_passes 200
-} else {
+# Setup repair by level
+# Removing a buffer joins the global routes of its two nets, and on the
+# top's routed database the first removal stopped the stage (GRT-0703, run
+# 12a). Without removal, the top's repair strung 38 rebuffer cells in series
+# on the solver's recursion, read -0.696 ns on its own estimate and -3.029
+# ns on the extraction (run 14b). So the top leaves setup to its route
+# stage, which removes such chains, and the partition repairs as before.
+if {![info exists eco_repair_setup] || $eco_repair_setup eq "1"} {
   repair_setup
+} elseif {$eco_repair_setup eq "skip_buffer_removal"} {
+  repair_timing -setup -skip_buffer_removal -max_passes 200
 }
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
 

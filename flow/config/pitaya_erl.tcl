@@ -143,4 +143,6 @@ set eco_lock_unchanged 1
 # second round cannot close setup, whose worst paths are the solver's
 # recursion (see runs 12 and 13).
 set eco_rounds 1
+# The ECO repairs slew, load and hold, and no setup (see flow/eco.tcl)
+set eco_repair_setup 0
 set antenna_diode sg13g2_antennanp
