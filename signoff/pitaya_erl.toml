@@ -161,30 +161,14 @@ from = ["rst_axi_n"]
 to = ["u_resets.u_axi.stage[*]_reg"]
 reason = "the AXI unit is reset synchronously from this synchronizer, so no flop that the core samples changes between clock edges"
 
-# partition scan outputs before stitching
-[[crossing]]
-scheme = "static"
-from = ["u_corr*.scan_out"]
-to = ["scan_out"]
-reason = "held low in the partition until its chains are stitched"
-
-# AXI encodings and ports before scan
+# AXI encodings
 [[allow]]
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "only OKAY and SLVERR are answered, so bit 0 of a response is always 0"
 
 [[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "held low until the chains are stitched"
-
-[[allow]]
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "registers are 32-bit words, so the byte address bits are ignored"
 
-[[allow]]
-what = "unread_input"
-names = ["scan_in"]
-reason = "read only once the chains are stitched"
