@@ -139,8 +139,9 @@ updated as the runs are made.
      - sign-off power run on the idle window
      - estimate passes: 5.16 mW idle against 145.6 mW, 3.5%, on the
        synthesized netlists without tree or parasitics
-       (``scripts/idle_power/idle_power.sh -s``); final netlists open, since
-       the top has no final layout (run 13)
+       (``scripts/idle_power/idle_power.sh -s``); on the final netlists of
+       run 14 the simulation does not build (Verilator internal error), so
+       that run is open
    * - B3
      - The solver's multipliers run only in the first eight passes, about 12%
        above the phase average, so an IR window over the whole phase covers
@@ -152,8 +153,9 @@ updated as the runs are made.
      - sign-off power and IR runs at both levels
      - passes in the partition: 29.19 mW over the peak window and 0.03%
        (VDD) and 0.04% (VSS) static drop against 0.64% (partition sign-off
-       run 11c, and run 13a on the same GDS); top open, since the top has no
-       final layout (run 13)
+       run 11c, and run 13a on the same GDS); passes at the top: 200.2 mW over
+       the peak window and 0.867% (VDD) and 0.691% (VSS) static drop against
+       0.96%, fed at the ten supply taps (top sign-off run 14d)
    * - B4
      - Utilization was counted with decap, which sign-off leaves out, so a
        core of 705 x 1,057 um would read 50.8%.
@@ -168,12 +170,10 @@ updated as the runs are made.
      - low
      - Decap is budgeted at 9% of the final cell area.
      - decap check on the routed database
-     - passes in the partition, 8.97% (``make check-physical-erl_corr``);
-       passes in the routed top before its ECO, 8.99% (run 12); in run 13
-       the flow's decap step read 9.0% at the top's route stage, and after
-       the ECO's first round, whose legalization removed 2,685 spacer cells
-       (10,990 um2), the check reads 8.40% (run 13d); the top's final
-       database open
+     - passes in the partition, 8.97% (``make check-physical-erl_corr``),
+       and in the top's final database, 8.43% (run 14c), after its ECO's
+       legalization removed 2,782 spacer cells (11,129.5 um2) from the 9.0%
+       that the route stage placed
    * - R1
      - The floor bounds each step, yet the forward vector can grow past
        Q4.11 over many steps while every 1 - e^2 stays above the floor, as a

@@ -56,4 +56,7 @@ Run   Level                       Stage         WNS (ns)   TNS (ns)   Hold    Ov
 13c   pitaya_erl (hold -0.6)      routed        -2.445     -131.196   -0.287  0         0      n/a                  r13_rebuild_top_route_repair.rst
 13d   pitaya_erl (ECO round 1)    ECO routing   n/a        n/a        n/a     155       n/a    n/a                  r13_rebuild_top_route_repair.rst
 13e   pitaya_erl (no chains)      global route  -1.293     -89.371    -0.259  0         n/a    n/a                  r13_rebuild_top_route_repair.rst
+14a   pitaya_erl (no chains)      routed        -1.091     -61.180    -0.277  0         0      n/a                  r14_top_to_gds.rst
+14b   pitaya_erl (one round)      ECO           -3.029     n/a        +0.014  3         0      n/a                  r14_top_to_gds.rst
+14d   pitaya_erl (sign-off run)   sign-off      -3.024     -150.8     -0.020  n/a       0      885,583              r14_top_to_gds.rst
 ====  ==========================  ============  =========  =========  ======  ========  =====  ===================  ================================

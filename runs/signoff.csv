@@ -19,3 +19,24 @@ erl_corr,setup_slack_ns,0.34826
 erl_corr,synth_cells,14180
 erl_corr,timed_endpoints,9354
 erl_corr,wire_length_um,617142
+pitaya_erl,bench_corr_end_ns,410728
+pitaya_erl,bench_corr_start_ns,22555
+pitaya_erl,bench_idle_end_ns,940323
+pitaya_erl,bench_idle_start_ns,920323
+pitaya_erl,bench_peak_end_ns,141993
+pitaya_erl,bench_peak_start_ns,22555
+pitaya_erl,bench_step32_cycles,50
+pitaya_erl,bench_update_cycles,125102
+pitaya_erl,cell_area_um2,885583
+pitaya_erl,core_area_um2,5.66047e+06
+pitaya_erl,die_area_um2,5.76391e+06
+pitaya_erl,excepted_endpoints,380
+pitaya_erl,exceptions,33
+pitaya_erl,hold_slack_ns,-0.019801
+pitaya_erl,max_delays_ns,7.14
+pitaya_erl,period_ns,7.14
+pitaya_erl,power_mw,200.23
+pitaya_erl,setup_slack_ns,-3.02392
+pitaya_erl,synth_cells,46457
+pitaya_erl,timed_endpoints,42401
+pitaya_erl,wire_length_um,3.67195e+06

@@ -7,28 +7,29 @@ normal equations of 63 half-overlapping windows by Levinson recursion, and sends
 32-bit valid/ready link. The top level `pitaya_erl` holds four copies of the hardened correlator partition
 `erl_corr` and 14 SRAM macros, with an AXI4-Lite slave for control and readback.
 
-![Routed top level (run 11f, before its ECO): four partitions along the north edge, capture strips with their collar columns at the south-west, window and response memories on the south edge](doc/route_top.png)
+![Final top level (run 14): four partitions along the north edge, capture strips with their collar columns at the south-west, window and response memories on the south edge, and the signal routes on Metal4 and Metal5](doc/final_top.png)
 
-The picture is drawn from the routed database by `flow/image.tcl` with `IMAGE_STAGE=route` and trimmed as
-`make image` trims the placed one (`doc/place_top.png`).
+The picture is drawn from the final database by `make image-final` (`flow/image.tcl` with
+`IMAGE_STAGE=final`), with the filler cells and supply nets hidden.
 
 The design is **not signed off** as a whole. The partition `erl_corr` is signed off: `signoff run
 signoff/erl_corr.toml` ends in `SIGNOFF PASS erl_corr` (28 checks passed) on its run 11 layout, with setup
 +0.348 ns and hold +0.047 ns over every mode and corner (`runs/r11_partition_signoff_top_columns.rst`).
 Run 13 rebuilt it from an empty build folder byte for byte (the same GDS) and signed it off again, with the
-same figures (`runs/r13_rebuild_top_route_repair.rst`). The top `pitaya_erl` is routed in detail with 0
-violations and 0 antenna nets (run 13c; its route stage now repairs setup on the global routes), but its
-extraction reads setup -2.445 ns, since that repair left a chain of 40 `rebuffer` cells on the solver's
-recursion, and hold -0.149 ns (fast). Its ECO now changes 289 cells and 868 nets (2,261 and 2,462 in run
-12); their incremental route still overflows 155 edges, so the ECO's first round routed the whole level
-again, with 0 violations, to setup -2.180 ns and hold -0.142 ns (fast) (run 13d). Its second round, which
-would have routed the whole level once more, was stopped, since the route stage now removes the repair's
-buffer chains (a trial reads setup -1.293 ns and hold -0.259 ns at the closing global route, run 13e). The
-top's final database, fill, GDS and sign-off run have not completed (see the open list). RTL
-freeze is declared at commit 013c768 (see `doc/plan.rst`, section RTL freeze), and the RTL has not changed
-since. Figures below come from the runs named beside them. `bash .ci/run` passed on a fresh clone with an
-empty HOME at commit 9ba7136 in 23 min with 5 cores (7 passed, 0 failed); the commits after it change only
-documents.
+same figures (`runs/r13_rebuild_top_route_repair.rst`).
+
+The top `pitaya_erl` has been taken to a filled GDS for the first time, and `signoff run
+signoff/pitaya_erl.toml` has been run on it in full (run 14, `runs/r14_top_to_gds.rst`). DRC, LVS, antenna, IR drop (0.867% against 0.96%), power,
+routing, gate-level simulation and equivalence pass, 25 checks in all; slack, clock port skew and
+electrical limits fail and stand in `signoff/pending`, and two checks that failed on stale configuration
+entries pass once these were removed.
+Its route stage, which now removes the rebuffer chains of its setup repair, routed with 0 violations to
+setup -1.091 ns and hold -0.126 ns (fast) on the extraction. Its single ECO round met hold (+0.014 ns in
+the flow), but its own setup repair strung a new chain of 38 `rebuffer` cells on the solver's recursion,
+so setup fell to -3.03 ns; a trial of the ECO without that repair is run 14e. RTL freeze is declared at
+commit 013c768 (see `doc/plan.rst`, section RTL freeze), and the RTL has not changed since. Figures below
+come from the runs named beside them. `bash .ci/run` passed on a fresh clone with an empty HOME at commit
+fe7c9eb in 32 min with 3 cores (7 passed, 0 failed).
 
 ## Targets and results
 
@@ -48,53 +49,48 @@ documents.
 | Partition DRC, LVS, antennas | clean, no waiver | DRC with density, LVS, routing and antenna pass | partition sign-off run 11c |
 | Partition power and IR drop | 0.64% drop | 29.19 mW over the peak window; static drop 0.03% on VDD, 0.04% on VSS | partition sign-off run 11c |
 | Partition utilization | 54% | 52.22% | `scripts/check_physical.tcl` on run 11b |
-| Decap | at least 8% of cell area | 8.97% in the partition; 8.99% in the routed top before its ECO (run 11f), 8.40% after the first ECO round of run 13 | `scripts/check_physical.tcl` on run 11b, on the top's route database of run 11f (run 12) and on its first ECO round's database (run 13d) |
-| Spare groups | 1% of cell area, within 150 um | 2.20%, worst row point 122.8 um (44 groups) in the partition; 2.30%, worst 126.6 um (166 groups) in the routed top before its ECO, 2.29% and 126.6 um after its first ECO round | `scripts/check_physical.tcl` on run 11b, on the top's route database (run 12) and on its first ECO round's database (run 13d) |
-| Scan chains | at most 400 flops | partition 344 and 345, shifted clean on run 11b; top 283, 147 and 14 of 387 or 388, shifted clean through all 32 chains on the clock-tree netlist of run 7 | `make scan-sim-erl_corr`, `scripts/scan_shift/run.sh` |
-| Reset in four states | no control output unknown | 13 control outputs known after reset, on the top netlist of the clock-tree stage and on RTL | `scripts/reset_sim/run.sh` |
-| Idle power | under 15% of full load | 3.5% (5.16 of 145.6 mW), an estimate on the synthesized netlists without tree or parasitics | `scripts/idle_power/idle_power.sh -s` |
-| Top global route | no overflow | 0 edges at the end of the route stage's global routing; setup repaired there from -1.359 to -0.858 ns, then -2.237 ns and hold -0.497 ns (fast) on the closing global route; -1.293 ns and -0.259 ns with the repair's buffer chains removed (trial) | runs 13b and 13e, runs/r13_rebuild_top_route_repair.rst |
-| Top detailed route | 0 violations, timing met after the ECO | 0 violations, 0 antenna nets; extracted setup -2.445 ns (TNS -131.196 ns), hold -0.287 ns (slow) and -0.149 ns (fast), before the ECO (run 11f, without setup repair in the route stage: -1.221 ns) | `make pitaya_erl-route`, run 13c |
-| Top ECO | timing met, routed clean | first round: 289 cells changed; incremental route of 868 nets overflows 155 edges, so the whole level is routed again (full global route: 1 edge), 0 violations, 0 antenna nets; extracted setup -2.180 ns, hold -0.232 ns (slow) and -0.142 ns (fast), 117 pins over their slew limit; second round stopped | run 13d, runs/r13_rebuild_top_route_repair.rst |
-| Top clock tree | registers at ports near the mean | 90% of sinks within 4.081 to 4.367 ns of a 4.200 ns target (slow corner, run 11e); setup -0.854 ns, hold -0.549 ns (slow) and -0.261 ns (fast) after the tree, the same in run 13b | `make pitaya_erl-cts`, runs 11e and 13b |
-| Static IR drop, top | 0.96% | not run | open |
-| Flat timing | slack not negative | not run: the top has no final netlist | open |
+| Decap | at least 8% of cell area | 8.97% in the partition; 8.43% in the final top (74,614 um2), after its ECO removed spacer cells | `scripts/check_physical.tcl` on run 11b and on the top's final database (run 14c) |
+| Spare groups | 1% of cell area, within 150 um | 2.20%, worst row point 122.8 um (44 groups) in the partition; 2.28%, worst 126.6 um (166 groups) in the final top | `scripts/check_physical.tcl` on run 11b and on the top's final database (run 14c) |
+| Scan chains | at most 400 flops | partition 344 and 345, shifted clean on run 11b; top 32 chains, 11,363 flops, shifted clean on the final netlists | `make scan-sim-erl_corr`, `scripts/scan_shift/run.sh pitaya_erl` (run 14c) |
+| Reset in four states | no control output unknown | 13 control outputs known after reset, on the final netlists of both levels and on RTL | `scripts/reset_sim/run.sh` (run 14c) |
+| Idle power | under 15% of full load | 3.5% (5.16 of 145.6 mW), an estimate on the synthesized netlists without tree or parasitics; on the final netlists the simulation does not build (Verilator internal error, run 14c) | `scripts/idle_power/idle_power.sh -s` |
+| Top global route | no overflow | 0 edges at the route stage's closing global route; setup -1.293 ns, hold -0.259 ns (fast) there, with the setup repair's 69 chained buffers removed | run 14a (run 13e trial), runs/r14_top_to_gds.rst |
+| Top detailed route | 0 violations, timing met after the ECO | 0 violations, 0 antenna nets; extracted setup -1.091 ns (TNS -61.180 ns), hold -0.277 ns (slow) and -0.126 ns (fast), before the ECO | `make pitaya_erl-route`, run 14a |
+| Top ECO | timing met, routed clean | one round: 45 drivers made stronger, 5 nets split, 35 hold buffers; 892 changed nets overflow 89 edges, so the whole level is routed again, 0 violations, 0 antenna nets; extracted setup -3.029 ns (a new chain of 38 rebuffer cells), hold +0.081 ns (slow) and +0.014 ns (fast), 57 pins over their slew limit and 40 over their load limit | run 14b, runs/r14_top_to_gds.rst |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed (DRC, LVS, antenna, IR, power, routing, gate-level simulation and equivalence among them); slack (setup -3.024 ns, recovery -0.807 ns, hold -0.020 ns), clocks (port skew) and electrical (48 slew and 37 load misses) fail; structure and crossings failed on three stale entries, which were removed and then pass | `signoff run -j 9 signoff/pitaya_erl.toml --record`, run 14d |
+| Top clock tree | registers at ports near the mean | 90% of sinks within 4.081 to 4.367 ns of a 4.200 ns target (slow corner, run 11e); at sign-off, port registers up to 1.436 ns from the mean on clk_axi (9 of 97 over 0.5 ns) and 0.782 ns on clk (2 of 97) | `make pitaya_erl-cts`, run 11e; `signoff run signoff/pitaya_erl.toml`, run 14d |
+| Static IR drop, top | 0.96% | 0.867% on VDD (10.4 mV) and 0.691% on VSS, fed at the ten supply taps; 200.2 mW over the workload's peak window (typical corner) | `signoff run signoff/pitaya_erl.toml`, run 14d |
+| Flat timing | slack not negative | setup -2.623 ns (func and bist, slow), hold -0.006 ns (every mode, fast); boundaries between the levels met (setup +0.982 ns, hold +0.253 ns) | `scripts/flat_timing.sh`, run 14c |
 
 ## What is closed and what is open
 
 Closed: the specification, interface specification and review table; the reference model; the RTL, frozen
 at 013c768; the testbench; constraints for `func`, `shift` and `bist` at both levels; the make-driven flow
-through scan, clock tree, routing, ECO, fill and GDS (run to the end on the partition; at the top through
-the ECO's first round, run 13d); the partition `erl_corr`, signed off in runs 11c and 13a; the project's own
-checks (scan shift, four-state reset, flat timing, idle power, decap, spares and utilization), each seen to
-fail on a bad input.
+through scan, clock tree, routing, ECO, fill and GDS, run to the end at both levels; the partition
+`erl_corr`, signed off in runs 11c and 13a; the top's first complete sign-off run (run 14d), with DRC, LVS,
+antenna and IR drop passing; the project's own checks (scan shift, four-state reset, flat timing, idle
+power, decap, spares and utilization), each seen to fail on a bad input.
 
 Open (each miss of a sign-off run stands in `signoff/pending`, and so do the misses that the project's own
 checks found, under keys of the form `own:LEVEL:ITEM`):
-- The top: its route stage's setup repair (run 13) calls `repair_timing` directly at this level and so
-  keeps the chains of `rebuffer` cells that the common repair removes; on the extraction the solver's
-  recursion carries 40 of them in series (5.26 ns), and setup reads -2.445 ns (-1.221 ns in run 11f without
-  that repair). Removing the 69 chained cells inside the stage's incremental global routing crashed the
-  router (out of memory, then a segmentation fault in `GlobalRouter::removeNet`); removed after the
-  incremental routing has ended, in a trial, they left -1.591 ns on a fresh global route, -1.208 ns after a
-  second repair by sizing and pin swaps, and setup -1.293 ns and hold -0.259 ns (fast) on the closing global
-  route, with no overflow (run 13e). The route stage now does the same, and gave the same figures at its
-  gate; it has not yet been run through detailed routing and the ECO. The ECO's first round
-  changed 289 cells; 8 of them found no site in the capture memories' collar columns with the other cells
-  held, and the incremental route of their 868 nets overflowed 155 edges, so it routes the whole level again.
-  Nine capture registers (`sg13g2_sdfrbpq_2`) and ten `sg13g2_buf_16` drive 88 pins over their slew limit
-  on the extraction and have no stronger cell; their loads need splitting. After that: fill, GDS and the top's sign-off run, flat timing, idle power on the
-  final netlists, the top's scan and reset simulations on the final netlist, and the top's decap and spare
-  figures after the ECO, whose legalization removed spacer cells, decap among them.
-- The solver's recursion to the multipliers' operand registers misses setup by 0.753 ns after repair (a
-  trial in run 12): 7.0 ns of data, and the capture register's clock arrives 0.49 ns before the launch
-  register's. Paths from those registers have +0.645 ns on placement estimates (run 13), so useful skew at
-  their clock leaves can take back at most about 0.6 ns; the rest needs a register stage, and the RTL is
-  frozen, so a change needs that report as its reason.
+- The top's setup: -3.024 ns at sign-off. The ECO's own setup repair (`repair_timing -setup
+  -skip_buffer_removal`) strung 38 `rebuffer` cells in series on the solver's recursion, where the route
+  stage had left -1.091 ns (run 14b). The flow now leaves setup out of the top's ECO (`eco_repair_setup`);
+  a trial of that ECO on the same route database read setup -1.560 ns (the capture block's write enable),
+  hold +0.111 ns (slow) and -0.000 ns (fast), 74 slew and 48 load misses (run 14e). The top's ECO and
+  later stages have not been run again with it, so the sign-off figures above come from the flow at commit
+  c61c0c1.
+- The solver's recursion to the multipliers' operand registers misses setup by about 1.1 ns even without
+  the chain (run 14a). Paths from those registers have +0.645 ns on placement estimates (run 13), so useful
+  skew at their clock leaves can take back at most about 0.6 ns; the rest needs a register stage, and the
+  RTL is frozen, so a change needs that report as its reason.
+- The top's recovery (-0.807 ns into the capture block), one scan input's hold (-0.020 ns), port skew on
+  `clk_axi` and `clk`, and 48 slew and 37 load misses on the capture memories' pins and collars (run 14d).
+  Memory 0's `A_BIST_EN` is among them at 1.003 ns against 1.000 ns.
+- Idle power on the final netlists: the simulation does not build (Verilator 5.046 internal error in
+  V3Localize), so only the estimate on the synthesized netlists stands.
 - Partition utilization is 52.22% against the planned 54%.
-- The capture memories' `A_BIST_EN` pins hang on one `sg13g2_buf_8`; after the top's first ECO round (run
-  13d) memory 0's reads 1.01 ns of slew against its 1.00 ns limit (slow corner), memory 1's 0.995 ns.
-- Seven mutants survive at each level within the bars; see `tb/README.md`.
+- Seven mutants survive at each level within the bars; `tb/README.md` gives the reason for each.
 
 ## Build and test
 
