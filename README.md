@@ -29,7 +29,7 @@ the flow), but its own setup repair strung a new chain of 38 `rebuffer` cells on
 so setup fell to -3.03 ns; a trial of the ECO without that repair is run 14e. RTL freeze is declared at
 commit 013c768 (see `doc/plan.rst`, section RTL freeze), and the RTL has not changed since. Figures below
 come from the runs named beside them. `bash .ci/run` passed on a fresh clone with an empty HOME at commit
-fe7c9eb in 32 min with 3 cores (7 passed, 0 failed).
+bcd7d3c in 15 min with 14 cores (7 passed, 0 failed); the commit after it changes only this README.
 
 ## Targets and results
 
