@@ -1,8 +1,13 @@
 # Correlator partition floorplan
 
 # Size the core
-# The grown cells and the macros fill the utilization target, 2 wide to 3 tall.
-set core_area [expr {($cell_area * $cell_growth + $macro_area) / $core_utilization}]
+# The used area that the layout measured, or else the grown cells and the
+# macros, fill the utilization target, 2 wide to 3 tall.
+if {[info exists core_used_area]} {
+  set core_area [expr {$core_used_area / $core_utilization}]
+} else {
+  set core_area [expr {($cell_area * $cell_growth + $macro_area) / $core_utilization}]
+}
 set core_width [snap [expr {sqrt($core_area / $core_aspect)}] $site_width]
 set core_height [snap [expr {$core_width * $core_aspect}] $row_height]
 set margin_x [snap $core_margin $site_width]

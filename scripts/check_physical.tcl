@@ -15,7 +15,7 @@ puts "check_physical: $level, $database"
 set decap_floor 0.08
 set spare_floor 0.01
 set spare_reach 150.0
-set utilization_tolerance 0.01
+set utilization_tolerance 0.005
 source flow/config/$level.tcl
 
 proc um {value} {

@@ -35,3 +35,10 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
+
+# outline at RTL freeze: a 2:3 core holding the signed-off layout's 371,180 um2
+# of cells with signal pins and macros at 54% utilization (687,370 um2 of core,
+# 676.9 x 1,015.4 um) inside the 4.8 um and 7.56 um core margins
+[[goal]]
+figure = "die_area_um2"
+max = 707500

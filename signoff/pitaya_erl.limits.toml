@@ -2,8 +2,10 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# ceiling: twice the planned 16,000 cells of the top's own logic
-cells = 32000
+# ceiling: twice the top's own logic as planned after its first synthesis
+# (43,000 cells; the first estimate of 16,000 left out the solver's vector
+# registers, operand selection and depth-mapped adders)
+cells = 86000
 
 # 1.2% of the 2% budget at 1.25 times peak correlation-phase power, so 0.96% at the measured power
 [limits]
@@ -109,3 +111,9 @@ max = 170000
 [[goal]]
 figure = "bench_step32_cycles"
 max = 58
+
+# outline at RTL freeze: four 54% partitions (686.5 x 1,030.5 um) in a row with
+# 20.16 um channels, and the 900 um south region, inside the core margins
+[[goal]]
+figure = "die_area_um2"
+max = 5630000

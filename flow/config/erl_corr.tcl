@@ -12,10 +12,14 @@ set synth_period_ps 5000
 set synth_delay_modules {}
 
 # Floorplan
-# Cells grow by about a third from synthesis to sign-off: repair and the
-# clock tree add 15 to 20%, scan flops and spare groups the rest. The core is
-# sized so that the grown cells and the two macros fill 54% of it.
+# The core is sized so that the cells with signal pins and the two macros of
+# the signed-off layout fill 54% of it: 371,180 um2 in the final layout of
+# run 13a (scripts/check_physical.tcl). Sized from the synthesized cells and
+# a growth of 1.33 for repair, the clock tree, scan and spares, the core
+# came out at 52.22% (run 11b), since the cells grew by less.
 set core_utilization 0.54
+set core_used_area 371180
+# The growth from synthesis that the placed floorplan check allows for
 set cell_growth 1.33
 set core_aspect 1.5
 set core_margin 4.8
