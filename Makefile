@@ -79,7 +79,7 @@ build/$(1)/scan.stamp: build/$(1)/place.odb flow/scan.tcl flow/pins_$(1).tcl $$(
 build/$(1)/scan.odb: build/$(1)/scan.stamp
 	$$(call run,$(1),scan,$(OPENROAD) flow/scan.tcl)
 
-build/$(1)/cts.stamp: build/$(1)/scan.odb flow/cts.tcl flow/balance.tcl $$(LAYOUT_INPUTS_$(1)) FORCE
+build/$(1)/cts.stamp: build/$(1)/scan.odb flow/cts.tcl $$(CTS_INPUTS_$(1)) $$(LAYOUT_INPUTS_$(1)) FORCE
 	$$(stamp)
 build/$(1)/cts.odb: build/$(1)/cts.stamp
 	$$(call run,$(1),cts,$(OPENROAD) flow/cts.tcl)
@@ -107,6 +107,9 @@ $(1)-eco: build/$(1)/eco.odb
 $(1)-final: build/$(1)/final.odb
 .PHONY: $(1)-scan $(1)-cts $(1)-route $(1)-eco $(1)-final
 endef
+
+# Only the top balances its tree (flow/balance.tcl)
+CTS_INPUTS_pitaya_erl := flow/balance.tcl
 
 $(eval $(call layout,erl_corr,))
 $(eval $(call layout,pitaya_erl,$(BLOCK_VIEWS)))

@@ -139,94 +139,139 @@ foreach entry $weighted {
 }
 puts "balance: target arrival [format %.3f $target] ns at the slow corner"
 
-# Find the clock port behind a net
-proc net_clock_port {net} {
-  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
-    foreach port [$net getBTerms] {
-      return [$port getName]
+# Find a tree cell's clock input and output
+proc tree_input {inst} {
+  foreach name {A CLK} {
+    set pin [$inst findITerm $name]
+    if {$pin ne "NULL"} {
+      return $pin
     }
-    set next "NULL"
-    foreach pin [$net getITerms] {
-      if {![$pin isOutputSignal]} continue
-      foreach input {A CLK} {
-        set source [[$pin getInst] findITerm $input]
-        if {$source ne "NULL"} {
-          set next [$source getNet]
-          break
-        }
-      }
-    }
-    set net $next
   }
-  return ""
+  return NULL
+}
+proc tree_output {inst} {
+  foreach name {X GCLK} {
+    set pin [$inst findITerm $name]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+      return [$pin getNet]
+    }
+  }
+  return NULL
+}
+proc is_tree_cell {pin} {
+  set master [[$pin getInst] getMaster]
+  if {[$master isBlock] || [$master isSequential] && [$master findMTerm GCLK] eq "NULL"} {
+    return 0
+  }
+  return [expr {[regexp {^sg13g2_(buf|dlygate|slgcp|lgcp)} [$master getName]] && [$pin isInputSignal] && [[$pin getMTerm] getName] in {A CLK}}]
 }
 
-# Delay the early leaves
-# A chain of delay cells, then buffers for the remainder, goes in front of
-# the leaf's driver, or in front of the sink itself where a clock gate
-# drives it alone. A second pass trims what the first left.
-proc balance_pass {pass} {
-  global block db target balance_tolerance balance_delay_cell balance_delay_step
-  global balance_buffer_cell balance_buffer_step balance_clocks
-  set added 0
-  set moved 0
-  estimate_parasitics -placement
-  dict for {name sinks} [collect_leaves] {
-    set net [$block findNet $name]
-    if {[net_clock_port $net] ni $balance_clocks} continue
-    set sum 0.0
-    foreach pin $sinks {
-      set sum [expr {$sum + [sink_arrival $pin]}]
-    }
-    set shift [expr {$target - $sum / [llength $sinks]}]
-    if {$shift < $balance_tolerance} continue
-    set driver NULL
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver [$pin getInst]
-      }
-    }
-    if {$driver ne "NULL" && [$driver findITerm A] ne "NULL"} {
-      set load [$driver findITerm A]
-    } elseif {[llength $sinks] == 1} {
-      set load [lindex $sinks 0]
+# Find how much later every sink below a net may arrive
+# A sink needs the gap from its arrival to the target, a tree cell the least
+# that its own net's sinks need.
+proc net_need {net} {
+  global target need_cache
+  set name [$net getName]
+  if {[dict exists $need_cache $name]} {
+    return [dict get $need_cache $name]
+  }
+  set need ""
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} continue
+    if {[is_clock_sink $pin]} {
+      set value [expr {$target - [sink_arrival $pin]}]
+    } elseif {[is_tree_cell $pin] && [tree_output [$pin getInst]] ne "NULL"} {
+      set value [net_need [tree_output [$pin getInst]]]
     } else {
-      puts "balance: $name is driven by a gate and has [llength $sinks] sinks, left as it is"
       continue
     }
-    set cells {}
-    set delay $shift
-    if {$pass == 1} {
-      for {} {$delay >= $balance_delay_step} {set delay [expr {$delay - $balance_delay_step}]} {
-        lappend cells $balance_delay_cell
+    if {$need eq "" || $value < $need} {
+      set need $value
+    }
+  }
+  if {$need eq ""} {
+    set need 0.0
+  }
+  dict set need_cache $name $need
+  return $need
+}
+
+# Put a chain of cells in front of a tree cell's clock input
+proc insert_chain {pin cells pass} {
+  global block db chains
+  set source [$pin getNet]
+  lassign [$pin getAvgXY] found x y
+  set index 0
+  foreach master $cells {
+    set inst [odb::dbInst_create $block [$db findMaster $master] "balance${pass}_${chains}_$index"]
+    set output [odb::dbNet_create $block "balance${pass}_net_${chains}_$index"]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $source
+    [$inst findITerm X] connect $output
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set source $output
+    incr index
+  }
+  $pin disconnect
+  $pin connect $source
+  incr chains
+}
+
+# Delay each branch as high in the tree as its sinks allow
+# A delay that every sink below a tree cell needs goes in front of that cell,
+# so that the sinks share it. Chains in front of each leaf (runs 7 to 14)
+# gave every pair of leaves 3 to 4 ns of clock path of their own, which 5%
+# OCV turned into about 0.4 ns of setup, and their wires spread the port
+# registers of clk_axi over 1.4 ns. The first pass uses delay cells and
+# buffers, the second buffers alone to trim.
+proc balance_branch {net done pass} {
+  global balance_tolerance balance_delay_cell balance_delay_step
+  global balance_buffer_cell balance_buffer_step added
+  foreach pin [$net getITerms] {
+    if {![is_tree_cell $pin]} continue
+    set inst [$pin getInst]
+    set output [tree_output $inst]
+    if {$output eq "NULL"} continue
+    set extra [expr {[net_need $output] - $done}]
+    set shift 0.0
+    if {$extra >= $balance_tolerance} {
+      set cells {}
+      set delay $extra
+      if {$pass == 1} {
+        for {} {$delay >= $balance_delay_step} {set delay [expr {$delay - $balance_delay_step}]} {
+          lappend cells $balance_delay_cell
+          set shift [expr {$shift + $balance_delay_step}]
+        }
+      }
+      for {} {$delay >= $balance_buffer_step} {set delay [expr {$delay - $balance_buffer_step}]} {
+        lappend cells $balance_buffer_cell
+        set shift [expr {$shift + $balance_buffer_step}]
+      }
+      if {[llength $cells]} {
+        insert_chain $pin $cells $pass
+        incr added [llength $cells]
       }
     }
-    for {} {$delay >= $balance_buffer_step} {set delay [expr {$delay - $balance_buffer_step}]} {
-      lappend cells $balance_buffer_cell
+    balance_branch $output [expr {$done + $shift}] $pass
+  }
+}
+proc balance_pass {pass} {
+  global block balance_clocks need_cache added chains
+  estimate_parasitics -placement
+  set need_cache {}
+  set added 0
+  set chains 0
+  foreach clock $balance_clocks {
+    set port [$block findBTerm $clock]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+      error "balance: no clock port $clock"
     }
-    if {![llength $cells]} continue
-    set source [$load getNet]
-    lassign [$load getAvgXY] found x y
-    set index 0
-    foreach master $cells {
-      set inst [odb::dbInst_create $block [$db findMaster $master] "balance${pass}_${moved}_$index"]
-      set output [odb::dbNet_create $block "balance${pass}_net_${moved}_$index"]
-      $output setSigType CLOCK
-      [$inst findITerm A] connect $source
-      [$inst findITerm X] connect $output
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      set source $output
-      incr index
-      incr added
-    }
-    $load disconnect
-    $load connect $source
-    incr moved
+    balance_branch [$port getNet] 0.0 $pass
   }
   detailed_placement -max_displacement {1000 300}
   global_connect
-  puts "balance: pass $pass put $added cells in front of $moved leaves"
+  puts "balance: pass $pass put $added cells in $chains chains"
 }
 balance_pass 1
 balance_pass 2

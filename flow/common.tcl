@@ -4,6 +4,9 @@ set level $::env(LEVEL)
 set build $::env(BUILD)
 source flow/config/$level.tcl
 set_thread_count $::env(THREADS)
+if {![info exists repair_margins]} {
+  set repair_margins {}
+}
 file mkdir $build/reports
 
 # Kit views
@@ -38,7 +41,8 @@ proc read_physical {} {
 # SRAM views come from the kit's SRAM library, which also holds the two-port
 # macro that the flow platform lacks.
 proc read_timing {corners} {
-  global platform sram design_macros design_blocks corner_cells corner_macros
+  global platform sram design_macros design_blocks corner_cells corner_macros loaded_corners
+  set loaded_corners $corners
   define_corners {*}$corners
   foreach corner $corners {
     read_liberty -corner $corner $platform/lib/[dict get $corner_cells $corner].lib
@@ -51,10 +55,36 @@ proc read_timing {corners} {
   }
 }
 
-# Set wire parasitics
+# Set wire parasitics at each loaded corner
+# The kit's per-unit values match the extraction at nominal RC, and the
+# extraction is read scaled by the corner's factor (read_corner_parasitics),
+# so the estimates take the same factor. With the nominal values at every
+# corner, the top's placement read the recursion 0.9 ns better than its
+# extraction (run 14).
 proc set_wire_parasitics {} {
-  global platform
-  source $platform/setRC.tcl
+  global platform corner_rc loaded_corners
+  set file [open $platform/setRC.tcl]
+  set lines [split [read $file] "\n"]
+  close $file
+  set commands 0
+  foreach corner $loaded_corners {
+    set factor [dict get $corner_rc $corner]
+    foreach line $lines {
+      if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} continue
+      set words [regexp -inline -all {\S+} $line]
+      for {set index 0} {$index < [llength $words]} {incr index} {
+        if {[lindex $words $index] in {-resistance -capacitance}} {
+          incr index
+          lset words $index [expr {[lindex $words $index] * $factor}]
+        }
+      }
+      {*}$words -corner $corner
+      incr commands
+    }
+  }
+  if {$commands == 0} {
+    error "set_wire_parasitics: no RC values read from $platform/setRC.tcl"
+  }
 }
 
 # Read the mode's constraints and fail on any that match nothing
@@ -68,6 +98,25 @@ proc read_constraints {mode} {
     puts $text
     error "constraints/$level/$mode.sdc: $line"
   }
+}
+
+# Allow for the clock tree before it is built
+# Placement times ideal clocks, and the built tree costs setup through its
+# skew and the OCV on its branches. A level may name that cost, which is then
+# added to the setup uncertainty of its constraints until the tree exists.
+proc add_clock_margin {} {
+  global level place_clock_margin
+  if {![info exists place_clock_margin]} {
+    return
+  }
+  set file [open constraints/$level/func.sdc]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^set_clock_uncertainty -setup ([0-9.]+) \[all_clocks\]} $text match base]} {
+    error "constraints/$level/func.sdc: no setup uncertainty for all clocks"
+  }
+  set_clock_uncertainty -setup [expr {$base + $place_clock_margin}] [all_clocks]
+  puts "clock margin: setup uncertainty [expr {$base + $place_clock_margin}] ns until the tree is built"
 }
 
 # Free the static test inputs for repair
@@ -193,7 +242,7 @@ proc remove_buffer_chains {} {
 proc repair_setup {} {
   repair_timing -setup -max_passes 200
   if {[remove_buffer_chains]} {
-    repair_design -match_cell_footprint
+    repair_design -match_cell_footprint {*}$::repair_margins
     repair_timing -setup -sequence unbuffer,sizeup,swap -max_passes 200
   }
 }

@@ -466,7 +466,11 @@ puts "$eco_tag: incremental global route overflow $overflow"
 # (run 12e), while its full global route after the route stage's repairs
 # had none (run 11e). The detailed route then takes as long as the route
 # stage's (about 75 minutes at 8 threads in run 11f).
-if {$overflow > 0 && [info exists eco_full_reroute] && $eco_full_reroute} {
+# The level's route_overflow_limit stands here as in its route stage, since
+# the top's global routes read a few Metal5 tiles over the capture strips as
+# full where the detailed router finds free tracks.
+set overflow_limit [expr {[info exists route_overflow_limit] ? $route_overflow_limit : 0}]
+if {$overflow > $overflow_limit && [info exists eco_full_reroute] && $eco_full_reroute} {
   set freed 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -485,13 +489,12 @@ if {$overflow > 0 && [info exists eco_full_reroute] && $eco_full_reroute} {
   if {$overflow eq ""} {
     error "$eco_tag: no congestion total in the full global route's report"
   }
-  set overflow_limit [expr {[info exists route_overflow_limit] ? $route_overflow_limit : 0}]
   puts "$eco_tag: full global route overflow $overflow, limit $overflow_limit"
   if {$overflow > $overflow_limit} {
     error "$eco_tag: full global route overflow $overflow over the limit of $overflow_limit: no detailed route"
   }
-} elseif {$overflow > 0} {
-  error "$eco_tag: incremental global route overflow $overflow on [dict size $touched] changed nets: no detailed route"
+} elseif {$overflow > $overflow_limit} {
+  error "$eco_tag: incremental global route overflow $overflow on [dict size $touched] changed nets, limit $overflow_limit: no detailed route"
 }
 global_connect
 
@@ -508,9 +511,9 @@ proc count_antennas {} {
 set antennas [count_antennas]
 for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
   puts "$eco_tag: antenna round $round, $antennas nets"
-  if {[info exists eco_full_reroute] && $eco_full_reroute} {
-    # Carry on over the few overflowing edges that the full global route
-    # may keep, as the route stage does (GRT-0232 stopped it in run 9)
+  if {$overflow > 0} {
+    # Carry on over the few overflowing edges that the global route may
+    # keep, as the route stage does (GRT-0232 stopped it in run 9)
     repair_antennas $antenna_diode -ratio_margin 10 -allow_congestion
   } else {
     repair_antennas $antenna_diode -ratio_margin 10

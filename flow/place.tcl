@@ -4,6 +4,7 @@ source flow/common.tcl
 read_db $build/pdn.odb
 read_timing slow
 read_constraints func
+add_clock_margin
 set_wire_parasitics
 set_routing_layers -signal $route_layers
 
@@ -70,7 +71,7 @@ if {[info exists column_groups]} {
 
 # Repair slew, load and setup
 estimate_parasitics -placement
-repair_design -match_cell_footprint
+repair_design -match_cell_footprint {*}$::repair_margins
 puts "place: setup WNS [format %.3f [worst_slack -max]] ns before repair"
 repair_timing -setup -sequence unbuffer,sizeup,swap -max_passes 200
 

@@ -95,7 +95,7 @@ puts "route: setup WNS [format %.3f [worst_slack -max]] ns, hold WNS [format %.3
 # global routes keep a few overflowing edges (GRT-0232 stopped the stage
 # at either end in run 9).
 global_route -start_incremental -allow_congestion
-repair_design -match_cell_footprint
+repair_design -match_cell_footprint {*}$::repair_margins
 # A level may repair setup here without buffer removal (the top: removing a
 # buffer stopped its ECO on GRT-0703 in run 12a) or not at all.
 # Such a repair still strings rebuffer cells in series: in run 13c, 40 of
@@ -117,7 +117,7 @@ if {![info exists route_repair_setup] || $route_repair_setup eq "1"} {
     estimate_parasitics -global_routing
     puts "route: setup WNS [format %.3f [worst_slack -max]] ns after the repair's buffer chains were removed"
     global_route -start_incremental -allow_congestion
-    repair_design -match_cell_footprint
+    repair_design -match_cell_footprint {*}$::repair_margins
     repair_timing -setup -skip_buffer_removal -sequence sizeup,swap -max_passes 200
   } else {
     global_route -start_incremental -allow_congestion

@@ -293,6 +293,7 @@ foreach order $orders {
 # shift paths, which sign-off's shift mode holds by case analysis.
 read_timing slow
 read_constraints func
+add_clock_margin
 free_test_ports
 set_wire_parasitics
 set_routing_layers -signal $route_layers
@@ -305,7 +306,7 @@ check_placement -verbose -report_file_name $build/reports/scan_legal.rpt
 
 # Buffer the scan enable and the chain links
 estimate_parasitics -placement
-repair_design -match_cell_footprint
+repair_design -match_cell_footprint {*}$::repair_margins
 detailed_placement -max_displacement {1000 300}
 check_placement -verbose -report_file_name $build/reports/scan_legal.rpt
 global_connect

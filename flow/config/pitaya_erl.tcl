@@ -54,6 +54,16 @@ set pdn_metal5_pitch 10.08
 set place_density 0.55
 set row_density_limit 0.75
 set route_layers Metal2-Metal5
+# The tree's skew after balancing and the OCV on its lower branches, about
+# 1 ns of clock path of their own for a pair of registers, cost setup that
+# the ideal clocks of placement do not show. Placement repairs with this much
+# more setup uncertainty until the tree is built.
+set place_clock_margin 0.3
+# Routed nets came out longer than their estimates: after the ECO, 57 pins
+# were over their slew limit and 40 over their load limit on the capture
+# memories' collar nets and long fanout nets (run 14b). Repair before the
+# tree and on the global routes therefore aims 20% below each limit.
+set repair_margins {-slew_margin 20 -cap_margin 20}
 
 # Scan
 # Sixteen of the top's scan ports pass through to the partitions.
@@ -132,9 +142,10 @@ set route_overflow_limit 40
 # routing, and leaves the ECO the changes that the extraction calls for.
 set route_repair_setup skip_buffer_removal
 set route_setup_floor -3.0
-# Where the ECO's changed nets still overflow what the routed wires leave,
-# the ECO frees every signal wire and routes the whole level again.
-set eco_full_reroute 1
+# The ECO routes its changed nets incrementally and fails where they
+# overflow. Routing the whole level again (run 14b, 63 minutes) hid why the
+# changes did not fit.
+set eco_full_reroute 0
 # The ECO's legalization holds the cells that repair did not change, so that
 # only new and resized cells move (see flow/eco.tcl).
 set eco_lock_unchanged 1
