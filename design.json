@@ -4,6 +4,7 @@
     "rtl/erl_pkg.sv",
     "rtl/erl_sync.sv",
     "rtl/erl_reset_sync.sv",
+    "rtl/erl_reset_release.sv",
     "rtl/erl_clock_gate.sv",
     "rtl/erl_sram_1p.sv",
     "rtl/erl_sram_2p.sv",

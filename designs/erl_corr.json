@@ -28,6 +28,7 @@
       "rtl/erl_pkg.sv",
       "rtl/erl_sync.sv",
       "rtl/erl_reset_sync.sv",
+      "rtl/erl_reset_release.sv",
       "rtl/erl_clock_gate.sv",
       "rtl/erl_async_fifo.sv",
       "rtl/erl_capture.sv",

@@ -341,7 +341,7 @@ the macros' BIST_EN pins through buffers alone.
 Port                 Dir  Width  Edge   Use
 ===================  ===  =====  =====  ===================================================================
 ``clk``              in   1      south  gated core clock
-``rst_n``            in   1      south  core reset from the top's core reset synchronizer
+``rst_n``            in   1      south  core reset from its own release stage in the top's ``u_resets``
 ``chain_in_data``    in   12     west   transmit chain
 ``chain_out_data``   out  12     east   transmit chain, 256 broadcast samples later
 ``bcast_valid``      in   1      south  a receive sample, 2,048 consecutive cycles in a pass

@@ -67,7 +67,7 @@ Instance                     Contents
 ``u_axi``                    AXI4-Lite slave in ``clk_axi``
 ``u_control``                update sequence, register file and clock-gate enables
 ``u_clocks``                 seven clock gates on the spine
-``u_resets``                 reset synchronizers
+``u_resets``                 reset synchronizers and the core units' release stages
 ``u_mbist``                  March C- controller for the 14 macros
 ===========================  ===========================================================================
 
@@ -364,14 +364,41 @@ asynchronously at its port and is released through synchronizers in
 =================  ==========================================  ===========================================================================
 From               Synchronizer                                Resets
 =================  ==========================================  ===========================================================================
-``rst_n``          core reset synchronizer in ``clk``          the core domain and the partitions, with asynchronous assertion
+``rst_n``          core reset synchronizer in ``clk``          the core units' release stages, with asynchronous assertion
 ``rst_n``          two flops in ``clk_axi``                    ``core_down``, which holds the three AXI readies low
 ``rst_n``          two flops in ``clk_cap``                    the FIFO write side and its drop counter
-``rst_n``          two flops in ``clk``                        the core-side handshake flops that the AXI unit samples, synchronously
+``rst_n``          three flops in ``clk``                      the core-side handshake flops that the AXI unit samples, synchronously
 ``rst_axi_n``      two flops in ``clk_axi``                    every AXI-unit flop, synchronously
 ``rst_cap_n``      capture reset synchronizer in ``clk_cap``   the FIFO write side and its drop counter, with asynchronous assertion
 ``rst_cap_n``      two flops in ``clk``                        the FIFO read side, which restarts the capture at word 0
 =================  ==========================================  ===========================================================================
+
+The core reset synchronizer drives only the release stages in ``u_resets``,
+one flop on ``clk`` for each unit of the core domain. Each stage is cleared
+asynchronously with the synchronizer and released one edge after it, and it
+clears only its own unit.
+
+==============================================  ==================================================================================
+Release stage                                   Clears
+==============================================  ==================================================================================
+``u_release_clocks``                            the clock-gate enable registers in ``u_clocks``
+``u_release_control``                           ``u_control``, except its handshake flops
+``u_release_capture``                           the FIFO read side, drop-count synchronizer, word packer and buffer port registers
+``u_release_collar0`` to ``u_release_collar3``  the BIST collar of capture buffer 0 to 3
+``u_release_stream``                            ``u_stream``
+``u_release_corr0`` to ``u_release_corr3``      partition ``u_corr0`` to ``u_corr3``
+``u_release_solver``                            ``u_solver``
+``u_release_picker``                            ``u_picker``
+``u_release_link``                              ``u_link``
+``u_release_mbist``                             ``u_mbist`` and the BIST command register
+==============================================  ==================================================================================
+
+The core domain therefore leaves reset on the third ``clk`` edge after
+``rst_n`` rises, and its first active edge is the fourth. The handshake flops
+have three synchronizer flops, so that they leave reset on the same edge as
+the control registers that they talk to. The synchronizer alone once cleared
+the whole domain, about 1,200 flops through a long buffer chain, and missed
+recovery after routing (run 14). Each release net stays within its unit.
 
 A reset on its own does the following.
 
@@ -392,8 +419,9 @@ A reset on its own does the following.
 Each reset must be held low for at least 16 cycles of ``clk_axi``, which is
 228.6 ns (32 cycles of ``clk`` and about 22 cycles of ``clk_cap``), with all
 three clocks running. This covers the slowest synchronizer, two ``clk_axi``
-flops with synchronous assertion, and the four-phase handshake between the AXI
-unit and the core.
+flops with synchronous assertion (the three ``clk`` flops of the core
+handshake take less), and the four-phase handshake between the AXI unit and
+the core.
 
 While the logic behind a port is in reset, the port takes no transfer.
 
@@ -622,11 +650,11 @@ gds         KLayout stream with the kit's cell layouts and density fill
 
 Scan chains hold at most 400 flops. Top chain 0 is clocked by ``clk_cap``,
 chain 1 by ``clk_axi`` and chains 2 to 15 by ``clk``; chains 16 to 31 run
-through the partitions, four in each. The two reset synchronizers in
-``u_resets`` are not on any chain, because their outputs drive asynchronous
-resets. Spare groups (a reset flop and eight gates on one tie cell) sit on
-a grid of 138 x 129 um, and decap fills 9% of the cell area before detailed
-routing.
+through the partitions, four in each. The two reset synchronizers and the
+16 release stages in ``u_resets`` are not on any chain, because their outputs
+drive asynchronous resets. Spare groups (a reset flop and eight gates on one
+tie cell) sit on a grid of 138 x 129 um, and decap fills 9% of the cell area
+before detailed routing.
 
 RTL freeze
 ~~~~~~~~~~

@@ -12,6 +12,7 @@ module erl_capture
   input  logic         clk_core,
   input  logic         clk,
   input  logic         rst_n,
+  input  logic [3:0]   collar_rst_n,
   input  logic         read_clear_n,
 
   input  logic         cap_start,
@@ -281,7 +282,7 @@ module erl_capture
     .BITS  (48)
   ) u_collar0 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (collar_rst_n[0]),
     .cmd_write  (mbist_write),
     .cmd_read   (mbist_read),
     .cmd_addr   (mbist_addr),
@@ -317,7 +318,7 @@ module erl_capture
     .BITS  (48)
   ) u_collar1 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (collar_rst_n[1]),
     .cmd_write  (mbist_write),
     .cmd_read   (mbist_read),
     .cmd_addr   (mbist_addr),
@@ -353,7 +354,7 @@ module erl_capture
     .BITS  (48)
   ) u_collar2 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (collar_rst_n[2]),
     .cmd_write  (mbist_write),
     .cmd_read   (mbist_read),
     .cmd_addr   (mbist_addr),
@@ -389,7 +390,7 @@ module erl_capture
     .BITS  (48)
   ) u_collar3 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (collar_rst_n[3]),
     .cmd_write  (mbist_write),
     .cmd_read   (mbist_read),
     .cmd_addr   (mbist_addr),

@@ -46,13 +46,22 @@ module pitaya_erl
 );
 
   // Resets
-  logic core_rst_n;
-  logic core_sync_n;
-  logic axi_rst_n;
-  logic core_down;
-  logic cap_rst_n;
-  logic cap_write_clear_n;
-  logic cap_read_clear_n;
+  logic       clocks_rst_n;
+  logic       control_rst_n;
+  logic       capture_rst_n;
+  logic [3:0] collar_rst_n;
+  logic       stream_rst_n;
+  logic [3:0] corr_rst_n;
+  logic       solver_rst_n;
+  logic       picker_rst_n;
+  logic       link_rst_n;
+  logic       mbist_rst_n;
+  logic       core_sync_n;
+  logic       axi_rst_n;
+  logic       core_down;
+  logic       cap_rst_n;
+  logic       cap_write_clear_n;
+  logic       cap_read_clear_n;
 
   // Clocks
   logic [3:0] clk_corr;
@@ -155,7 +164,16 @@ module pitaya_erl
     .rst_n             (rst_n),
     .rst_axi_n         (rst_axi_n),
     .rst_cap_n         (rst_cap_n),
-    .core_rst_n        (core_rst_n),
+    .clocks_rst_n      (clocks_rst_n),
+    .control_rst_n     (control_rst_n),
+    .capture_rst_n     (capture_rst_n),
+    .collar_rst_n      (collar_rst_n),
+    .stream_rst_n      (stream_rst_n),
+    .corr_rst_n        (corr_rst_n),
+    .solver_rst_n      (solver_rst_n),
+    .picker_rst_n      (picker_rst_n),
+    .link_rst_n        (link_rst_n),
+    .mbist_rst_n       (mbist_rst_n),
     .core_sync_n       (core_sync_n),
     .axi_rst_n         (axi_rst_n),
     .core_down         (core_down),
@@ -167,7 +185,7 @@ module pitaya_erl
   // Gate clocks
   erl_clocks u_clocks (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (clocks_rst_n),
     .test_mode  (test_mode),
     .mbist_en   (mbist_en),
     .en_corr    (en_corr),
@@ -214,7 +232,7 @@ module pitaya_erl
   // Control updates and registers
   erl_control u_control (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (control_rst_n),
     .sync_rst_n       (core_sync_n),
     .req              (req),
     .req_write        (req_write),
@@ -267,7 +285,8 @@ module pitaya_erl
     .cap_data      (cap_data),
     .clk_core      (clk),
     .clk           (clk_misc),
-    .rst_n         (core_rst_n),
+    .rst_n         (capture_rst_n),
+    .collar_rst_n  (collar_rst_n),
     .read_clear_n  (cap_read_clear_n),
     .cap_start     (cap_start),
     .cap_enable    (cap_enable),
@@ -288,7 +307,7 @@ module pitaya_erl
   // Stream passes
   erl_stream u_stream (
     .clk         (clk_misc),
-    .rst_n       (core_rst_n),
+    .rst_n       (stream_rst_n),
     .pass_start  (pass_start),
     .pass_index  (pass_index),
     .pass_done   (pass_done),
@@ -311,7 +330,7 @@ module pitaya_erl
   // Chain partitions west to east
   erl_corr u_corr0 (
     .clk            (clk_corr[0]),
-    .rst_n          (core_rst_n),
+    .rst_n          (corr_rst_n[0]),
     .chain_in_data  (chain_data[0]),
     .chain_out_data (chain_data[1]),
     .bcast_valid    (bcast_valid),
@@ -335,7 +354,7 @@ module pitaya_erl
 
   erl_corr u_corr1 (
     .clk            (clk_corr[1]),
-    .rst_n          (core_rst_n),
+    .rst_n          (corr_rst_n[1]),
     .chain_in_data  (chain_data[1]),
     .chain_out_data (chain_data[2]),
     .bcast_valid    (bcast_valid),
@@ -359,7 +378,7 @@ module pitaya_erl
 
   erl_corr u_corr2 (
     .clk            (clk_corr[2]),
-    .rst_n          (core_rst_n),
+    .rst_n          (corr_rst_n[2]),
     .chain_in_data  (chain_data[2]),
     .chain_out_data (chain_data[3]),
     .bcast_valid    (bcast_valid),
@@ -383,7 +402,7 @@ module pitaya_erl
 
   erl_corr u_corr3 (
     .clk            (clk_corr[3]),
-    .rst_n          (core_rst_n),
+    .rst_n          (corr_rst_n[3]),
     .chain_in_data  (chain_data[3]),
     .chain_out_data (chain_data[4]),
     .bcast_valid    (bcast_valid),
@@ -412,7 +431,7 @@ module pitaya_erl
   // Solve windows
   erl_solver u_solver (
     .clk           (clk_solver),
-    .rst_n         (core_rst_n),
+    .rst_n         (solver_rst_n),
     .mbist_en      (mbist_en),
     .mbist_write   (bist_write),
     .mbist_read    (bist_read),
@@ -444,7 +463,7 @@ module pitaya_erl
   erl_picker u_picker (
     .clk          (clk_misc),
     .clk_resp     (clk_resp),
-    .rst_n        (core_rst_n),
+    .rst_n        (picker_rst_n),
     .resp_wr_en   (resp_wr_en),
     .resp_wr_lag  (resp_wr_lag),
     .resp_wr_data (resp_wr_data),
@@ -472,7 +491,7 @@ module pitaya_erl
   // Send clusters
   erl_cluster_link u_link (
     .clk        (clk_misc),
-    .rst_n      (core_rst_n),
+    .rst_n      (link_rst_n),
     .word_valid (word_valid),
     .word_ready (word_ready),
     .word_last  (word_last),
@@ -487,7 +506,7 @@ module pitaya_erl
   // Run memory BIST
   erl_mbist_ctrl u_mbist (
     .clk       (clk_misc),
-    .rst_n     (core_rst_n),
+    .rst_n     (mbist_rst_n),
     .mbist_en  (mbist_en),
     .cmd_write (cmd_write),
     .cmd_read  (cmd_read),
@@ -500,8 +519,8 @@ module pitaya_erl
   );
 
   // Register BIST commands once across the top
-  always_ff @(posedge clk_misc or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk_misc or negedge mbist_rst_n) begin
+    if (!mbist_rst_n) begin
       bist_write <= 1'b0;
       bist_read <= 1'b0;
       bist_addr <= '0;

@@ -69,7 +69,9 @@ set scan_chain_limit 400
 set scan_clock_order {clk_cap clk_axi clk}
 set scan_row_bin 20.0
 set scan_end_forbidden {sync|u_resets/}
-set scan_excluded {^u_resets/u_(core|capture)/}
+# The reset synchronizers and the units' release stages drive asynchronous
+# clears, so they stay off the chains.
+set scan_excluded {^u_resets/u_(core|capture|release_\w+)/}
 set tie_fanout 8
 
 # Clock tree
