@@ -95,6 +95,7 @@ module erl_levinson
   logic signed [15:0] beta;
   logic signed [15:0] mu;
   logic signed [15:0] ef_value;
+  logic signed [15:0] ef_round;
   logic signed [15:0] ex_value;
   logic signed [15:0] ex_q;
   logic signed [15:0] b_value;
@@ -208,6 +209,14 @@ module erl_levinson
   assign ex_value = saturate((acc_x + 38'sd8192) >>> 14);
   assign b_value = mem_rdata[16*m[1:0] +: 16];
 
+  // Register the rounded forward error
+  // The square reads this register, because the rounding and the operand
+  // multiplexer together left no time for the multipliers' setup. The square
+  // therefore issues only once ef_done is set, a cycle after the last product.
+  always_ff @(posedge clk) begin
+    ef_round <= ef_value;
+  end
+
   // Mark forward entries in flight
   always_comb begin
     f_pending = '0;
@@ -240,7 +249,7 @@ module erl_levinson
     if (state == STEP && !flagged) begin
       if (ef_count < groups) begin
         issue_ef = !ef_hazard;
-      end else if (!square_issued && (ef_done || (product_op == OP_EF && product_last))) begin
+      end else if (!square_issued && ef_done) begin
         issue_square = 1'b1;
       end else if (square_issued && !beta_issued && (div_last || q_done)) begin
         issue_beta = 1'b1;
@@ -548,8 +557,8 @@ module erl_levinson
           operand_a[16*lane +: 16] = x[{select_group, 2'(lane)}];
         end
         OP_SQUARE: begin
-          operand_a[16*lane +: 16] = ef_value;
-          operand_b[16*lane +: 16] = ef_value;
+          operand_a[16*lane +: 16] = ef_round;
+          operand_b[16*lane +: 16] = ef_round;
         end
         OP_BETA: begin
           operand_a[16*lane +: 16] = ef;
@@ -619,7 +628,7 @@ module erl_levinson
   // Hold ef and q for the later operations
   always_ff @(posedge clk) begin
     if (select_op == OP_SQUARE) begin
-      ef <= ef_value;
+      ef <= ef_round;
     end
     if (select_op == OP_BETA) begin
       q <= div_quotient;
