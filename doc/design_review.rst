@@ -31,7 +31,7 @@ updated as the runs are made.
        selection. The window memory keeps only the normalized
        cross-correlation of the current and the next window.
      - ``workload`` (``step32_cycles``)
-     - passes, 50 cycles
+     - passes, 51 cycles
    * - O2
      - With about four registers around the delay macro a word is read 252
        writes after it is written. Zeroing taps until 256 writes then loses

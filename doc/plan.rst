@@ -30,7 +30,7 @@ Phase      Work                                                        Cycles at
 =========  ==========================================================  ======================
 Capture    the next 2,048 admitted pairs are stored, two to a word     set by the capture rate
 Correlate  26 passes over the capture buffer                           26 x 2,091 = 54,400
-Recursion  63 windows, each solved to order 32                         about 69,700
+Recursion  63 windows, each solved to order 32                         about 71,700
 Pick       1,024 taps thresholded into runs, 16 largest kept           about 1,100
 Output     a header word and up to 16 cluster words                    about 20
 =========  ==========================================================  ======================
@@ -38,13 +38,14 @@ Output     a header word and up to 16 cluster words                    about 20
 The update budget runs from the cycle in which the core stores pair 2047 to
 the handshake of the last cluster word, with ``clus_ready`` held high. It
 must not exceed 170,000 core cycles (1.21 ms). The workload run measures
-125,102 cycles. A pass is 2,048 samples plus at most 60 cycles of fill, drain and
-write-back, and the stream leaves at least 40 idle cycles between passes. The
-order-32 step of the recursion (m = 31, divide included) must not exceed
-58 cycles. With the radix-4 divider it takes 50. An update whose
-r[0] check fails leaves the correlate phase after pass 0 and goes straight to
-the output phase, where it sends the header alone. The node asks for one
-update every 10 ms.
+127,055 cycles. A pass is 2,048 samples plus at most 60 cycles of fill,
+drain and write-back, and the stream leaves at least 40 idle cycles between
+passes. The order-32 step of the recursion (m = 31, divide included) must
+not exceed 58 cycles. With the radix-4 divider and the forward error
+registered before its square it takes 51. An update whose r[0] check fails
+leaves the correlate phase after pass 0 and goes straight to the output
+phase, where it sends the header alone. The node asks for one update every
+10 ms.
 
 The number of passes is ceil(256 / LANES). Fewer than 8 lanes gives 37 or
 more passes, which breaks the budget unless recursion overlaps correlation,
@@ -661,4 +662,6 @@ RTL freeze
 
 The RTL is frozen as of commit 013c768. A later change needs a reason from
 a report, a review finding or a failing test, and is recorded in the run
-records with that reason.
+records with that reason. Two changes followed run 14's sign-off report
+(``runs/rtl_after_freeze.rst``): a release stage for each core unit, and a
+register for the rounded forward error ahead of its square.

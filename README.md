@@ -27,16 +27,18 @@ Its route stage, which now removes the rebuffer chains of its setup repair, rout
 setup -1.091 ns and hold -0.126 ns (fast) on the extraction. Its single ECO round met hold (+0.014 ns in
 the flow), but its own setup repair strung a new chain of 38 `rebuffer` cells on the solver's recursion,
 so setup fell to -3.03 ns; a trial of the ECO without that repair is run 14e. RTL freeze is declared at
-commit 013c768 (see `doc/plan.rst`, section RTL freeze), and the RTL has not changed since. Figures below
-come from the runs named beside them. `bash .ci/run` passed on a fresh clone with an empty HOME at commit
+commit 013c768 (see `doc/plan.rst`, section RTL freeze). Run 14's sign-off report led to two RTL changes
+since: a release stage for each core unit's reset, and a register for the solver's rounded forward error
+(`runs/rtl_after_freeze.rst`). No layout has been built from them yet, so the layout and sign-off figures
+below come from the RTL before them. Figures below come from the runs named beside them. `bash .ci/run` passed on a fresh clone with an empty HOME at commit
 bcd7d3c in 15 min with 14 cores (7 passed, 0 failed); the commit after it changes only this README.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Update latency | at most 170,000 cycles | 125,102 cycles | bench `workload`, `FIGURE update_cycles` |
-| Recursion step at order 32 | at most 58 cycles | 50 cycles | bench `workload`, `FIGURE step32_cycles` |
+| Update latency | at most 170,000 cycles | 127,055 cycles | bench `workload`, `FIGURE update_cycles`, in `signoff run -j 2 signoff/pitaya_erl.toml --only lock,design,bench` |
+| Recursion step at order 32 | at most 58 cycles | 51 cycles | bench `workload`, `FIGURE step32_cycles`, in the same run |
 | Bench against the model | every run passes | every run, RTL and both netlists of the partition | partition sign-off run 11c (bench, gatesim) |
 | Mutants | 85% and 70% caught | 86.7% (26 of 30) and 85.0% (17 of 20) | partition sign-off run 11c |
 | Coverage | 90% of lines and branches | 98.8% and 97.9% | `signoff run signoff/erl_corr.toml`, also in CI |
@@ -65,7 +67,7 @@ bcd7d3c in 15 min with 14 cores (7 passed, 0 failed); the commit after it change
 ## What is closed and what is open
 
 Closed: the specification, interface specification and review table; the reference model; the RTL, frozen
-at 013c768; the testbench; constraints for `func`, `shift` and `bist` at both levels; the make-driven flow
+at 013c768 and changed twice since for run 14's report; the testbench; constraints for `func`, `shift` and `bist` at both levels; the make-driven flow
 through scan, clock tree, routing, ECO, fill and GDS, run to the end at both levels; the partition
 `erl_corr`, signed off in runs 11c and 13a; the top's first complete sign-off run (run 14d), with DRC, LVS,
 antenna and IR drop passing; the project's own checks (scan shift, four-state reset, flat timing, idle
@@ -82,9 +84,12 @@ checks found, under keys of the form `own:LEVEL:ITEM`):
   c61c0c1.
 - The solver's recursion to the multipliers' operand registers misses setup by about 1.1 ns even without
   the chain (run 14a). Paths from those registers have +0.645 ns on placement estimates (run 13), so useful
-  skew at their clock leaves can take back at most about 0.6 ns; the rest needs a register stage, and the
-  RTL is frozen, so a change needs that report as its reason.
-- The top's recovery (-0.807 ns into the capture block), one scan input's hold (-0.020 ns), port skew on
+  skew at their clock leaves can take back at most about 0.6 ns. The RTL now registers the rounded forward
+  error (`ef_round`) ahead of the square's operand multiplexer, at one cycle more for each step; no layout
+  has been built from it.
+- The top's recovery (-0.807 ns into the capture block). The RTL now releases each core unit, partition
+  and capture collar from its own stage in `u_resets`; no layout has been built from it.
+- One scan input's hold (-0.020 ns), port skew on
   `clk_axi` and `clk`, and 48 slew and 37 load misses on the capture memories' pins and collars (run 14d).
   Memory 0's `A_BIST_EN` is among them at 1.003 ns against 1.000 ns.
 - Idle power on the final netlists: the simulation does not build (Verilator 5.046 internal error in
