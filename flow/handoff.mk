@@ -6,6 +6,9 @@
 HANDOFF := build/handoff
 HANDOFF_LEVELS := erl_corr pitaya_erl
 HANDOFF_CORNERS := slow typ fast
+# Levels whose AXI clock is divided from the core clock's source, for which
+# the skew that the two may have at their ports is measured
+HANDOFF_CLOCK_LEVELS := pitaya_erl
 export PYTHON_EXE ?= python3
 
 # Run one hand-off step of one level
@@ -14,7 +17,7 @@ define handoff_step
 	@echo "handoff: $(1) $(2)"
 	@$(3) > $(HANDOFF)/logs/$(1)_$(2).log 2>&1 \
 	  || { tail -20 $(HANDOFF)/logs/$(1)_$(2).log; echo "handoff: $(1) $(2) failed, log in $(HANDOFF)/logs/$(1)_$(2).log"; exit 1; }
-	@grep -h "^handoff:\|^pins:\|^views:" $(HANDOFF)/logs/$(1)_$(2).log || true
+	@grep -h "^handoff:\|^pins:\|^views:\|^clocks:" $(HANDOFF)/logs/$(1)_$(2).log || true
 endef
 
 # Write one corner's views of one level
@@ -47,6 +50,7 @@ handoff-$(1):
 	@for sdc in constraints/$(1)/*.sdc; do cp $$$$sdc $(HANDOFF)/$(1)/$(1)_$$$$(basename $$$$sdc); done
 	$(call handoff_step,$(1),pins,LEVEL=$(1) BUILD=build/$(1) PINS=$(HANDOFF)/$(1)/$(1)_pins.txt $(OPENROAD) flow/handoff_pins.tcl)
 	$(call handoff_step,$(1),check,LEVEL=$(1) BUILD=$(HANDOFF)/work/$(1) HANDOFF=$(HANDOFF)/$(1) $(OPENROAD) flow/handoff.tcl)
+	$(if $(filter $(1),$(HANDOFF_CLOCK_LEVELS)),$(call handoff_step,$(1),clocks,LEVEL=$(1) BUILD=$(HANDOFF)/work/$(1) HANDOFF=$(HANDOFF)/$(1) CLOCKS=$(HANDOFF)/$(1)/$(1)_clocks.txt $(OPENROAD) flow/handoff_clocks.tcl))
 	@commit=$$$$(git rev-parse HEAD); \
 	if [ -n "$$$$(git status --porcelain)" ]; then tree=dirty; else tree=clean; fi; \
 	cd $(HANDOFF)/$(1) && { \

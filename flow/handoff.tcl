@@ -71,6 +71,29 @@ if {[$master getOrigin] ne {0 0}} {
   fail "LEF origin [$master getOrigin], not 0 0"
 }
 
+# Check that the obstructions cover the outline
+# The filled GDS reaches to within about 1 um of the die edge on every
+# layer it fills, so a layer that the abstract obstructs only in part would
+# invite routes into the fill.
+set covered {}
+foreach box [$master getObstructions] {
+  set layer [[$box getTechLayer] getName]
+  if {![dict exists $covered $layer]} {
+    dict set covered $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lassign [dict get $covered $layer] x0 y0 x1 y1
+  dict set covered $layer [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+}
+if {![dict size $covered]} {
+  fail "LEF has no obstruction"
+}
+dict for {layer box} $covered {
+  if {$box ne [list 0 0 $width $height]} {
+    fail "LEF obstruction on $layer spans [lmap value $box {expr {$value / double($dbu)}}] um, not the whole outline"
+  }
+}
+puts "handoff: LEF obstructs [dict keys $covered]"
+
 # Sort the abstract's pins into signals and supplies
 set lef_directions {}
 set lef_supplies {}

@@ -42,7 +42,18 @@ write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $v
 puts "views: $views/${design_top}_$corner.lib"
 
 # Write the abstract once
+# The filled GDS reaches to within about 1 um of the die edge, while the
+# abstract would end each obstruction at the outermost routed shape, 10.7 um
+# short of the top's north edge in run 14. Every layer up to the top supply
+# layer is therefore obstructed over the whole die.
 if {$corner eq "slow"} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+    if {[$layer getName] eq [lindex $supply_pin_layers end]} break
+  }
   write_abstract_lef -bloat_occupied_layers $views/$design_top.lef
   puts "views: $views/$design_top.lef"
 }
