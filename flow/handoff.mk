@@ -25,10 +25,12 @@ endef
 handoff_views = LEVEL=$(1) BUILD=$(HANDOFF)/work/$(1) CORNER=$(2) VIEW_SOURCE=final VIEW_DIR=views $(OPENROAD) flow/views.tcl
 
 # Hand off one level
-# Liberty is written one corner to a session, by the partition's own view
-# script, which reads the final database and extraction from a work folder.
-# SPEF goes with the corners that use it: maximum RC with slow, nominal
-# with typical and minimum RC with fast.
+# Each corner's Liberty is written by flow/views.tcl in a session of its
+# own, since with several corners loaded every view gets the slow delays.
+# The script reads the final database and extraction through links in a
+# work folder, where it also writes its scaled SPEF. The hand-off SPEF goes
+# with the corners: maximum RC with slow, nominal with typical and minimum
+# RC with fast.
 define handoff_level
 handoff-$(1):
 	@for file in final.odb final.gds final.v final.spef final.slow.spef final.fast.spef; do \
