@@ -7,17 +7,8 @@ if {[llength $argv] < 3} {
 }
 lassign $argv level output
 set netlists [lrange $argv 2 end]
-set modules {}
-foreach path $netlists {
-  set file [open $path]
-  set content [read $file]
-  close $file
-  foreach {match name} [regexp -all -inline {(?n)^module (\S+?)\s*\(} $content] {
-    set first [string first $match $content]
-    set last [string first "\nendmodule" $content $first]
-    dict set modules $name [string range $content $first $last]
-  }
-}
+source [file join [file dirname [info script]] .. netlist.tcl]
+set modules [read_modules $netlists]
 if {![dict exists $modules $level]} {
   puts stderr "instance: module $level not found in [join $netlists {, }]"
   exit 1
@@ -60,13 +51,7 @@ proc flops {name} {
 set flops [flops $level]
 puts "instance: $flops scan flops in $level"
 set text [dict get $modules $level]
-set ports {}
-foreach line [split $text "\n"] {
-  if {[regexp {^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([A-Za-z_][A-Za-z0-9_]*)\s*;} $line -> direction msb lsb name]} {
-    set width [expr {$msb eq "" ? 1 : abs($msb - $lsb) + 1}]
-    lappend ports [list $direction $name $width]
-  }
-}
+set ports [module_ports $text]
 puts "instance: $level has [llength $ports] ports"
 
 # Tie every port for shift mode

@@ -33,20 +33,7 @@ echo "scan: $level from ${netlists[*]}, results in $out"
 tclsh "$here/instance.tcl" "$level" "$out/dut_instance.svh" "${netlists[@]}" || { echo "SCAN FAIL"; exit 1; }
 
 # Copy the cell models with a flop delay
-# The kit's models have no delays, so a flop behind a longer branch of the
-# clock tree would see its neighbour's new output on the same edge. A delay
-# of 100 ps on every flop and latch output keeps each edge clean.
-sed -e 's/^\(\s*\)buf (Q, int_fwire_IQ);/\1buf #0.1 (Q, int_fwire_IQ);/' \
-    -e 's/^\(\s*\)buf (Q_N, int_fwire_IQN);/\1buf #0.1 (Q_N, int_fwire_IQN);/' \
-    "$cells/sg13g2_stdcell.v" > "$out/sg13g2_stdcell_delayed.v"
-outputs=$(grep -c '^\s*buf (Q' "$cells/sg13g2_stdcell.v" || true)
-delayed=$(grep -c '^\s*buf #0.1 (Q' "$out/sg13g2_stdcell_delayed.v" || true)
-if [ "$delayed" -eq 0 ] || [ "$delayed" -ne "$outputs" ]; then
-  echo "scan: $delayed of $outputs flop and latch outputs delayed in the cell models"
-  echo "SCAN FAIL"
-  exit 1
-fi
-echo "scan: $delayed flop and latch outputs delayed by 100 ps"
+"$here/../delayed_cells.sh" "$out/sg13g2_stdcell_delayed.v" || { echo "SCAN FAIL"; exit 1; }
 
 # Compile
 echo "scan: compiling"
