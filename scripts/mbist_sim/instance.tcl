@@ -62,7 +62,7 @@ set macros [find_macros $level dut {}]
 puts "instance: [llength $macros] macros in $level"
 
 # Give each macro its MBIST bit
-# The order is the MBIST register's in the interface specification.
+# Partitions come first, two bits each, then the top's six macros.
 proc mbist_bit {name} {
   if {[regexp {^u_corr(\d)/u_delay$} $name -> partition]} {
     return [expr {2 * $partition}]
@@ -151,7 +151,7 @@ foreach fault $faults {
   } else {
     set scope [regsub {\.[^.]+$} $path {}]
   }
-  lappend forces [list $bit $name $pin $data_bit $value "$scope.[reference $net]" $net]
+  lappend forces [list $bit $name $pin $data_bit $value "$scope.[reference $net]"]
   dict set forced_masters $master 1
   puts "instance: fault on $name $pin\[$data_bit\] ($net) stuck at $value, MBIST bit $bit"
 }
@@ -203,7 +203,7 @@ puts $file "  int macro_words \[MACROS\] = '{[join $sizes {, }]};"
 set fault_bits {}
 set fault_text {}
 foreach force $forces {
-  lassign $force bit name pin data_bit value target net
+  lassign $force bit name pin data_bit value
   lappend fault_bits $bit
   lappend fault_text "\"$name $pin\[$data_bit\] stuck at $value\""
 }

@@ -95,7 +95,7 @@ module mbist_sim_tb;
     failures++;
   endtask
 
-  // Run the procedure of the interface specification once
+  // Run BIST once from reset
   // With fault at 0 or above, that fault is forced from the reset on and
   // only its macro may fail.
   task run_session (input int fault);
