@@ -192,7 +192,7 @@ idle-power: build/erl_corr/final.odb build/pitaya_erl/final.odb
 # Every step runs even when an earlier one failed, and the last line counts
 # them.
 SIGNOFF_CORES ?= 8
-SIGNOFF_STEPS := signoff-erl_corr signoff-pitaya_erl scan-sim-erl_corr scan-sim-pitaya_erl reset-sim flat-timing idle-power check-physical-erl_corr check-physical-pitaya_erl
+SIGNOFF_STEPS := signoff-erl_corr signoff-pitaya_erl scan-sim-erl_corr scan-sim-pitaya_erl reset-sim mbist-sim flat-timing idle-power check-physical-erl_corr check-physical-pitaya_erl
 
 signoff: build/erl_corr/final.gds build/pitaya_erl/final.gds
 	@passed=0; failed=0; \
@@ -280,4 +280,10 @@ ci-floorplan-check: build/erl_corr/place.odb
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
 clean:
-	rm -rf build/erl_corr build/pitaya_erl build/ci build/scan_sim build/reset_sim build/flat_timing build/idle_power build/signoff
+	rm -rf build/erl_corr build/pitaya_erl build/ci build/scan_sim build/reset_sim build/mbist_sim build/flat_timing build/idle_power build/signoff build/handoff
+
+# Memory BIST simulation and hand-off views
+include scripts/mbist_sim/mbist.mk
+include flow/handoff.mk
+handoff-erl_corr: build/erl_corr/final.gds
+handoff-pitaya_erl: build/pitaya_erl/final.gds
