@@ -20,10 +20,18 @@ proc block_latency {master} {
 # A leaf net feeds only registers and macros. Its sinks' mean arrival, with a
 # block's own latency added, is what the balancing moves.
 proc sink_arrival {pin} {
-  set arrival [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise]
+  global arrival_cache
+  set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+  if {[info exists arrival_cache] && [dict exists $arrival_cache $name]} {
+    return [dict get $arrival_cache $name]
+  }
+  set arrival [get_property [get_pins $name] arrival_max_rise]
   set master [[$pin getInst] getMaster]
   if {[$master getName] in $::design_blocks} {
     set arrival [expr {$arrival + [dict get $::block_latencies [$master getName]]}]
+  }
+  if {[info exists arrival_cache]} {
+    dict set arrival_cache $name $arrival
   }
   return $arrival
 }
@@ -223,17 +231,23 @@ proc insert_chain {pin cells pass} {
 # so that the sinks share it. Chains in front of each leaf (runs 7 to 14)
 # gave every pair of leaves 3 to 4 ns of clock path of their own, which 5%
 # OCV turned into about 0.4 ns of setup, and their wires spread the port
-# registers of clk_axi over 1.4 ns. The first pass uses delay cells and
+# registers of clk_axi over 1.4 ns. A sink on a net that also feeds tree
+# cells gets a chain of its own. The first pass uses delay cells and
 # buffers, the second buffers alone to trim.
 proc balance_branch {net done pass} {
   global balance_tolerance balance_delay_cell balance_delay_step
-  global balance_buffer_cell balance_buffer_step added
+  global balance_buffer_cell balance_buffer_step added target
   foreach pin [$net getITerms] {
-    if {![is_tree_cell $pin]} continue
-    set inst [$pin getInst]
-    set output [tree_output $inst]
-    if {$output eq "NULL"} continue
-    set extra [expr {[net_need $output] - $done}]
+    if {[is_clock_sink $pin]} {
+      set output NULL
+      set extra [expr {$target - [sink_arrival $pin] - $done}]
+    } elseif {[is_tree_cell $pin]} {
+      set output [tree_output [$pin getInst]]
+      if {$output eq "NULL"} continue
+      set extra [expr {[net_need $output] - $done}]
+    } else {
+      continue
+    }
     set shift 0.0
     if {$extra >= $balance_tolerance} {
       set cells {}
@@ -253,22 +267,33 @@ proc balance_branch {net done pass} {
         incr added [llength $cells]
       }
     }
-    balance_branch $output [expr {$done + $shift}] $pass
+    if {$output ne "NULL"} {
+      balance_branch $output [expr {$done + $shift}] $pass
+    }
   }
 }
 proc balance_pass {pass} {
-  global block balance_clocks need_cache added chains
+  global block balance_clocks need_cache arrival_cache added chains
   estimate_parasitics -placement
+
+  # Read every arrival before the first chain goes in
   set need_cache {}
-  set added 0
-  set chains 0
+  set arrival_cache {}
+  set roots {}
   foreach clock $balance_clocks {
     set port [$block findBTerm $clock]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
       error "balance: no clock port $clock"
     }
-    balance_branch [$port getNet] 0.0 $pass
+    lappend roots [$port getNet]
+    net_need [$port getNet]
   }
+  set added 0
+  set chains 0
+  foreach root $roots {
+    balance_branch $root 0.0 $pass
+  }
+  unset arrival_cache
   detailed_placement -max_displacement {1000 300}
   global_connect
   puts "balance: pass $pass put $added cells in $chains chains"
