@@ -77,10 +77,12 @@ for gate in sg13g2_slgcp_1 sg13g2_lgcp_1; do
 done
 
 # Build the gate-level simulation
-# The bench's main process becomes one coroutine of some 150,000 lines that
-# takes over 20 minutes to optimize, so files over 4 MB are compiled without
-# optimization first, and trace set-up code too. Precompiled headers are
-# left out, since they would have to match each file's options.
+# The stimulus replays the testbench's workload run without its forked
+# tasks, because Verilator 5.046 stops with an internal error in V3Localize
+# on the testbench's noise_stream task once the final netlists are read.
+# Files over 4 MB are compiled without optimization first, and trace set-up
+# code too. Precompiled headers are left out, since they would have to match
+# each file's options.
 echo "idle_power: building the simulation"
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 start=$(date +%s)
@@ -91,7 +93,7 @@ verilator --cc --exe --main --timing --trace-saif --trace-underscore \
   $sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
   $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v $sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
   $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-  "$out/partition.v" "$out/top.v" rtl/erl_pkg.sv tb/erl_axi_master.sv tb/erl_cluster_sink.sv tb/pitaya_erl_tb.sv \
+  "$out/partition.v" "$out/top.v" rtl/erl_pkg.sv tb/erl_axi_master.sv tb/erl_cluster_sink.sv \
   $here/activity_window.sv > "$out/build.log" 2>&1 || fail "verilating, see $out/build.log"
 no_pch="VK_PCH_I_FAST= VK_PCH_I_SLOW="
 large=$(cd "$out/obj" && find . -maxdepth 1 -name "*.cpp" -size +4M ! -name "*Slow*" -printf "%f\n" | sed 's/\.cpp$/.o/')
@@ -119,7 +121,7 @@ read_windows() {
 run_full() {
   echo "idle_power: full workload run"
   local begin=$(date +%s)
-  "$out/obj/sim" +test=workload > "$out/workload.log" 2>&1
+  "$out/obj/sim" > "$out/workload.log" 2>&1
   echo "idle_power: full run took $(( $(date +%s) - begin )) s"
 }
 if [ -z "$figures_log" ]; then
@@ -143,7 +145,7 @@ for window in corr idle; do
   fi
   (
     begin=$(date +%s)
-    "$out/obj/sim" +test=workload +saif="$out/$window.raw.saif" +window_start_ns=$first +window_end_ns=$last \
+    "$out/obj/sim" +saif="$out/$window.raw.saif" +window_start_ns=$first +window_end_ns=$last \
       > "$out/$window.log" 2>&1
     echo "idle_power: $window window run took $(( $(date +%s) - begin )) s"
   ) &
@@ -151,7 +153,7 @@ done
 wait
 
 # Check the full run
-grep -q "^BENCH PASS" "$out/workload.log" || fail "workload run on the netlists did not pass, see $out/workload.log"
+grep -q "^ACTIVITY PASS" "$out/workload.log" || fail "workload run on the netlists did not pass, see $out/workload.log"
 for name in corr_start_ns corr_end_ns idle_start_ns idle_end_ns; do
   value=$(figure "$out/workload.log" $name) || fail "no figure $name in $out/workload.log"
   case $name in

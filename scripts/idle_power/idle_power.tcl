@@ -52,7 +52,7 @@ read_sdc [need_file constraints/pitaya_erl/func.sdc]
 set_propagated_clock [all_clocks]
 
 # Read the window's activity
-read_saif -scope activity_window/tb/dut [need_file $::env(SAIF)]
+read_saif -scope activity_window/dut [need_file $::env(SAIF)]
 
 # Count annotated pins
 # Every pin that the power calculation reads should take its activity from
