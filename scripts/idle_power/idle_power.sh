@@ -117,7 +117,9 @@ read_windows() {
 
 # Run the workload on the netlists
 # The full run gives the figures and must pass. Without a log of an earlier
-# workload run it goes first, since the windows come from it.
+# run of this stimulus it goes first, since the windows come from it. The
+# testbench's own log will not do, because its arm takes a few more bus
+# reads and its windows start about 0.5 us later.
 run_full() {
   echo "idle_power: full workload run"
   local begin=$(date +%s)
