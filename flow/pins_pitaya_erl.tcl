@@ -27,7 +27,14 @@ foreach port [$block getBTerms] {
 }
 set_io_pin_constraint -pin_names $capture_pins -region left:$capture_top-$south_top
 set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$pins_left + $macro_halo}]-[expr {$pins_right - $macro_halo}]
-place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_south -min_distance 2 -min_distance_in_tracks
+# Space the pins two tracks apart where the south stretch allows, else one
+# With partitions at 54% the die is 48 um narrower, and the 214 south pins
+# no longer fit two tracks apart between the two memories.
+set grid [[$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer_south]] getGridX]
+set track [ord::dbu_to_microns [expr {[lindex $grid 1] - [lindex $grid 0]}]]
+set stretch [expr {$pins_right - $pins_left - 2 * $macro_halo}]
+set pin_spacing [expr {[llength $south_pins] * 2 * $track <= $stretch ? 2 : 1}]
+place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_south -min_distance $pin_spacing -min_distance_in_tracks
 
 # Fix each capture memory's read registers beside its pins
 # Left to the placer, one memory's read registers went east of the next
