@@ -19,41 +19,42 @@ gds = "build/pitaya_erl/final.gds"
 # chip grid taps, 30 um wide on TopMetal2 at the die edge, three points each
 # across the tap's width on the outermost strap of its net: VDD at 1/6, 1/2
 # and 5/6 of the width on the north edge and at 1/3 and 2/3 on the south
-# edge, VSS the other way round
+# edge, VSS the other way round; written by scripts/supply_taps.tcl from the
+# top's grid database
 [power]
 sources.VDD = [
-  ["TopMetal2", 470.24, 1959.14],
-  ["TopMetal2", 482.24, 1959.14],
-  ["TopMetal2", 494.24, 1959.14],
+  ["TopMetal2", 462.24, 1959.14],
+  ["TopMetal2", 474.24, 1959.14],
+  ["TopMetal2", 486.24, 1959.14],
+  ["TopMetal2", 1410.72, 1959.14],
+  ["TopMetal2", 1422.72, 1959.14],
   ["TopMetal2", 1434.72, 1959.14],
-  ["TopMetal2", 1446.72, 1959.14],
-  ["TopMetal2", 1458.72, 1959.14],
-  ["TopMetal2", 2399.20, 1959.14],
-  ["TopMetal2", 2411.20, 1959.14],
-  ["TopMetal2", 2423.20, 1959.14],
-  ["TopMetal2", 952.48, 69.14],
-  ["TopMetal2", 964.48, 69.14],
-  ["TopMetal2", 976.48, 69.14],
-  ["TopMetal2", 1916.96, 69.14],
-  ["TopMetal2", 1928.96, 69.14],
-  ["TopMetal2", 1940.96, 69.14],
+  ["TopMetal2", 2359.20, 1959.14],
+  ["TopMetal2", 2371.20, 1959.14],
+  ["TopMetal2", 2383.20, 1959.14],
+  ["TopMetal2", 936.48, 69.14],
+  ["TopMetal2", 948.48, 69.14],
+  ["TopMetal2", 960.48, 69.14],
+  ["TopMetal2", 1884.96, 69.14],
+  ["TopMetal2", 1896.96, 69.14],
+  ["TopMetal2", 1908.96, 69.14],
 ]
 sources.VSS = [
-  ["TopMetal2", 952.48, 1921.34],
-  ["TopMetal2", 964.48, 1921.34],
-  ["TopMetal2", 976.48, 1921.34],
-  ["TopMetal2", 1916.96, 1921.34],
-  ["TopMetal2", 1928.96, 1921.34],
-  ["TopMetal2", 1940.96, 1921.34],
-  ["TopMetal2", 470.24, 31.34],
-  ["TopMetal2", 482.24, 31.34],
-  ["TopMetal2", 494.24, 31.34],
+  ["TopMetal2", 936.48, 1921.34],
+  ["TopMetal2", 948.48, 1921.34],
+  ["TopMetal2", 960.48, 1921.34],
+  ["TopMetal2", 1884.96, 1921.34],
+  ["TopMetal2", 1896.96, 1921.34],
+  ["TopMetal2", 1908.96, 1921.34],
+  ["TopMetal2", 462.24, 31.34],
+  ["TopMetal2", 474.24, 31.34],
+  ["TopMetal2", 486.24, 31.34],
+  ["TopMetal2", 1410.72, 31.34],
+  ["TopMetal2", 1422.72, 31.34],
   ["TopMetal2", 1434.72, 31.34],
-  ["TopMetal2", 1446.72, 31.34],
-  ["TopMetal2", 1458.72, 31.34],
-  ["TopMetal2", 2399.20, 31.34],
-  ["TopMetal2", 2411.20, 31.34],
-  ["TopMetal2", 2423.20, 31.34],
+  ["TopMetal2", 2359.20, 31.34],
+  ["TopMetal2", 2371.20, 31.34],
+  ["TopMetal2", 2383.20, 31.34],
 ]
 
 [[mode]]
