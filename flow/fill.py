@@ -198,6 +198,15 @@ metal_patterns = [
     (1.0, 1.0, 1.44, 1.44, 0.0, 0.0),
     (1.0, 1.0, 1.44, 1.44, 0.72, 0.72),
 ]
+# A metal layer still under its minimum tries the smallest box at four more
+# offsets. The partition at 54% reached only 34.44% of Metal2 without them,
+# under the kit's 35%, and trying them on every layer doubled the fill time.
+spare_metal_patterns = [
+    (1.0, 1.0, 1.44, 1.44, 0.36, 0.0),
+    (1.0, 1.0, 1.44, 1.44, 0.0, 0.36),
+    (1.0, 1.0, 1.44, 1.44, 1.08, 0.72),
+    (1.0, 1.0, 1.44, 1.44, 0.72, 1.08),
+]
 top_metal_patterns = [
     (10.0, 10.0, 13.0, 13.0, 0.0, 0.0),
     (8.0, 8.0, 11.0, 11.0, 0.0, 0.0),
@@ -266,7 +275,13 @@ for name, number, margin, keepouts, patterns, spacing, device in layers:
         if region.count():
             blocked += region.sized(microns(distance))
     inner = die.enlarged(-microns(margin), -microns(margin))
-    fill = thin(place(inner, blocked, patterns, spacing, device), aim * reference - measured.area())
+    fill = place(inner, blocked, patterns, spacing, device)
+    if not device and (measured.area() + fill.area()) / reference < low:
+        taken = blocked.dup()
+        taken += fill.sized(microns(spacing))
+        fill += place(inner, taken, spare_metal_patterns, spacing, device)
+        say(f"{name} below {100 * low:.0f}% with the first patterns, four more offsets tried")
+    fill = thin(fill, aim * reference - measured.area())
     if fill.count():
         top.shapes(layout.layer(number, 22)).insert(fill)
     after = (measured.area() + fill.area()) / reference
