@@ -124,10 +124,7 @@ def weak_above_case():
                        "Echo paths (lag, gain): " + ", ".join(f"({lag}, {gain})" for lag, gain in paths)])
 
 
-def coloured_case():
-    rng = np.random.RandomState(7007)
-    radius = 0.95
-    angle = 0.5
+def resonator(rng, radius, angle, rms):
     drive = white(rng, 1.0, HISTORY + model.SAMPLES)
     shaped = np.zeros_like(drive)
     a1 = 2.0 * radius * math.cos(angle)
@@ -135,12 +132,34 @@ def coloured_case():
     for n in range(2, len(drive)):
         shaped[n] = a1 * shaped[n - 1] + a2 * shaped[n - 2] + drive[n]
     level = math.sqrt(math.fsum(v * v for v in shaped[HISTORY:]) / model.SAMPLES)
-    transmit = clip12(shaped * (300.0 / level))
+    return clip12(shaped * (rms / level))
+
+
+def coloured_case():
+    rng = np.random.RandomState(7007)
+    transmit = resonator(rng, 0.95, 0.5, 300.0)
     tx, rx = capture(transmit, echoes(transmit, [(40, 0.3), (300, 0.15)], rng, 3.0))
     return Case("coloured", "Noise through a resonator with poles of radius 0.95 at 0.5 rad, transmit RMS 300.",
                 tx, rx, gain_q13(0.05),
                 notes=["The resonator is the real part of a first-order complex filter with coefficient 0.95 exp(0.5 j).",
                        "Every 1 - e^2 stays above the floor, and the forward vector leaves 16 bits."])
+
+
+MILD_RADIUS = 0.85
+
+
+def coloured_mild_case():
+    rng = np.random.RandomState(11011)
+    transmit = resonator(rng, MILD_RADIUS, 0.5, 300.0)
+    paths = [(40, 0.30), (300, 0.15), (777, -0.10)]
+    tx, rx = capture(transmit, echoes(transmit, paths, rng, 3.0))
+    return Case("coloured_mild", f"Noise through a resonator with poles of radius {MILD_RADIUS} at 0.5 rad, "
+                "transmit RMS 300, no window flagged.",
+                tx, rx, gain_q13(0.05),
+                notes=["1 - e^2 falls far below its value for a white transmit signal, and the forward vector grows "
+                       "to many times 2048, so the square, the floor compare, the divider and the forward update "
+                       "all see large operands. At a pole radius of 0.88 the same record is flagged by forward overflow.",
+                       "Echo paths (lag, gain): " + ", ".join(f"({lag}, {gain})" for lag, gain in paths)])
 
 
 def distant_case():
@@ -200,7 +219,7 @@ def late_flag_case():
 
 
 CASES = [workload_case, second_case, tone_case, silent_case, weak_case, weak_above_case,
-         coloured_case, distant_case, many_case, late_flag_case]
+         coloured_case, coloured_mild_case, distant_case, many_case, late_flag_case]
 
 
 # Check each case's purpose
@@ -217,6 +236,10 @@ def check_case(case, result):
     if case.name == "coloured":
         assert all(window.reason == "overflow" for window in result.windows)
         assert min(window.min_d for window in result.windows) > model.D_FLOOR
+    if case.name == "coloured_mild":
+        assert result.flagged_count == 0
+        assert min(window.min_d for window in result.windows) < 8192
+        assert max(window.max_forward for window in result.windows) > 8 * model.ONE_Q11
     if case.name == "late_flag":
         assert all(window.reason == "floor" and window.step == 10 for window in result.windows)
     if case.name == "distant":
@@ -227,7 +250,7 @@ def check_case(case, result):
         assert len(ranked) > model.CLUSTERS
         assert ranked[model.CLUSTERS - 1][2] == ranked[model.CLUSTERS][2]
         assert any(length == model.RUN_LIMIT for start, length, peak in result.clusters)
-    if case.name in ("workload", "second", "weak_above", "distant"):
+    if case.name in ("workload", "second", "weak_above", "coloured_mild", "distant"):
         assert result.flagged_count == 0
         assert 0 < len(result.clusters) < model.CLUSTERS
 
