@@ -652,9 +652,13 @@ module pitaya_erl_tb;
     end
 
     // Check STEP32 against the limit, or 0 where no window reached the step
+    // A flag covers all 63 windows, and every case flags before m = 31.
     reg_read(ADDR_STEP32, step32);
     if (expected[0][5] && step32 != 0) begin
       fail($sformatf("STEP32 %0d after an R0_LOW update", step32));
+    end
+    if (!expected[0][5] && expected[0][12:7] != 6'd0 && step32 != 0) begin
+      fail($sformatf("STEP32 %0d after an update with %0d flagged windows, expected 0", step32, expected[0][12:7]));
     end
     if (!expected[0][5] && expected[0][12:7] == 6'd0 && (step32 == 0 || step32 > STEP32_LIMIT)) begin
       fail($sformatf("STEP32 %0d, limit %0d", step32, STEP32_LIMIT));
@@ -1075,7 +1079,10 @@ module pitaya_erl_tb;
 
     // Follow the flagged update without rst_n between them
     run_case("weak_above", 1'b0, 1'b1);
-    run_cases_after_reset('{"coloured"});
+
+    // Solve with large errors, then flag straight after, so STEP32 must fall back to 0
+    run_cases_after_reset('{"coloured_mild"});
+    run_case("coloured", 1'b0, 1'b1);
 
     // Flag at step 10 straight after a flag at step 2
     run_case("late_flag", 1'b0, 1'b1);
