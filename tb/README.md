@@ -6,6 +6,65 @@ specification (`doc/interface.rst`, section Testbench). Sign-off runs them with
 `signoff run signoff/pitaya_erl.toml --only bench`, and the partition is tested where it stands through
 `signoff/erl_corr.toml`.
 
+## Solver read-after-write checks
+
+The recursion in `erl_levinson` issues one operation a cycle. An operation reads its operands in the select
+stage, loads the multipliers in the operand stage and writes `acc_f`, `acc_x`, `f`, `x` or `beta` at the end of
+the product stage, so a reader must wait while its writer is in the select or operand stage. The schedule
+depends only on the step and its counters, never on data. Every update that solves a window therefore reaches
+every unflagged case below, and a hazard that is handled wrongly changes the taps. The port checks compare all
+1,024 taps by readback and the list with the model.
+
+| Case | Port check | Assertion |
+|---|---|---|
+| Solution update reads forward entries that the step's last forward-update pairs still write (`xn_hazard`) | taps of `workload`, `coloured_mild` and every unflagged case | A1 |
+| Solution error of step m reads entries that the solution update of step m - 1 still writes (`ex_hazard`) | the same | A2 |
+| Forward error of step m reads entries that the forward update of step m - 1 still writes (`ef_hazard`) | none, the schedule never holds a forward error on it | A1 |
+| Square reads the complete forward error | taps of `workload` and `coloured_mild` | A3 |
+| Scale factor reads the complete quotient, and the forward update reads the new `beta` | taps of every unflagged case | A4 |
+| Last step (m = 31), drain and tap output | `workload` STEP32 at most 58, taps of window 62 | A2 |
+| Window flagged by the floor on the square | `tone` (m = 2) and `late_flag` (m = 10): FLAGGED 63, empty list, zero taps, STEP32 0 | |
+| Window flagged by forward overflow | `coloured` (m = 2), straight after the unflagged `coloured_mild` | |
+| Window flagged in step m = 31 | not reached by any case | |
+
+`coloured_mild` is the one unflagged case in which 1 - e^2 falls far from 1 (to 3,926 in Q1.14, against 16,320 or
+more in the white cases), so the square, the floor compare and the divider see large values there.
+
+| Assertion | Rule |
+|---|---|
+| A1 | No `f` entry read in the select stage (OP_EF, OP_FN, or OP_XN under its lane mask) is written by an OP_FN in the operand or product stage. |
+| A2 | No `x` entry read through `select_group` (OP_EX, OP_XN under its lane mask, or a tap select) is written by an OP_XN in the operand or product stage. |
+| A3 | In the square's select cycle no OP_EF is in the operand or product stage, and both operands equal the rounding of the present `acc_f`. |
+| A4 | In the select cycle of OP_BETA the divider is not busy, and in that of OP_FN no OP_BETA is in the operand or product stage. |
+
+The assertions are in `erl_levinson_checks.sv`, which binds them into every `erl_levinson`. Sign-off refuses a
+bench that reaches inside the design (`bench/inside`), and the gate-level runs have no `erl_levinson`, so the
+bind stays out of `design.json`. You run them with
+
+    tb/solver_checks.sh
+
+which builds the bench with the bind and runs `workload` and `solver_limits` (about 5 ms of simulated time, 5 s of simulation). It
+prints `SOLVER CHECKS PASS` only when every run ends with `BENCH PASS`, no assertion fails and each log shows the
+checks bound in. A missing file, a failed build or a time-out fails.
+
+Each check was seen to fail on a copy of the RTL outside the repository with one change, run as
+`bench +verilator+error+limit+100000 +test=NAME` from a build of `tb/solver_checks.sh`, so that the bench went on
+past the first assertion. Without the change both runs passed on each copy.
+
+| Change to `erl_levinson.sv` | Run | First assertion | First port error |
+|---|---|---|---|
+| `xn_hazard` tied low | `workload` | A1 read of f entries 0x00000003 while OP_FN still writes 0x00000003 | response lags 0 and 1 read 0x004f0032, expected 0x004f0034 |
+| `ex_hazard` tied low | `workload` | A2 read of x entries 0x0000000f while OP_XN still writes 0x00000003 | response lags 2 and 3 read 0xffe4fff6, expected 0xffe4fff7 |
+| square issued with the last OP_EF in the operand stage | `workload` | A3 square selected while an OP_EF of its step is in flight | cluster 0 is 0x088f0028, expected 0x088a0028 |
+| with `ef_round`, square issued again on the last OP_EF product | `workload` | A3 square reads 0 and 0, the complete forward error is -227 | cluster 0 is 0x088f0028, expected 0x088a0028 |
+| the same | `solver_limits` | the same | case coloured_mild header 0x00011fc0, expected 0x00010003 |
+| OP_BETA issued while the divider is busy | `workload` | A4 OP_BETA selected while the divider is busy | case workload sent 1 words, expected 4 |
+| OP_FN issued with OP_BETA in the operand stage | `workload` | A4 OP_FN selected while OP_BETA is in flight | cluster 0 is 0x08830028, expected 0x088a0028 |
+| `step32_max` kept at the start of an update | `solver_limits` | none | STEP32 50 after an update with 63 flagged windows, expected 0 |
+
+With the early square and `ef_round`, `workload` differs only in the last bits of its taps, while `coloured_mild`
+flags every window, because the square takes the previous step's forward error, which is large in that record.
+
 ## Mutant survivors
 
 The mutation run at commit 602802c caught 26 of 30 mutants over all modules and 17 of 20 in control logic at
