@@ -43,9 +43,10 @@ bind stays out of `design.json`. You run them with
 
     tb/solver_checks.sh
 
-which builds the bench with the bind and runs `workload` and `solver_limits` (about 5 ms of simulated time, 5 s of simulation). It
-prints `SOLVER CHECKS PASS` only when every run ends with `BENCH PASS`, no assertion fails and each log shows the
-checks bound in. A missing file, a failed build or a time-out fails.
+which builds the bench with the bind and runs `workload` and `solver_limits`. The build took about 15 minutes
+with two jobs on a loaded machine, and the runs take about 5 s. The script prints `SOLVER CHECKS PASS` only when
+every run ends with `BENCH PASS`, no assertion fails and each log shows the checks bound in. A missing file, a
+failed build or a time-out fails.
 
 Each check was seen to fail on a copy of the RTL outside the repository with one change, run as
 `bench +verilator+error+limit+100000 +test=NAME` from a build of `tb/solver_checks.sh`, so that the bench went on
