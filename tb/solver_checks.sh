@@ -27,7 +27,7 @@ rm -rf "$out"
 mkdir -p "$out"
 echo "solver checks: bench with erl_levinson_checks bound in, results in $out"
 
-# Build with two jobs
+# Build with two jobs unless told otherwise
 echo "solver checks: building"
 start=$(date +%s)
 verilator --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
@@ -35,7 +35,7 @@ verilator --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
   --output-groups 2 --output-split-cfuncs 1000 \
   --Mdir "$out/obj" -o bench "${models[@]}" "${rtl[@]}" "${bench[@]}" "$here/erl_levinson_checks.sv" \
   > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; echo "SOLVER CHECKS FAIL"; exit 1; }
-make -s -C "$out/obj" -f Vpitaya_erl_tb.mk -j 2 OPT_FAST=-O1 OPT_GLOBAL=-O1 > "$out/compile.log" 2>&1 \
+make -s -C "$out/obj" -f Vpitaya_erl_tb.mk -j "${SOLVER_CHECKS_JOBS:-2}" OPT_FAST=-O1 OPT_GLOBAL=-O1 > "$out/compile.log" 2>&1 \
   || { tail -20 "$out/compile.log"; echo "SOLVER CHECKS FAIL"; exit 1; }
 echo "solver checks: built in $(( $(date +%s) - start )) s"
 
