@@ -244,7 +244,7 @@ check-floorplan: build/erl_corr/place.odb
 
 # Continuous integration
 # Each step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS := model bench-erl_corr bench-pitaya_erl flow-erl_corr early-erl_corr early-pitaya_erl floorplan-check
+CI_STEPS := model bench-erl_corr bench-pitaya_erl solver-checks flow-erl_corr early-erl_corr early-pitaya_erl floorplan-check
 CI_CORES ?= 14
 
 ci:
@@ -266,6 +266,9 @@ ci-bench-pitaya_erl:
 ci-model:
 	python3 -m pytest -q model
 
+ci-solver-checks:
+	SOLVER_CHECKS_JOBS=$(CI_CORES) tb/solver_checks.sh
+
 ci-flow-erl_corr: build/erl_corr/place.odb
 
 ci-early-erl_corr: build/erl_corr/place.odb
@@ -280,7 +283,7 @@ ci-floorplan-check: build/erl_corr/place.odb
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
 clean:
-	rm -rf build/erl_corr build/pitaya_erl build/ci build/scan_sim build/reset_sim build/mbist_sim build/flat_timing build/idle_power build/signoff build/handoff
+	rm -rf build/erl_corr build/pitaya_erl build/ci build/scan_sim build/reset_sim build/mbist_sim build/flat_timing build/idle_power build/signoff build/handoff build/solver_checks
 
 # Memory BIST simulation and hand-off views
 include scripts/mbist_sim/mbist.mk

@@ -225,3 +225,242 @@ updated as the runs are made.
        acknowledged it.
      - ``resets``
      - passes
+
+
+Recursion read-after-write cases
+--------------------------------
+
+The recursion in ``erl_levinson`` issues one operation a cycle into a
+four-stage pipeline. An operation issued in cycle t reads its operands in
+the select stage (t + 1), loads the multipliers' ``a_q`` and ``b_q`` at the
+end of the operand stage (t + 2), has its products in the product stage
+(t + 3) and writes ``acc_f``, ``acc_x``, ``f``, ``x`` or ``beta`` at the end
+of that cycle. A value written by an operation issued in cycle t can
+therefore be read by an operation issued in cycle t + 3 or later. The issue
+logic holds a reader while its writer is still in the select or operand
+stage, and a writer in the product stage is allowed because its write lands
+before the reader's select cycle. The schedule depends only on m and the
+counters, never on data, so every unflagged window runs the same cycles.
+
+In run 14a the top missed setup by 1.091 ns from ``u_levinson/acc_f`` through
+the rounding of ``ef_value`` and the OP_SQUARE operand multiplexer to
+``a_q``. The fix adds ``ef_round``, a free-running register of
+``saturate((acc_f + 1024) >>> 11)``. OP_SQUARE takes ``ef_round`` as both
+operands, ``ef`` loads ``ef_round``, and the square issues on ``ef_done``
+instead of on the last OP_EF product. The square then issues one cycle
+later, and the divider, OP_BETA, OP_FN and OP_XN behind it move by one
+cycle as well.
+
+The order-32 step (m = 31) runs as follows. Cycle 0 is the first OP_EF
+issue, where STEP32 starts counting.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Cycle
+     - Issued now
+     - Issued with ef_round
+     - Notes
+   * - 0 to 7
+     - OP_EF groups 0 to 7
+     - the same
+     - last OP_EF product in cycle 10
+   * - 8, 9
+     - OP_EX groups 0, 1
+     - the same
+     - the square is not yet allowed
+   * - 10
+     - OP_SQUARE, on the last OP_EF in the product stage
+     - OP_EX group 2
+     - ``ef_done`` is set at the end of cycle 10
+   * - 11
+     - OP_EX group 2
+     - OP_SQUARE, on ``ef_done``
+     - ``ef_round`` holds the complete ``acc_f`` from cycle 12
+   * - 12 to 16
+     - OP_EX groups 3 to 7
+     - the same
+     -
+   * - 13 / 14
+     - square in the product stage
+     - square in the product stage
+     - floor check and ``div_start``
+   * - 21 / 22
+     - OP_BETA on ``div_last``
+     - OP_BETA on ``div_last``
+     - BETA reads ``div_quotient`` in the next cycle
+   * - 24 to 39 / 25 to 40
+     - OP_FN pairs 0 to 15
+     - OP_FN pairs 0 to 15
+     - first pair issues while BETA is in the product stage
+   * - 40 to 47 / 41 to 48
+     - OP_XN groups 0 to 7
+     - OP_XN groups 0 to 7
+     - ``step_end`` with group 7, state goes to DRAIN
+   * - 50 / 51
+     - last OP_XN product
+     - last OP_XN product
+     - STEP32 reads 50 now and 51 with ef_round
+   * - 51 / 52
+     - DRAIN sees three empty stages
+     - the same
+     - ``run_done``, then OUTPUT
+   * - 53 / 54
+     - first tap select
+     - the same
+     - the last ``x`` write was at the end of cycle 50 / 51
+
+Two short steps show the vector hazards. In step m = 1 the forward update
+(0, 1) issues in cycle F and the solution update of group 0 needs ``f[0]``
+and ``f[1]``. ``xn_hazard`` holds it in cycles F + 1 and F + 2, and it
+issues in F + 3 with the forward update in the product stage. It is the
+step's last operation, so ``step_end`` is set there. In step m = 2 the
+first OP_EF issues in cycle 0. In cycle 1 ``ex_hazard`` holds OP_EX group 0,
+because the solution update of group 0 from step 1 is in the operand stage,
+and OP_EX issues in cycle 2 with it in the product stage. The square follows
+in cycle 3 now and in cycle 4 with ef_round, where cycle 3 stays empty.
+
+Cases
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Case
+     - Now
+     - With ef_round
+     - Check
+   * - Solution update reads forward entries of its own step that the last
+       OP_FN pairs still write (``xn_hazard``, steps m = 1 to 15)
+     - Safe. OP_XN waits until the OP_FN is in the product stage, one cycle
+       of hold at m = 8 to 15 and two at m = 1 to 7.
+     - Safe and unchanged, because the OP_FN to OP_XN spacing does not move.
+     - Every unflagged case reaches it in every window. Removing
+       ``xn_hazard`` gave tap mismatches in window 0 of the workload inputs.
+       Add assertion A1.
+   * - OP_EX of step m reads ``x`` that the last OP_XN of step m - 1 still
+       writes (``ex_hazard``, steps m = 2 to 4)
+     - Safe. One cycle of hold, as in step m = 2 above.
+     - Safe and unchanged. OP_EX still issues in cycle 2 of the step.
+     - Every unflagged case. Removing ``ex_hazard`` gave tap mismatches in
+       the workload inputs. Add assertion A2.
+   * - OP_EF of step m reads ``f`` that OP_FN of step m - 1 still writes
+       (``ef_hazard``)
+     - Safe. ``ef_hazard`` never holds an OP_EF, because every OP_EF has
+       OP_XN, OP_EF or an empty slot ahead of it in both stages, never
+       OP_FN. It is high only in OP_FN phases, where it has no effect.
+     - Unchanged.
+     - No case can reach it, and removing it changed no tap. A mutant of it
+       would survive. Keep it only with assertion A1, which states the rule, or
+       remove it.
+   * - The square reads the forward error
+     - Safe with no cycle to spare. It issues while the last OP_EF is in the
+       product stage and reads ``ef_value`` from the new ``acc_f`` in the
+       next cycle. This is the failing path.
+     - Safe with no cycle to spare. ``ef_done`` is high from the cycle after
+       the last OP_EF product, and ``ef_round`` holds the complete ``acc_f``
+       one cycle after that, which is the square's select cycle. If the early
+       condition were kept, the square would read the previous step's error.
+     - Keeping the early condition with ``ef_round`` gave tap mismatches in
+       window 0 of the workload inputs, while the tone, coloured and
+       late_flag inputs still gave 63 flags and zero taps. Add assertion A3
+       and case ``coloured_mild``.
+   * - ``ef`` held for OP_BETA
+     - Safe. Loaded in the square's select cycle, read about 10 cycles later.
+     - Safe. ``ef`` and the square's operands take the same ``ef_round``.
+     - Every unflagged case, since ``beta`` enters every forward entry.
+   * - Divider and ``q`` (``div_start``, ``div_quotient``, ``q``)
+     - Safe with no cycle to spare. OP_BETA issues on ``div_last`` and reads
+       the quotient whose last digit is written at the end of that cycle.
+       ``q`` loads in the same select cycle and OP_FN reads it from 3 cycles
+       later. ``q_done`` never issues OP_BETA, because OP_BETA always wins on
+       ``div_last``.
+     - Safe, the whole chain is one cycle later.
+     - Every unflagged case. Add assertion A4.
+   * - OP_FN reads ``beta``
+     - Safe with no cycle to spare. OP_FN issues while OP_BETA is in the
+       product stage.
+     - Unchanged.
+     - Every unflagged case. Add assertion A4.
+   * - OP_XN reads ``mu`` (``acc_x``, ``ex_q``, ``b_value``)
+     - Safe. ``ex_q`` loads the cycle after the last OP_EX product, ``mu`` the
+       cycle after, and OP_XN issues only on ``ex_rounded``. The step's word
+       of the window memory is valid from cycle 2 of the step, and ``mu``
+       first loads at the end of cycle 6 or later. ``m`` changes with ``step_end``, but
+       ``ex_rounded`` clears on the same edge, so the last OP_XN still reads
+       the step's ``mu``.
+     - Unchanged. No OP_EX issues earlier in the step than now.
+     - Every unflagged case, through the taps.
+   * - ``rn``
+     - Safe. The normalizer writes it at the ends of passes 0 to 7, and the
+       recursion starts after the last pass.
+     - Unchanged.
+     - Every case.
+   * - Last step (m = 31), DRAIN and OUTPUT
+     - Safe. The OP_XN issued with ``step_end`` is still in flight, and DRAIN
+       waits until all three stages are empty. OUTPUT reads ``x`` through
+       ``operand_addend`` at least 2 cycles after the last write. STEP32 = 50.
+     - Safe. STEP32 = 51 against the limit of 58.
+     - ``workload`` prints ``step32_cycles``. Expect 51 and record it.
+   * - Window flagged by the floor on the square
+     - Safe. At m = 10 the flag rises with the square in the product stage,
+       one OP_EX is still in flight, and the divider is never started. DRAIN
+       lasts one cycle, FLAGGED counts 63, and the taps are written as 0.
+     - Safe. The square is then the last operation in flight, and DRAIN
+       starts one cycle later.
+     - ``solver_limits`` with ``tone`` (m = 2) and ``late_flag`` (m = 10).
+       Add the STEP32 check below.
+   * - Window flagged by forward overflow
+     - Safe. In ``coloured`` at m = 2 the first pair overflows, the second
+       pair is in flight, and OP_XN is held by ``xn_hazard`` and then by the
+       flag. At m = 1 to 3 the flag can rise in the cycle of ``step_end``,
+       which moves ``m`` and starts a window-memory read before DRAIN. INIT
+       clears both, and no window load runs then.
+     - Unchanged.
+     - ``solver_limits`` with ``coloured``. A flag in the cycle of
+       ``step_end`` is reasoned only.
+   * - Window flagged in step m = 31
+     - Safe. No OP_XN group 7 product follows, so STEP32 is not taken from
+       the window.
+     - Unchanged.
+     - No case reaches it, and since the forward recursion depends only on
+       ``rn``, a case would need a record built to flag at that step.
+       Reasoned only.
+
+Checks
+------
+
+Each case above has a check in the top testbench or in the assertions A1
+to A4, which ``tb/erl_levinson_checks.sv`` binds into ``erl_levinson``.
+Sign-off's bench may not reach inside the design, so the assertions run in
+a build of their own, ``tb/solver_checks.sh``, which runs ``workload`` and
+``solver_limits`` and is a step of ``make ci``. The testbench README gives
+each assertion's rule and the broken copy of the RTL on which each check
+was seen to fail. The results in the table above for a removed hazard or
+the early square come from a unit simulation of the recursion against the
+reference model, which is not kept in the repository, and the bench showed
+the same failures on its broken copies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Check
+     - Status
+   * - A1 to A4 in ``tb/solver_checks.sh``
+     - passes with ``ef_round`` (``workload`` and ``solver_limits``)
+   * - STEP32 reads 0 after an update whose windows are all flagged
+     - added to the bench, passes
+   * - case ``coloured_mild``, unflagged, 1 - e^2 down to 3,926
+     - added to ``solver_limits``, passes
+   * - ``workload`` STEP32 with ``ef_round``
+     - 51 cycles against 58, CYCLES 127,055 (sign-off bench run)
+
+The resonator of ``coloured_mild`` has a pole radius of 0.85, since at 0.9
+and 0.88 the record is flagged by forward overflow. Two cases are reasoned
+only and reached by no run: a window flagged in step m = 31, and a flag
+that rises in the cycle of ``step_end``. ``ef_hazard`` and ``q_done`` never
+take effect, as the table above shows, and both are kept, so a mutant of
+either would survive.

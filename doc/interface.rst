@@ -400,7 +400,7 @@ Run                Content
 =================  ====================================================================================================
 ``workload``       One update of case ``workload`` with ``clus_ready`` high. Checks the list and the response readback, and prints the figures.
 ``two_updates``    Cases ``workload`` and ``second`` in one run, with pairs streaming between them, arms in every phase, and ``clus_ready`` toggling.
-``solver_limits``  Cases ``silent``, ``weak``, ``tone``, ``weak_above``, ``coloured`` and ``late_flag``, each after ``rst_n`` except ``weak_above``, which follows ``tone`` directly, and ``late_flag``, which follows ``coloured`` directly.
+``solver_limits``  Cases ``silent``, ``weak``, ``tone``, ``weak_above``, ``coloured_mild``, ``coloured`` and ``late_flag``, each after ``rst_n`` except ``weak_above``, which follows ``tone`` directly, ``coloured``, which follows ``coloured_mild`` directly, and ``late_flag``, which follows ``coloured`` directly.
 ``distant``        Case ``distant``, after ``rst_n``.
 ``many``           Case ``many``, then a second update of the same record at threshold 32 with random back-pressure.
 ``resets``         Each reset alone in mid-traffic, at its minimum length, all together, and an access in the first cycle after each.
