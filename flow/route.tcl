@@ -60,6 +60,18 @@ proc fix_clock_cells {} {
 }
 fix_clock_cells
 
+# Record the registers held beside the memories' pins
+# Repair may resize one in place, and the larger cell can then overlap a
+# FIRM clock buffer beside it, neither of which legalization moves
+# (DPL-0033 in run 15).
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$inst getPlacementStatus] eq "FIRM" && [$master isSequential] && [$master findMTerm GCLK] eq "NULL"} {
+    dict set held [$inst getName] [$master getName]
+  }
+}
+
 # Leave room on the lower layers
 # The adjustments take that share of each layer's tracks away from global
 # routing, so that detailed routing has room around the pins.
@@ -124,7 +136,21 @@ if {![info exists route_repair_setup] || $route_repair_setup eq "1"} {
   }
 }
 repair_timing -hold -hold_margin $hold_margin
+
+# Legalize, with the held registers that repair resized free to move
+set freed {}
+dict for {name master} $held {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+    $inst setPlacementStatus PLACED
+    lappend freed $inst
+  }
+}
 detailed_placement -max_displacement {1000 300}
+foreach inst $freed {
+  $inst setPlacementStatus FIRM
+}
+puts "route: [llength $freed] resized held registers legalized again"
 source flow/spares.tcl
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/route_congestion.rpt
 
