@@ -355,6 +355,37 @@ AXI unit and the capture FIFO's write side are not gated. An AXI read in the
 response range opens the response gate for the access, so that you can read
 the response between updates.
 
+Clock tree
+~~~~~~~~~~
+
+The top's tree is set by the partitions. Each partition's registers sit a
+partition's own latency behind its clock pin (1.20 ns at the slow corner in
+the partition's view of run 15), and its pin sits behind a gate beside it.
+The top's registers are then delayed to meet the partitions' registers, so
+that paths across the partition boundary see little skew. The figures below
+are the slow corner on the placement estimates of run 15's tree stage.
+
+==================================================  =================
+Stage                                               Arrival (ns)
+==================================================  =================
+``clk`` port and root buffer ``clkbuf_0_clk``       0.73
+nine levels of the H-tree (``sg13g2_buf_8``)        about 2.0
+partition gate and its wire to the clock pin        2.98 to 3.68
+partition registers, the pin plus 1.20 ns           4.18 to 4.88
+balancing target, median register                   4.22
+==================================================  =================
+
+The ungated top registers arrive at about 2.0 ns from the tree alone, so
+about 2.2 ns of balancing delay goes in front of them. The delay stands as
+high in the tree as its sinks allow, so that registers share it. With 5%
+OCV a delay that two registers do not share costs them about 10% of it in
+setup or hold, which is about 0.4 ns for 4 ns of clock path of their own.
+Chains in front of each leaf, as in runs 7 to 14, cost that on most paths
+between top registers. The gate cell (``sg13g2_slgcp_1``, the kit's only
+size) takes about 0.6 ns to drive a partition's clock pin, and the long
+wire to ``u_corr0``'s gate adds about 0.7 ns. A stronger buffer behind each
+gate would shorten the tree, which has not been tried.
+
 Resets
 ~~~~~~
 
@@ -471,19 +502,29 @@ The partition is 2:3, taller than wide, at 54% utilization. Utilization is
 counted as sign-off counts it, standard cells with signal pins (logic, clock,
 repair and spares, but not decap or filler) plus macros, over the core area.
 
+The core is sized from the area that the signed-off layout of run 13
+measured, not from an estimate of growth. Sized from the synthesized cells
+with a growth of 1.33, it came out at 52.22%.
+
 ===============================================  ==========================
 Item                                             Value
 ===============================================  ==========================
-cells after repair                               about 250,000 um2
+cells with signal pins, signed-off layout        242,810 um2
 delay line, 2P 256x16, 419.95 x 136.97 um        57,521 um2
 lag results, 1P 256x48, 596.48 x 118.78 um       70,850 um2
-macros                                           128,371 um2
-core area, (250,000 + 128,000) / 0.54            about 700,000 um2
-core width, sqrt(700,000 x 2 / 3)                683 um
-core height, 683 x 3 / 2                         1,025 um (700,075 um2)
-decap, 9% of the cells                           22,500 um2
-spare groups, 1% of the cells                    2,500 um2
+cells and macros                                 371,180 um2
+core area at 54%, 371,180 / 0.54                 687,370 um2
+core width, sqrt(687,370 x 2 / 3), site grid     676.80 um
+core height, 676.80 x 3 / 2, row grid            1,013.04 um (268 rows)
+core area                                        685,625 um2
+die, core and margins of 4.8 and 7.56 um         686.40 x 1,028.16 um
+die area, goal at most 707,500 um2               705,729 um2
+decap, 9% of the cells                           21,900 um2
+spare groups, 1% of the cells                    2,430 um2
 ===============================================  ==========================
+
+Run 15 measured 54.22% on the rebuilt partition, whose cells came out at
+243,373 um2.
 
 The two macros are strips turned by 90 degrees, placed from the north edge
 down. The delay line lies on the west edge with its pins facing east, 137 um
@@ -503,10 +544,10 @@ Top
 ~~~
 
 The four partitions sit in a row along the north edge in one orientation,
-``u_corr0`` to ``u_corr3`` from west to east, with channels of at most 25 um,
-so each chain output faces the next chain input. Four partitions of 683 um
-and three channels of 25 um take 2,807 um, and with the core margins at the
-west and east edges the die is about 2,830 um wide.
+``u_corr0`` to ``u_corr3`` from west to east, each with a channel of 20.16 um
+to its west, so each chain output faces the next chain input. Four
+partitions of 686.40 um and four channels take 2,826.24 um of core, and with
+core margins of 9.6 um the die is 2,845.44 um wide.
 
 The top logic and its six macros lie in a south region about 620 um tall,
 which is set by the turned 256x48 strips (596.48 um). The capture buffer is
@@ -522,8 +563,11 @@ As an estimate, the south region of 2,830 x 620 um holds 427,000 um2 of
 macros and about 267,000 um2 of top cells (16,000 cells at the partition's
 area per cell), which is about 40%. Synthesis gives 42,600 top cells
 (622,500 um2), and at 620 um global routing overflowed on 10,570 edges, so
-the south region is 900 um tall and the die is 2,893 x 1,992 um. The
-capture strips keep 60 um channels for their pins.
+the south region is 900 um tall. The partitions (1,028.16 um), a channel of
+20.16 um and the south region take 1,950.48 um of core on the row grid, and
+with core margins of 11.34 um the die is 2,845.44 x 1,973.16 um (5,614,508
+um2, against the goal of at most 5,630,000 um2). The capture strips keep
+120 um channels for their pins.
 
 The capture port, ``clk_cap`` and ``rst_cap_n`` are on the west edge. The AXI,
 cluster, test, clock and reset pins use the south edge between the macros.
@@ -540,10 +584,13 @@ The chip grid feeds the block from five VDD and five VSS taps of TopMetal2,
 =================  ===========  ===========  ===========  ===========  ===========
 Position           1/6          1/3          1/2          2/3          5/6
 =================  ===========  ===========  ===========  ===========  ===========
-x at 2,893 um      482 um       964 um       1,447 um     1,929 um     2,411 um
+x at 2,845 um      474 um       948 um       1,423 um     1,897 um     2,371 um
 north edge         VDD          VSS          VDD          VSS          VDD
 south edge         VSS          VDD          VSS          VDD          VSS
 =================  ===========  ===========  ===========  ===========  ===========
+
+``scripts/supply_taps.tcl`` writes the sign-off entries for the taps from the
+top's grid database.
 
 
 Power and physical budgets

@@ -1,0 +1,83 @@
+Run 15: both levels at the frozen outline, a shared-delay clock tree and local reset release
+===========================================================================================
+
+This run takes both levels from the outline that the limits fixed at RTL
+freeze. The partition's core holds the cells and macros that its signed-off
+layout measured at 54%, and the top's die follows from it. The top was
+rebuilt from synthesis with the two RTL changes recorded in
+``runs/rtl_after_freeze.rst`` (a release stage for each unit of the core
+reset and a register stage on the solver's rounded forward error). The flow
+changed in four ways, each from a cause that run 14 showed:
+
+- The placement and tree estimates take the extraction's RC scaling (1.12
+  at the slow corner, 0.88 at the fast), where they used the kit's nominal
+  values at every corner (``flow/common.tcl``).
+- Balancing puts each delay in front of the highest tree cell whose sinks
+  all need it, so that registers share their balancing delay instead of
+  each leaf having a chain of its own (``flow/balance.tcl``).
+- The top repairs with 0.3 ns more setup uncertainty until its tree is
+  built, and aims 20% below the slew and load limits before routing
+  (``flow/config/pitaya_erl.tcl``).
+- The top's ECO routes incrementally only and fails where its changed nets
+  overflow more than the level's route limit (``flow/eco.tcl``).
+
+Thread counts were 8 for every partition stage, 10 for the top's stages to
+the tree and 12 for its route stage, 6 and 4 for the trials.
+
+15a: the partition at 54%
+-------------------------
+
+``make THREADS=8 erl_corr-final views`` placed the core at 676.80 x 1,013.04
+um (die 686.4 x 1,028.16 um, 705,729 um2 against the goal of 707,500 um2)::
+
+    floorplan: core 676.80 x 1013.04 um
+    place: slow corner setup WNS 0.133 ns, TNS 0.000 ns
+    cts: slow corner setup WNS 0.011 ns, TNS 0.000 ns, hold WNS 0.169 ns, TNS 0.000 ns
+    route: global routes, slow corner setup WNS -0.113 ns, TNS -0.281 ns, hold WNS 0.286 ns, TNS 0.000 ns
+    route: extracted, slow corner setup WNS 0.224 ns, TNS 0.000 ns, hold WNS 0.144 ns, TNS 0.000 ns
+    route: extracted, fast corner setup WNS 1.619 ns, TNS 0.000 ns, hold WNS 0.005 ns, TNS 0.000 ns
+    final: slow corner setup WNS 0.202 ns, hold WNS 0.212 ns
+    final: fast corner setup WNS 1.617 ns, hold WNS 0.024 ns
+
+``scripts/check_physical.tcl`` on the final partition::
+
+    check_physical: decap ok (21898 um2, 9.00% of 243373 um2 of cells, floor 8%)
+    check_physical: spare-area ok (5227 um2 in 387 cells, 2.15% of cells, floor 1%)
+    check_physical: utilization ok (54.22%, 243373 um2 of cells and 128370 um2 of macros over 685625 um2 of core, target 54%)
+
+The partition's own clock latency in its slow view fell from 1.36 to 1.20
+ns. The first fill of the smaller partition left Metal2 at 34.44% against
+the kit's minimum of 35%, and the fill now tries four more offsets of its
+smallest box on a layer that stays under its minimum (Metal2 35.11% in a
+trial with the offsets on every layer).
+
+15b: the tree trial on run 14's scan database
+---------------------------------------------
+
+Before the top was rebuilt, the new placement and tree stages ran on run
+14's power-grid database and partition views (old RTL) in a scratch folder.
+The balancing alone was run twice on the same scan database:
+
+=================================  =============  ====================  ====================
+Tree stage                         Run 14         Shared delays         Shared, mixed nets
+=================================  =============  ====================  ====================
+balancing cells                    2,514          441                   621
+sinks, middle 90%                  4.081-4.367    4.092-4.490           4.096-4.451 ns
+setup before repair                -0.785 ns      -0.614 ns             -0.559 ns
+hold before repair                 -2.156 ns      -1.798 ns             -0.765 ns
+setup after repair (slow)          -0.854 ns      -0.493 ns             -0.516 ns
+hold after repair (slow / fast)    -0.549/-0.261  +0.246/+0.095         +0.203/+0.076 ns
+=================================  =============  ====================  ====================
+
+The first version left ``u_control/solver_pass_done_reg`` at 1.76 ns
+against a target of 4.2 ns, since it hung directly on an upper tree net
+(``clkbuf_3_4_1_clk``) that also fed the partitions' gates. The second gives
+such a sink a chain of its own. In both, the worst setup path is still the
+solver's recursion from ``acc_f`` to the multipliers, which the RTL's new
+register stage removes.
+
+The placed picture of the trial shows the solver as one cluster in the
+middle of the south region, directly north of the window memory, with its
+multipliers at the cluster's north side. No placement region was added for
+it: the recursion's miss came from its logic depth, which the register
+stage removes, not from spread.
