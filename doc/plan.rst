@@ -386,6 +386,13 @@ size) takes about 0.6 ns to drive a partition's clock pin, and the long
 wire to ``u_corr0``'s gate adds about 0.7 ns. A stronger buffer behind each
 gate would shorten the tree, which has not been tried.
 
+Sign-off times the slow corner at maximum RC and the fast corner at minimum
+RC. The flow reads one nominal extraction scaled by 1.12 and 0.88 for those
+corners, and its placement and tree estimates take the same factors. Its
+final slack matched sign-off's within 5 ps in run 14 (-3.029 against
+-3.024 ns), so the flow's scaled reading is the one that sign-off matches.
+Flat timing (``scripts/flat_timing.sh``) reads the same scaled files.
+
 Resets
 ~~~~~~
 

@@ -25,10 +25,14 @@ done
 # Final views of both levels
 # Each can be replaced through the environment, for example by a netlist
 # written from an earlier checkpoint.
+# Each corner reads the extraction at its own RC scaling, as the flow and
+# sign-off do: maximum RC at the slow corner and minimum RC at the fast one.
+# Read at nominal RC, run 14's top came out 0.41 ns better at the slow
+# corner than the flow's final stage, which sign-off matched within 5 ps.
 export TOP_NETLIST=${TOP_NETLIST:-build/pitaya_erl/final.v}
-export TOP_SPEF=${TOP_SPEF:-build/pitaya_erl/final.spef}
 export PARTITION_NETLIST=${PARTITION_NETLIST:-build/erl_corr/final.v}
-export PARTITION_SPEF=${PARTITION_SPEF:-build/erl_corr/final.spef}
+top_spef=${TOP_SPEF:-}
+partition_spef=${PARTITION_SPEF:-}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 
@@ -40,6 +44,12 @@ failed=0
 for mode in $modes; do
   for corner in $corners; do
     run=$out/${mode}_$corner
+    case $corner in
+      slow|fast) scaling=.$corner ;;
+      *) scaling= ;;
+    esac
+    export TOP_SPEF=${top_spef:-build/pitaya_erl/final$scaling.spef}
+    export PARTITION_SPEF=${partition_spef:-build/erl_corr/final$scaling.spef}
     mkdir -p "$run"
     rm -f "$run/summary.txt"
     echo "flat_timing: $mode $corner started"
