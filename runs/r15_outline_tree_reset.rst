@@ -1,5 +1,5 @@
 Run 15: both levels at the frozen outline, a shared-delay clock tree and local reset release
-===========================================================================================
+============================================================================================
 
 This run takes both levels from the outline that the limits fixed at RTL
 freeze. The partition's core holds the cells and macros that its signed-off
@@ -45,8 +45,32 @@ um (die 686.4 x 1,028.16 um, 705,729 um2 against the goal of 707,500 um2)::
     check_physical: spare-area ok (5227 um2 in 387 cells, 2.15% of cells, floor 1%)
     check_physical: utilization ok (54.22%, 243373 um2 of cells and 128370 um2 of macros over 685625 um2 of core, target 54%)
 
-The partition's own clock latency in its slow view fell from 1.36 to 1.20
-ns. The first fill of the smaller partition left Metal2 at 34.44% against
+``make THREADS=4 erl_corr-gds`` and ``signoff run -j 4
+signoff/erl_corr.toml --record`` (26 minutes, on a machine shared with the
+top's route stage)::
+
+    PASS  slack        63 of 63 items passed, 773 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS erl_corr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+===========================  ================  ================
+Partition                    Run 13a           Run 15a
+===========================  ================  ================
+core                         688.80 x 1031.94  676.80 x 1013.04
+die area                     731,267 um2       705,729 um2
+utilization                  52.22%            54.22%
+setup, signed off            +0.348 ns         +0.204 ns
+hold, signed off             +0.047 ns         +0.027 ns
+power (workload peak)        29.19 mW          29.28 mW
+IR drop, VDD and VSS         0.03%, 0.04%      0.037%, 0.039%
+wire length                  617,142 um        624,455 um
+===========================  ================  ================
+
+Setup ends at ``g_lane[7].u_lane/low_part[17]_reg`` from the receive
+operand register, and hold at memory 1's ``A_BIST_DIN[0]`` from its collar.
+The partition's scan shift passes on its 4 chains (``make
+scan-sim-erl_corr``, 1,378 flops). The partition's own clock latency in its
+slow view fell from 1.36 to 1.20 ns. The first fill of the smaller partition left Metal2 at 34.44% against
 the kit's minimum of 35%, and the fill now tries four more offsets of its
 smallest box on a layer that stays under its minimum (Metal2 35.11% in a
 trial with the offsets on every layer).

@@ -1,24 +1,24 @@
 name,figure,value
 erl_corr,bench_corr_end_ns,410728
 erl_corr,bench_corr_start_ns,22555
-erl_corr,bench_idle_end_ns,940323
-erl_corr,bench_idle_start_ns,920323
+erl_corr,bench_idle_end_ns,954267
+erl_corr,bench_idle_start_ns,934267
 erl_corr,bench_peak_end_ns,141993
 erl_corr,bench_peak_start_ns,22555
-erl_corr,bench_step32_cycles,50
-erl_corr,bench_update_cycles,125102
-erl_corr,cell_area_um2,242790
-erl_corr,core_area_um2,710800
-erl_corr,die_area_um2,731267
+erl_corr,bench_step32_cycles,51
+erl_corr,bench_update_cycles,127055
+erl_corr,cell_area_um2,243373
+erl_corr,core_area_um2,685625
+erl_corr,die_area_um2,705729
 erl_corr,excepted_endpoints,0
 erl_corr,exceptions,6
-erl_corr,hold_slack_ns,0.046867
+erl_corr,hold_slack_ns,0.02684
 erl_corr,period_ns,7.14
-erl_corr,power_mw,29.1906
-erl_corr,setup_slack_ns,0.34826
+erl_corr,power_mw,29.2848
+erl_corr,setup_slack_ns,0.204469
 erl_corr,synth_cells,14180
 erl_corr,timed_endpoints,9354
-erl_corr,wire_length_um,617142
+erl_corr,wire_length_um,624455
 pitaya_erl,bench_corr_end_ns,410728
 pitaya_erl,bench_corr_start_ns,22555
 pitaya_erl,bench_idle_end_ns,940323
