@@ -105,3 +105,61 @@ middle of the south region, directly north of the window memory, with its
 multipliers at the cluster's north side. No placement region was added for
 it: the recursion's miss came from its logic depth, which the register
 stage removes, not from spread.
+
+15c: the top from synthesis to the tree
+---------------------------------------
+
+``make THREADS=10 pitaya_erl-route`` rebuilt the top from synthesis (42,044
+cells with 3,850 buffers and 5,888 flops) on a die of 2,845.44 x 1,973.16 um.
+The 214 south pins no longer fitted two tracks apart between the window and
+response memories (PPL-0111), so they now stand one track apart where two do
+not fit. Placement and scan read setup with the 0.3 ns margin added::
+
+    place: setup WNS -0.136 ns before repair
+    place: slow corner setup WNS -0.103 ns, TNS -1.695 ns
+    scan: slow corner setup WNS -0.380 ns, TNS -60.250 ns
+    balance: target arrival 4.220 ns at the slow corner
+    balance: pass 1 put 240 cells in 97 chains
+    balance: pass 2 put 229 cells in 188 chains
+    balance: sink arrivals 1.889 to 4.892 ns, middle 90% 4.081 to 4.524 ns
+    cts: slow corner setup WNS -0.008 ns, TNS -0.008 ns, hold WNS 0.173 ns, TNS 0.000 ns
+    cts: fast corner setup WNS 2.048 ns, TNS 0.000 ns, hold WNS 0.083 ns, TNS 0.000 ns
+
+The recursion's path from ``acc_f`` to the multipliers no longer appears.
+The worst paths after placement and scan are the solver's write stage, from
+a multiplier's product register to the ``rn`` and ``x`` registers (-0.380 ns
+at scan with the margin). The target of +0.15 ns at placement with the
+margin was not met. The tree stage repaired these to -0.008 ns.
+
+The first route stage stopped at ``check_placement`` (DPL-0033): two
+capture read registers, held FIRM beside their strips' pins, had been
+resized by repair with the new 20% margins and overlapped FIRM clock leaf
+buffers, and legalization moves neither. The route stage now frees the held
+registers that repair resized for its legalization and holds them again
+afterwards (9 of them in the second attempt).
+
+15d: the top's route stage
+--------------------------
+
+At 12 threads the route stage's closing global route read::
+
+    route: global route overflow 0
+    route: setup WNS -0.575 ns, hold WNS -0.943 ns before repair
+    route: global routes, slow corner setup WNS -0.149 ns, TNS -4.758 ns, hold WNS -0.164 ns, TNS -0.164 ns
+    route: global routes, fast corner setup WNS 2.283 ns, TNS 0.000 ns, hold WNS -0.311 ns, TNS -1.221 ns
+
+against setup -1.293 ns and hold -0.259 ns (fast) in run 14's trial (13e).
+The worst setup path is ``u_solver/u_normalize/first_index[1]_reg`` to
+``bias[11]_reg`` (-0.149 ns), then the solver's write stage (-0.129 ns).
+Recovery into the capture collars now reads +0.099 ns from their own
+release stage, where run 14a read -0.537 ns from the core synchronizer. The
+worst hold paths are scan data between capture registers (-0.311 ns) and
+``scan_in[2]`` (-0.199 ns), left to the ECO on the extraction.
+
+===========================  =============  =============  =============
+Top, slow corner setup       Run 14         Run 15         Change
+===========================  =============  =============  =============
+placement, no margin         -0.178 ns      +0.197 ns      run 15 by arithmetic
+tree stage                   -0.854 ns      -0.008 ns
+closing global route         -1.293 ns      -0.149 ns
+===========================  =============  =============  =============

@@ -59,4 +59,8 @@ Run   Level                       Stage         WNS (ns)   TNS (ns)   Hold    Ov
 14a   pitaya_erl (no chains)      routed        -1.091     -61.180    -0.277  0         0      n/a                  r14_top_to_gds.rst
 14b   pitaya_erl (one round)      ECO           -3.029     n/a        +0.014  3         0      n/a                  r14_top_to_gds.rst
 14d   pitaya_erl (sign-off run)   sign-off      -3.024     -150.8     -0.020  n/a       0      885,583              r14_top_to_gds.rst
+15a   erl_corr (54% outline)      sign-off      +0.204     0.000      +0.027  n/a       0      243,373              r15_outline_tree_reset.rst
+15b   pitaya_erl (tree trial)     clock tree    -0.516     -21.441    +0.076  n/a       n/a    n/a                  r15_outline_tree_reset.rst
+15c   pitaya_erl (new RTL)        clock tree    -0.008     -0.008     +0.083  n/a       n/a    n/a                  r15_outline_tree_reset.rst
+15d   pitaya_erl (new RTL)        global route  -0.149     -4.758     -0.311  0         n/a    n/a                  r15_outline_tree_reset.rst
 ====  ==========================  ============  =========  =========  ======  ========  =====  ===================  ================================
