@@ -436,12 +436,43 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Route again the nets that the last detailed route left in violations
+# A clock port's net, which runs only from its pin to the root buffer, also
+# loses the tree's non-default rule: the top's route stage in run 15 left 4
+# spacing violations between the clk and clk_axi pins and their neighbours,
+# one track apart, where the rule's double spacing cannot be met.
+set violating 0
+set drc_report $build/reports/${eco_input}_drc.rpt
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  set text [read $file]
+  close $file
+  foreach {match sources} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} $text] {
+    foreach source $sources {
+      if {![regexp {^net:(.*)$} $source match name]} continue
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\[ \\\[ \] \\\]} $name]]
+      }
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {[llength [$net getBTerms]] && [$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        puts "$eco_tag: [$net getName] routed again without the tree's non-default rule"
+      }
+      if {![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] $net
+        incr violating
+      }
+    }
+  }
+}
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "$eco_tag: [dict size $touched] nets to route again"
+puts "$eco_tag: [dict size $touched] nets to route again, $violating of them for router violations"
 # Stop where the changed nets find no room
 # The top's incremental routing of 2,462 nets ran for 80 minutes without an
 # end (run 12e). A trial with 10 congestion iterations ended in a minute with

@@ -1,4 +1,4 @@
-# Routing
+# Global routing
 
 source flow/common.tcl
 read_db $build/cts.odb
@@ -183,8 +183,6 @@ set report $build/reports/route_timing.rpt
 report_checks -corner slow -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3 > $report
 report_checks -corner fast -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3 >> $report
 
-write_checkpoint global_route
-
 # Route in detail only when global routing fits and timing is near met
 # A detailed route of an overflowing or failing design would be thrown away.
 # Up to route_overflow_limit (20 unless the level sets it) overflowing edges
@@ -204,55 +202,5 @@ if {$overflow > $overflow_limit || $setup < $setup_floor || $hold < $route_slack
   close $summary
   error "global route overflow $overflow, setup WNS [format %.3f $setup] ns, hold WNS [format %.3f $hold] ns: no detailed route"
 }
-detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
-
-# Repair antennas on the detailed routes
-# Each round puts diodes on the nets still over the ratio and reroutes them.
-proc count_antennas {} {
-  tee -variable log -quiet {check_antennas}
-  set nets 0
-  regexp {Found (\d+) net violations} $log match nets
-  return $nets
-}
-set antennas [count_antennas]
-for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
-  puts "route: antenna round $round, $antennas nets"
-  repair_antennas $antenna_diode -ratio_margin 10 -allow_congestion
-  detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
-  set antennas [count_antennas]
-}
-set markers 0
-if {[file exists $build/reports/route_drc.rpt]} {
-  set file [open $build/reports/route_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $file]]
-  close $file
-}
-puts $summary "router_violations $markers"
-puts $summary "antenna_nets $antennas"
-puts "route: detailed route with $markers violations, $antennas antenna nets"
-global_connect
-report_design_area
-
-# Report timing on extracted parasitics
-# The database is written first, since extraction drops the router's patches,
-# and takes its name only once the reports are done.
-write_db $build/route.tmp.odb
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/route.spef
-read_corner_parasitics $build/route.spef {slow fast}
-report_checks -corner slow -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3 >> $report
-report_checks -corner fast -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3 >> $report
-foreach corner {slow fast} {
-  set setup [worst_slack -corner $corner -max]
-  set setup_total [total_negative_slack -corner $corner -max]
-  set hold [worst_slack -corner $corner -min]
-  set hold_total [total_negative_slack -corner $corner -min]
-  puts $summary "extracted_${corner}_setup_wns_ns [format %.3f $setup]"
-  puts $summary "extracted_${corner}_setup_tns_ns [format %.3f $setup_total]"
-  puts $summary "extracted_${corner}_hold_wns_ns [format %.3f $hold]"
-  puts $summary "extracted_${corner}_hold_tns_ns [format %.3f $hold_total]"
-  puts "route: extracted, $corner corner setup WNS [format %.3f $setup] ns, TNS [format %.3f $setup_total] ns, hold WNS [format %.3f $hold] ns, TNS [format %.3f $hold_total] ns"
-}
 close $summary
-file rename -force $build/route.tmp.odb $build/route.odb
+write_checkpoint global_route

@@ -125,6 +125,9 @@ set route_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.0}
 # closing global route read -0.497 ns (run 13a), on a scan-data pin between
 # two of the capture block's address registers, so the floor is -0.6 ns.
 set route_slack_floor -0.6
+# The south pins stand one track apart, so the clock ports' nets are routed
+# without the tree's double spacing (flow/droute.tcl).
+set route_plain_clock_ports 1
 # The capture strips' supply via stacks stand every 11.24 um along each
 # TopMetal1 strap over the strips, and global routing counts a Metal5 tile
 # that holds part of one as nearly full, so up to 21 edges over the strips
