@@ -163,3 +163,59 @@ placement, no margin         -0.178 ns      +0.197 ns      run 15 by arithmetic
 tree stage                   -0.854 ns      -0.008 ns
 closing global route         -1.293 ns      -0.149 ns
 ===========================  =============  =============  =============
+
+15e: detailed routing restarted from the saved global routes
+------------------------------------------------------------
+
+The first detailed route of the top kept 4 Metal2 spacing violations
+through all 64 of its iterations, between the ``clk`` and ``clk_axi`` pins
+and their neighbours (``mbist_en``, ``s_axi_awaddr[1]``) at x = 1,895 um::
+
+    violation type: Metal Spacing
+        srcs: net:clk net:clk_axi
+        bbox = (1895.5600, 0.0000) - (1895.7800, 0.7200) on Layer Metal2
+
+The pins stand one track apart, and the tree gave the clock ports' nets
+(``CTS_NDR_0`` and ``CTS_NDR_4``) a double-spacing rule, which cannot be
+met there. The first antenna round then started a second full detailed
+route, which would have iterated as long, so the stage was stopped. The
+route stage is now split: ``flow/route.tcl`` ends with the global routes
+(``global_route.odb``) and ``flow/droute.tcl`` routes in detail from them.
+The top sets ``route_plain_clock_ports``, which takes the rule off the
+three clock ports' nets before detailed routing. Detailed routing restarted
+from run 15d's global routes at 14 threads (65 minutes with two antenna
+rounds)::
+
+    route: clk routed without the tree's non-default rule
+    route: clk_axi routed without the tree's non-default rule
+    route: clk_cap routed without the tree's non-default rule
+    route: detailed route with 0 violations, 0 antenna nets
+    route: extracted, slow corner setup WNS 0.250 ns, TNS 0.000 ns, hold WNS 0.164 ns, TNS 0.000 ns
+    route: extracted, fast corner setup WNS 2.393 ns, TNS 0.000 ns, hold WNS -0.007 ns, TNS -0.007 ns
+
+======================  ==============  ==============
+Top, extracted routes   Run 14a         Run 15e
+======================  ==============  ==============
+setup (slow)            -1.091 ns       +0.250 ns
+setup TNS               -61.180 ns      0.000 ns
+hold (slow)             -0.277 ns       +0.164 ns
+hold (fast)             -0.126 ns       -0.007 ns
+recovery                -0.537 ns       +0.943 ns
+======================  ==============  ==============
+
+The worst setup path is a multiplier's product register to the solver's
+``rn`` registers (+0.250 ns), and the one hold miss is
+``u_control/ack_rdata[0]_reg`` to ``u_axi/s_axi_rdata[0]_reg`` at the fast
+corner. The solver's write stage was the worst setup path at every stage:
+-0.380 ns at scan with the 0.3 ns margin (-0.080 ns without it), -0.008 ns
+after the tree stage's repair, -0.129 ns on the global routes and +0.250 ns
+on the extraction, with repair between each. In run 14 the estimates read
+about 1 ns better than the extraction. In run 15 they read worse, by 0.33
+ns at scan without the margin and 0.38 ns on the global routes, which
+leaves the route stage margin rather than a miss.
+
+To save the global-route stage's 35 minutes, the stamps of both levels were
+brought forward by hand after the split and the new setting, which change
+nothing that the earlier stages write. The partition's layout is the one
+that its single-session route stage wrote in run 15a; it was not routed
+again after the split.
