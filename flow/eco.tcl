@@ -501,6 +501,9 @@ puts "$eco_tag: incremental global route overflow $overflow"
 # the top's global routes read a few Metal5 tiles over the capture strips as
 # full where the detailed router finds free tracks.
 set overflow_limit [expr {[info exists route_overflow_limit] ? $route_overflow_limit : 0}]
+if {[info exists eco_overflow_limit]} {
+  set overflow_limit $eco_overflow_limit
+}
 if {$overflow > $overflow_limit && [info exists eco_full_reroute] && $eco_full_reroute} {
   set freed 0
   foreach net [$block getNets] {

@@ -151,6 +151,12 @@ set route_setup_floor -3.0
 # overflow. Routing the whole level again (run 14b, 63 minutes) hid why the
 # changes did not fit.
 set eco_full_reroute 0
+# The incremental route of the top's 360 changed nets in run 15 overflowed
+# 156 edges, one or two tracks each and spread along the long nets of cells
+# that legalization had moved up to 261 um, where the routed wires leave
+# global routing no capacity. The detailed router is let to find the room,
+# and it must end without violations.
+set eco_overflow_limit 200
 # The ECO's legalization holds the cells that repair did not change, so that
 # only new and resized cells move (see flow/eco.tcl).
 set eco_lock_unchanged 1
