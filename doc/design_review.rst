@@ -137,11 +137,10 @@ updated as the runs are made.
      - A misc gate stops the stream, the buffer reads, the picker, the link
        and the BIST controller between updates.
      - sign-off power run on the idle window
-     - estimate passes: 5.16 mW idle against 145.6 mW, 3.5%, on the
-       synthesized netlists without tree or parasitics
-       (``scripts/idle_power/idle_power.sh -s``); on the final netlists of
-       run 14 the simulation does not build (Verilator internal error), so
-       that run is open
+     - passes on the final netlists of run 14 with extracted parasitics:
+       10.36 mW idle against 163.39 mW, 6.34%, with a stimulus of its own
+       (``scripts/idle_power/idle_power.sh -j 2``); not yet run on the
+       final netlists of run 15
    * - B3
      - The solver's multipliers run only in the first eight passes, about 12%
        above the phase average, so an IR window over the whole phase covers
@@ -151,11 +150,10 @@ updated as the runs are made.
        ``peak_end_ns`` around the first eight passes. Full load for the idle
        ratio is the whole correlation phase.
      - sign-off power and IR runs at both levels
-     - passes in the partition: 29.19 mW over the peak window and 0.03%
-       (VDD) and 0.04% (VSS) static drop against 0.64% (partition sign-off
-       run 11c, and run 13a on the same GDS); passes at the top: 200.2 mW over
-       the peak window and 0.867% (VDD) and 0.691% (VSS) static drop against
-       0.96%, fed at the ten supply taps (top sign-off run 14d)
+     - passes in the partition: 29.28 mW over the peak window and 0.037%
+       (VDD) and 0.039% (VSS) static drop against 0.64% (partition sign-off
+       run 15a); passed at the top in run 14d (200.2 mW, 0.867% and 0.691%
+       against 0.96%), not yet run on the top of run 15
    * - B4
      - Utilization was counted with decap, which sign-off leaves out, so a
        core of 705 x 1,057 um would read 50.8%.
@@ -170,10 +168,8 @@ updated as the runs are made.
      - low
      - Decap is budgeted at 9% of the final cell area.
      - decap check on the routed database
-     - passes in the partition, 8.97% (``make check-physical-erl_corr``),
-       and in the top's final database, 8.43% (run 14c), after its ECO's
-       legalization removed 2,782 spacer cells (11,129.5 um2) from the 9.0%
-       that the route stage placed
+     - passes in the partition, 9.00% (run 15a), and in the top's final
+       database, 8.85% (run 15g, ``scripts/check_physical.tcl``)
    * - R1
      - The floor bounds each step, yet the forward vector can grow past
        Q4.11 over many steps while every 1 - e^2 stays above the floor, as a

@@ -63,4 +63,7 @@ Run   Level                       Stage         WNS (ns)   TNS (ns)   Hold    Ov
 15b   pitaya_erl (tree trial)     clock tree    -0.516     -21.441    +0.076  n/a       n/a    n/a                  r15_outline_tree_reset.rst
 15c   pitaya_erl (new RTL)        clock tree    -0.008     -0.008     +0.083  n/a       n/a    n/a                  r15_outline_tree_reset.rst
 15d   pitaya_erl (new RTL)        global route  -0.149     -4.758     -0.311  0         n/a    n/a                  r15_outline_tree_reset.rst
+15e   pitaya_erl (plain ports)    routed        +0.250     0.000      -0.007  0         0      n/a                  r15_outline_tree_reset.rst
+15f   pitaya_erl (one round)      ECO           +0.063     n/a        +0.062  156       0      n/a                  r15_outline_tree_reset.rst
+15g   pitaya_erl (early run)      sign-off      +0.067     0.000      +0.070  n/a       n/a    858,489              r15_outline_tree_reset.rst
 ====  ==========================  ============  =========  =========  ======  ========  =====  ===================  ================================
