@@ -21,11 +21,13 @@ Run 15 rebuilt the top from synthesis at its new outline (2,845.44 x 1,973.16 um
 each core unit's reset and a register stage on the solver's rounded forward error (`runs/rtl_after_freeze.rst`),
 a clock tree whose balancing delays are shared high in the tree, and estimates at the extraction's RC
 scaling. Its route stage routed with 0 violations to setup +0.250 ns and hold +0.164 ns (slow) and -0.007 ns
-(fast) on the extraction, where run 14a read -1.091 ns and -0.126 ns. One ECO round then met hold at both corners (+0.149 ns slow, +0.062 ns fast) with setup at +0.063 ns, and flat timing of both final netlists reads the same setup (run 15f and 15g). The top's fill, GDS and full sign-off run have not been run on this layout. The top's full sign-off run
-has not been repeated on run 15's layout; the sign-off figures of the top below are run 14's, on the layout
-before these changes, and are marked so. RTL freeze is declared at commit 013c768 (see `doc/plan.rst`,
+(fast) on the extraction, where run 14a read -1.091 ns and -0.126 ns. One ECO round then met hold at both corners (+0.149 ns slow, +0.062 ns fast)
+with setup at +0.063 ns. On the final database, sign-off's slack check passes in every mode and corner
+(setup +0.067 ns, hold +0.070 ns), while its clocks and electrical checks fail on one port register's skew,
+three clock pins' slew and 38 slew and 16 load misses (run 15g). The top's fill, GDS and full sign-off run
+have not been run on this layout, so the top's IR-drop and DRC figures below are run 14's and are marked so. RTL freeze is declared at commit 013c768 (see `doc/plan.rst`,
 section RTL freeze), and run 14's report led to the two RTL changes since. Figures below come from the runs
-named beside them. `bash .ci/run` passed on a fresh clone with an empty HOME at commit fdd3d04 in 35 min with 6 cores (8 passed, 0 failed); the commits after it change only the README, the run records, `signoff/pending` and the picture.
+named beside them. `bash .ci/run` passed on a fresh clone with an empty HOME at commit fdd3d04 in 35 min with 6 cores (8 passed, 0 failed); the commits after it change only documents, run records, `signoff/pending` and the picture.
 
 ## Targets and results
 
