@@ -658,12 +658,13 @@ synthesizes to about 25,000 cells: four 16x16 multipliers, 3,300 flops
 (every flop of the kit has a reset pin) and about 6,000 cells of four-wide
 operand selection over the 98 vector registers. The solver's adders are also
 mapped for depth to meet 7.14 ns, which adds about 9,600 cells. The count
-is above the 32,000 cells that the top's limits name, but inside the 1.5
-times margin that sign-off's size check allows over that figure (48,000),
-and the check passes (``signoff run signoff/pitaya_erl.toml --only size``,
-46,367 cells with buffers).
-The partition's core is sized for its cell area after scan, repair and the
-clock tree, taken as 1.33 times the synthesized area.
+was above the 32,000 cells that the top's first limits named. At RTL
+freeze the limit became 86,000 cells, twice the 43,000 cells planned for the
+top's own logic after its first synthesis. Run 15 synthesized 42,044 top
+cells, 3,850 of them buffers (``make pitaya_erl-synth``).
+The partition's core was first sized for 1.33 times the synthesized cell
+area, and is now sized from the area that sign-off measured (section
+Floorplan, Partition).
 
 Sign-off names
 --------------
