@@ -456,7 +456,7 @@ A reset on its own does the following.
   control has already dropped the capture-enable level.
 
 Each reset must be held low for at least 16 cycles of ``clk_axi``, which is
-228.6 ns (32 cycles of ``clk`` and about 22 cycles of ``clk_cap``), with all
+228.48 ns (32 cycles of ``clk`` and about 23 cycles of ``clk_cap``), with all
 three clocks running. This covers the slowest synchronizer, two ``clk_axi``
 flops with synchronous assertion (the three ``clk`` flops of the core
 handshake take less), and the four-phase handshake between the AXI unit and
