@@ -59,8 +59,8 @@ updated as the runs are made.
      - The response memory and its output register sit on a gate of their
        own, which a read in the response range opens.
      - ``axi``, idle power on the final netlist
-     - readback passes; idle power 3.5% as an estimate on the synthesized
-       netlists, final netlist open
+     - readback passes; idle power 5.64% on the final netlists of run 15
+       with extracted parasitics (see L2)
    * - O5
      - At 9 lanes pass 28 has k0 = 252, so lanes 4 to 8 would write
        addresses 256 to 260, which wrap onto lags 0 to 4 of every partition.
@@ -77,8 +77,9 @@ updated as the runs are made.
        alone, ``mbist_en`` opens every gate, and the first access comes at
        least 4 cycles after reset.
      - ``mbist`` on the RTL and the final netlist
-     - passes on RTL and on the partition's final netlist (gatesim); the
-       top's final netlist open
+     - passes on RTL and on the partition's final netlist (gatesim), and on
+       the final netlists of both levels of run 15 at 140 MHz, all 14
+       macros, with each forced fault caught (``scripts/mbist_sim/run.sh``)
    * - L2
      - A silent transmitter gives r[0] = 0 and a division by zero. A single
        tone puts 1 - e^2 a few LSB either side of zero, past a sign test, and
@@ -137,10 +138,9 @@ updated as the runs are made.
      - A misc gate stops the stream, the buffer reads, the picker, the link
        and the BIST controller between updates.
      - sign-off power run on the idle window
-     - passes on the final netlists of run 14 with extracted parasitics:
-       10.36 mW idle against 163.39 mW, 6.34%, with a stimulus of its own
-       (``scripts/idle_power/idle_power.sh -j 2``); not yet run on the
-       final netlists of run 15
+     - passes on the final netlists of run 15 with extracted parasitics:
+       8.839 mW idle against 156.587 mW, 5.64%, with a stimulus of its own
+       (``scripts/idle_power/idle_power.sh -j 3``); 6.34% on run 14's
    * - B3
      - The solver's multipliers run only in the first eight passes, about 12%
        above the phase average, so an IR window over the whole phase covers
@@ -152,8 +152,8 @@ updated as the runs are made.
      - sign-off power and IR runs at both levels
      - passes in the partition: 29.28 mW over the peak window and 0.037%
        (VDD) and 0.039% (VSS) static drop against 0.64% (partition sign-off
-       run 15a); passed at the top in run 14d (200.2 mW, 0.867% and 0.691%
-       against 0.96%), not yet run on the top of run 15
+       run 15a); passes at the top of run 15: 193.7 mW, 0.748% (VDD) and
+       0.645% (VSS) against 0.96% (top sign-off run 15h)
    * - B4
      - Utilization was counted with decap, which sign-off leaves out, so a
        core of 705 x 1,057 um would read 50.8%.

@@ -1,22 +1,26 @@
 Pitaya-ERL integration notes
 ============================
 
-Pitaya-ERL is a hard block of 2,893.44 x 1,992.06 um in IHP SG13G2 for the
-echo-management ASIC of a full-duplex cable node. It takes sample pairs from
-the RF PHY on a capture port, sends at most 16 tap clusters per update on a
-valid/ready link, and is controlled through an AXI4-Lite slave. Four copies
-of the hardened correlator partition ``erl_corr`` lie in a row along the
-north edge, and the top's logic and six SRAM macros lie south of them. This
-guide gives what you need to place, connect, feed and test the block. The
-ports and registers are specified in the interface specification
+Pitaya-ERL is a hard block of 2,845.44 x 1,973.16 um (run 15) in IHP SG13G2
+for the echo-management ASIC of a full-duplex cable node. It takes sample
+pairs from the RF PHY on a capture port, sends at most 16 tap clusters per
+update on a valid/ready link, and is controlled through an AXI4-Lite slave.
+Four copies of the hardened correlator partition ``erl_corr`` lie in a row
+along the north edge, and the top's logic and six SRAM macros lie south of
+them. This guide gives what you need to place, connect, feed and test the
+block. The ports and registers are specified in the interface specification
 (``doc/interface.rst``), and the function, clocking and floorplan in the
 plan (``doc/plan.rst``).
 
-The block is not signed off yet. The partition passes sign-off (runs 11c
-and 13a). The top's first sign-off run (run 14d) passes DRC, LVS, antennas,
-power and IR drop, and misses setup, recovery, hold, clock port skew and
-slew and load limits (see `Open items`_). Every figure below names the run
-that made it, and the tables will be brought to the final run.
+The block is not signed off yet. The partition passes sign-off on its run
+15a layout (SIGNOFF PASS). On the top's final database of run 15, the early
+sign-off run 15g passes setup, hold and recovery in every mode and corner,
+and misses the skew of one port register on ``clk``, the slew limit at three
+clock pins and 38 slew and 16 load limits (see `Open items`_). The top's
+full sign-off run on this layout (run 15h) passes 28 checks, DRC, LVS,
+antennas, power and IR drop among them, and ends in ``SIGNOFF OPEN`` on these
+clock and electrical misses alone. Every figure below names the run that
+made it.
 
 
 Hand-off views
@@ -56,13 +60,13 @@ arrival at the block's registers, which that procedure finds in the layout
 
 The target checks the views against each other and against the GDS, and
 fails with a ``handoff: FAIL`` line on any difference. On the final layouts
-of run 14c (the top) and run 13a (the partition), ``make handoff
-THREADS=2`` took 306 s for both levels and found:
+of run 15 (the top) and run 15a (the partition), ``make THREADS=4 handoff``
+(run 15j) found:
 
 ===============================================================  ===========================  =======================
 Check                                                            ``pitaya_erl``               ``erl_corr``
 ===============================================================  ===========================  =======================
-LEF read back in OpenROAD, outline                               2,893.44 x 1,992.06 um       698.4 x 1,047.06 um
+LEF read back in OpenROAD, outline                               2,845.44 x 1,973.16 um       686.4 x 1,028.16 um
 LEF obstructions cover the whole outline                         Metal1 to TopMetal2          Metal1 to TopMetal1
 LEF signal pins against the netlist's ports                      241 agree                    129 agree
 Liberty pins at each corner against the LEF pins                 243 agree (VDD and VSS too)  131 agree
@@ -71,52 +75,57 @@ GDS top cell outline against the LEF size, on the 0.005 um grid  equal          
 GDS pin labels against the LEF pins                              243 agree                    131 agree
 ===============================================================  ===========================  =======================
 
-The hand-off GDS of each level has the sha256 that sign-off run 14d
-recorded for its input (``09d7ce32...`` for the top, ``dc131c65...`` for
-the partition), so these are the layouts that run judged.
+The MANIFEST of each level names checkout 462e26a with a clean tree and
+gives the sha256 of every file, ``0dee2357...`` for the top's GDS and
+``839bd383...`` for the partition's. The partition's release run (15k) and the top's
+full sign-off run (15h) read the same two GDS files, by their sha256.
 
 
 Outline and pins
 ----------------
 
-====================================  ======================  ===
+====================================  ======================  ===============================================
 Item                                  Value                   Run
-====================================  ======================  ===
-die                                   2,893.44 x 1,992.06 um  14c
-core                                  2,874.24 x 1,969.38 um  14d
-partition ``erl_corr``, four of them  698.4 x 1,047.06 um     13a
-signal pins                           241                     14c
-====================================  ======================  ===
+====================================  ======================  ===============================================
+die                                   2,845.44 x 1,973.16 um  15j, ``make THREADS=4 handoff``
+core                                  2,826.24 x 1,950.48 um  15, as the plan sizes it (section Floorplan)
+partition ``erl_corr``, four of them  686.4 x 1,028.16 um     15a, ``make THREADS=4 handoff``
+signal pins                           241                     15j, ``make THREADS=4 handoff``
+====================================  ======================  ===============================================
 
 Every signal pin is a 0.2 x 0.72 um shape at the die edge. The pins were
-read from the final top database by ``flow/handoff_pins.tcl``, which
-``make handoff`` runs, and ``pitaya_erl_pins.txt`` lists each one.
+read from run 15's final top database by ``flow/handoff_pins.tcl``, which
+``make THREADS=4 handoff`` ran, and ``pitaya_erl_pins.txt`` lists each one.
 
 =====  ======  ====  ======================  ==============================================================  ====
 Side   Layer   Pins  Span (um)               Ports                                                           Run
 =====  ======  ====  ======================  ==============================================================  ====
-west   Metal3  27    y 618.2 to 689.3        ``rst_cap_n``, ``cap_valid``, ``cap_data[23:0]``, ``clk_cap``   14c
-south  Metal2  214   x 1,879.1 to 2,088.2    all other ports                                                 14c
-north          0                                                                                             14c
-east           0                                                                                             14c
+west   Metal3  27    y 618.2 to 674.9        ``rst_cap_n``, ``cap_valid``, ``cap_data[23:0]``, ``clk_cap``   15
+south  Metal2  214   x 1,878.7 to 2,040.8    all other ports                                                 15
+north          0                                                                                             15
+east           0                                                                                             15
 =====  ======  ====  ======================  ==============================================================  ====
 
-On the south edge the interfaces share one window, at a closest spacing of
-0.84 um.
+On the south edge the interfaces share one window. The pins stand one
+Metal2 track (0.42 um) apart where two tracks do not fit, and 178 of the
+213 gaps are that close. ``clk`` and ``clk_axi`` sit one track from each
+other and from their neighbours, so a double-spacing rule on your clock
+routes cannot be met at these pins. The block's own routes of its three
+clock ports carry no such rule (run 15e).
 
 ============================================  ====  ==================  ===
 Ports                                         Pins  Span of x (um)      Run
 ============================================  ====  ==================  ===
-``scan_in[31:0]``, ``scan_out[31:0]``         64    1,879.1 to 2,038.7  14c
-``s_axi_*``                                   106   1,895.0 to 2,084.0  14c
-``test_mode``                                 1     1,898.4             14c
-``mbist_en``, ``mbist_done``, ``mbist_fail``  3     1,914.4 to 2,086.6  14c
-``clk_axi``                                   1     1,917.7             14c
-``clk``                                       1     1,918.6             14c
-``scan_en``                                   1     1,929.5             14c
-``rst_n``                                     1     1,930.3             14c
-``clus_*``                                    35    2,049.6 to 2,088.2  14c
-``rst_axi_n``                                 1     2,073.1             14c
+``scan_in[31:0]``, ``scan_out[31:0]``         64    1,878.7 to 2,024.4  15
+``mbist_en``, ``mbist_done``, ``mbist_fail``  3     1,895.0 to 2,030.3  15
+``clk``                                       1     1,895.5             15
+``clk_axi``                                   1     1,895.9             15
+``s_axi_*``                                   106   1,896.3 to 2,032.8  15
+``rst_n``                                     1     1,901.8             15
+``scan_en``                                   1     1,903.0             15
+``rst_axi_n``                                 1     1,911.4             15
+``test_mode``                                 1     1,985.3             15
+``clus_*``                                    35    1,993.3 to 2,040.8  15
 ============================================  ====  ==================  ===
 
 
@@ -125,12 +134,12 @@ Routing over the block
 
 The block uses every layer from Metal1 to TopMetal2, so you route no chip
 wire across it. Its abstract obstructs Metal1 to TopMetal2 over the whole
-die, and the GDS holds density fill on Activ and Metal1 to TopMetal2 up to
-1 um (TopMetal1 and TopMetal2 3 um) from the die edge (run 14c). You keep
-the chip's own fill out of the outline. You connect each signal pin at the
-die edge on its own layer, Metal2 on the south edge and Metal3 on the west
-edge. The chip grid joins the block only at its TopMetal2 taps (see
-`Supplies`_).
+die (run 15j, ``make THREADS=4 handoff``). The GDS holds density fill on
+Activ and Metal1 to TopMetal2 up to 1 um (TopMetal1 and TopMetal2 3 um) from
+the die edge, as ``flow/fill.py`` sets it. You keep the chip's own fill out
+of the outline. You connect each signal pin at the die edge on its own
+layer, Metal2 on the south edge and Metal3 on the west edge. The chip grid
+joins the block only at its TopMetal2 taps (see `Supplies`_).
 
 
 Supplies
@@ -143,12 +152,15 @@ Metal5 stripes over the two SRAMs on the south edge join their Metal4 pins.
 Each partition has its own TopMetal1 straps (4 um wide at a pitch of
 45.36 um), which the top's TopMetal2 straps cross and join.
 
-==================  =========  ==========  ==========  =============  ===
-Straps of each net  Layer      Width (um)  Pitch (um)  Count per net  Run
-==================  =========  ==========  ==========  =============  ===
-north to south      TopMetal1  4.0         75.6        39             14c
-east to west        TopMetal2  6.0         75.6        26             14c
-==================  =========  ==========  ==========  =============  ===
+==================  =========  ==========  ==========  =================  ===
+Straps of each net  Layer      Width (um)  Pitch (um)  Count per net      Run
+==================  =========  ==========  ==========  =================  ===
+north to south      TopMetal1  4.0         75.6        38 VDD and 39 VSS  15
+east to west        TopMetal2  6.0         75.6        26                 15
+==================  =========  ==========  ==========  =================  ===
+
+Width and pitch are set in ``flow/config/pitaya_erl.tcl``, and the counts
+are those that ``make THREADS=4 handoff`` read from the final top database.
 
 The chip grid feeds the block from five VDD and five VSS taps of TopMetal2,
 30 um wide, at the north and south edges. Each tap lands on the outermost
@@ -156,31 +168,35 @@ TopMetal2 strap of its net, at the height in the last column, where
 sign-off's IR analysis feeds it at three points across its width.
 
 ==========  ===  ===  =====  =====  =====  ==========================
-Tap x (um)  482  964  1,447  1,929  2,411  Strap y (um)
+Tap x (um)  474  948  1,423  1,897  2,371  Strap y (um)
 ==========  ===  ===  =====  =====  =====  ==========================
 north edge  VDD  VSS  VDD    VSS    VDD    VDD 1,959.14, VSS 1,921.34
 south edge  VSS  VDD  VSS    VDD    VSS    VDD 69.14, VSS 31.34
 ==========  ===  ===  =====  =====  =====  ==========================
+
+``scripts/supply_taps.tcl`` wrote these positions into
+``signoff/pitaya_erl.toml`` from the top's grid at the run 15 outline.
 
 The requirement is a static drop under 2% per rail at 1.25 times the peak
 correlation-phase power. The drops of the two levels add, so the plan gives
 1.2% to the top and 0.8% to the partition, which is 0.96% and 0.64% at the
 measured peak power.
 
-===================  ====  ==================  =====  ===========
-Level                Rail  Drop at peak power  Limit  Run
-===================  ====  ==================  =====  ===========
-``pitaya_erl``       VDD   0.867% (10.4 mV)    0.96%  14d
-``pitaya_erl``       VSS   0.691% (8.29 mV)    0.96%  14d
-``erl_corr``         VDD   0.03% (0.37 mV)     0.64%  11c
-``erl_corr``         VSS   0.04% (0.51 mV)     0.64%  11c
-both, at 1.25 times  VDD   1.12%               2%     14d and 11c
-both, at 1.25 times  VSS   0.91%               2%     14d and 11c
-===================  ====  ==================  =====  ===========
+===================  ====  =========================  =====  ===========================
+Level                Rail  Drop at peak power         Limit  Run
+===================  ====  =========================  =====  ===========================
+``pitaya_erl``       VDD   0.748%, 8.98 mV            0.96%  15h
+``pitaya_erl``       VSS   0.645%, 7.74 mV            0.96%  15h
+``erl_corr``         VDD   0.037%                     0.64%  15a
+``erl_corr``         VSS   0.039%                     0.64%  15a
+both, at 1.25 times  VDD   0.98%                      2%     15h and 15a
+both, at 1.25 times  VSS   0.86%                      2%     15h and 15a
+===================  ====  =========================  =====  ===========================
 
 The last two rows add the two levels' drops and scale them by 1.25, which
 holds because a static drop is linear in the current. The worst VDD point
-of the top is at (1,677.2, 869.7) um, in the south region.
+of the top is at (2,145.17, 740.39) um, at a solver register
+(``u_solver/u_levinson/x[2][15]_reg``).
 
 
 Power
@@ -190,21 +206,21 @@ Peak power is the average over the first eight correlation passes, where
 the solver's multipliers run beside the lanes. Full load for the idle ratio
 is the average over the whole correlation phase.
 
-==========================================  =======================  =================================================
-Figure                                      Value                    Run
-==========================================  =======================  =================================================
-block at peak, typical corner               200.2 mW                 14d
-of which macros and partitions              118.7 mW                 14d
-of which the clock network                  34.5 mW                  14d
-one partition at peak, typical corner       29.19 mW                 11c
-idle standard-cell power against full load  3.5% (5.16 of 145.6 mW)  estimate, ``scripts/idle_power/idle_power.sh -s``
-idle power on the final netlists            not measured yet         14c, the simulation did not build
-==========================================  =======================  =================================================
+==========================================  ===========================  ===================================================================
+Figure                                      Value                        Run
+==========================================  ===========================  ===================================================================
+block at peak, typical corner               193.7 mW                     15h
+of which macros and partitions              119.1 mW                     15h
+of which the clock network                  27.3 mW                      15h
+one partition at peak, typical corner       29.28 mW                     15a
+idle standard-cell power against full load  5.64% (8.839 of 156.587 mW)  15i, ``scripts/idle_power/idle_power.sh -j 3 -o build/idle_power``
+==========================================  ===========================  ===================================================================
 
-In run 14d each partition counts with the 29.19 mW of its own run, and
-activity comes from a simulation without cell delays, so glitch power is
-left out. The idle figure comes from the synthesized netlists, without clock
-tree or parasitics, and no run number was kept with it.
+The top's sign-off counts each partition at its own run's figure (29.28 mW
+in run 15a), and activity comes from a simulation without cell delays, so
+glitch power is left out. The idle figure comes from run 15's final netlists
+of both levels with their extracted parasitics, at the typical corner, and
+counts the standard cells alone. It passes the limit of 15%.
 
 
 Clocks
@@ -221,38 +237,42 @@ Clock        Side   func and bist      shift           Relation
 You derive ``clk_axi`` from the source of ``clk`` by a divider of 2 and
 bring both to the ports with their rising edges aligned. The constraints
 time them as one 2:1 relation with no skew between the ports. The paths
-between the two domains leave this much room, measured on the final top
-database by ``flow/handoff_clocks.tcl`` (``make handoff``, setup at the slow
-corner and hold at the fast, run 14c):
+between the two domains leave this much room, measured on run 15's final
+top database by ``flow/handoff_clocks.tcl`` (``make THREADS=4 handoff``, the
+worse of the slow and fast corners, which is slow for setup and fast for
+hold):
 
-======================  =====  ==========  ================================
+======================  =====  ==========  ========================================
 Paths                   Check  Slack (ns)  Worst endpoint
-======================  =====  ==========  ================================
-``clk`` to ``clk_axi``  setup  1.533       ``u_axi/s_axi_rdata[29]_reg``
-``clk`` to ``clk_axi``  hold   0.033       ``u_axi/s_axi_rdata[31]_reg``
-``clk_axi`` to ``clk``  setup  0.899       ``u_control/select_mbist_reg``
-``clk_axi`` to ``clk``  hold   0.505       ``u_control/misc_update_on_reg``
-======================  =====  ==========  ================================
+======================  =====  ==========  ========================================
+``clk`` to ``clk_axi``  setup  3.891       ``u_axi/s_axi_rdata[8]_reg``
+``clk`` to ``clk_axi``  hold   0.067       ``u_axi/s_axi_rdata[31]_reg``
+``clk_axi`` to ``clk``  setup  3.058       ``u_control/threshold[3]_reg``
+``clk_axi`` to ``clk``  hold   0.286       ``u_control/threshold_register[9]_reg``
+======================  =====  ==========  ========================================
 
-So ``clk_axi`` may reach its port at most 0.033 ns after ``clk`` and at
-most 0.505 ns before it. In the shift mode you drive all three clock ports
+So ``clk_axi`` may reach its port at most 0.067 ns after ``clk`` and at
+most 0.286 ns before it. In the shift mode you drive all three clock ports
 from one 25 MHz source in phase, since the shift constraints time the three
 clocks as one.
 
 The port budgets count from the mean arrival of each clock at the block's
 registers, so you clock the chip's flops at the far end of each port path
-with this insertion delay, or count the difference against the budget.
+with this insertion delay, or count the difference against the budget. The
+top's tree delays its own registers to meet those of the partitions, and
+its balancing delays stand high in the tree where their registers share
+them (see the plan, section Clock tree).
 
 ===========  =========  ========  =========  ===
 Clock        Slow (ns)  Typ (ns)  Fast (ns)  Run
 ===========  =========  ========  =========  ===
-``clk``      3.862      2.407     1.607      14d
-``clk_axi``  4.388      2.723     1.819      14d
-``clk_cap``  1.566      0.981     0.658      14d
+``clk``      3.767      2.339     1.556      15g
+``clk_axi``  3.981      2.492     1.691      15g
+``clk_cap``  1.716      1.077     0.724      15g
 ===========  =========  ========  =========  ===
 
 For example, at the slow corner a capture input with its budget of 4.5 ns
-against 1.566 ns of mean arrival may arrive at its port up to 6.066 ns
+against 1.716 ns of mean arrival may arrive at its port up to 6.216 ns
 after the ``clk_cap`` edge at the clock port.
 
 
@@ -262,8 +282,8 @@ Resets
 Each clock has its own active-low reset. A reset is asserted
 asynchronously and released through synchronizers inside the block, so you
 may release it at any time against the clocks. Each reset must stay low for
-at least 16 cycles of ``clk_axi`` (228.6 ns, which is 32 cycles of ``clk``
-and about 22 of ``clk_cap``) with all three clocks running.
+at least 16 cycles of ``clk_axi`` (228.48 ns, which is 32 cycles of ``clk``
+and about 23 of ``clk_cap``) with all three clocks running.
 
 .. list-table::
    :header-rows: 1
@@ -287,8 +307,11 @@ and about 22 of ``clk_cap``) with all three clocks running.
      - Both sides of the capture FIFO and the drop count. A capture in
        progress restarts at sample 0 and sets CAP_RESTART.
 
-The constraints bound the spread of each reset's arrival inside the block
-to one core period (7.14 ns) and check no hold on it. ``test_mode`` and
+The core reset synchronizer drives one release stage for each unit of the
+core, so the core leaves reset on the third ``clk`` edge after ``rst_n``
+rises and acts first on the fourth (see the plan, section Resets). The
+constraints bound the spread of each reset's arrival inside the block to
+one core period (7.14 ns) and check no hold on it. ``test_mode`` and
 ``mbist_en`` are static and may change only while ``rst_n`` is low. What
 traffic sees when it meets a reset is given in the interface specification.
 
@@ -331,22 +354,22 @@ Scan
 The top has 32 scan chains, stitched by the flow on the placed design.
 Chains 0 to 15 are the top's own, and chain 16 + 4p + c is chain c of
 partition ``u_corr<p>``. No chain mixes clock domains, and the two reset
-synchronizers of the top are on no chain.
+synchronizers and the 16 reset release stages of the top are on no chain.
 
 The chain lengths below come from ``scripts/scan_shift/run.sh pitaya_erl``
-on the final netlists of run 14c, which shifted every chain clean.
+on the final netlists of run 15 (15g), which shifted every chain clean.
 
 ========  ============  =====  =======================================  ===
 Chains    Clock         Count  Flops in each                            Run
 ========  ============  =====  =======================================  ===
-0         ``clk_cap``   1      283                                      14c
-1         ``clk_axi``   1      147                                      14c
-2 to 15   ``clk``       14     387 or 388                               14c
-16 to 31  ``clk``       16     344 (c = 0 and 2) or 345 (c = 1 and 3)   14c
-all       three clocks  32     11,363 in all, at most 388 in one chain  14c
+0         ``clk_cap``   1      283                                      15g
+1         ``clk_axi``   1      147                                      15g
+2 to 15   ``clk``       14     388 or 389                               15g
+16 to 31  ``clk``       16     344 (c = 0 and 2) or 345 (c = 1 and 3)   15g
+all       three clocks  32     11,380 in all, at most 389 in one chain  15g
 ========  ============  =====  =======================================  ===
 
-A load of the longest chain takes 388 shift cycles, 15.5 us at 25 MHz.
+A load of the longest chain takes 389 shift cycles, 15.6 us at 25 MHz.
 
 To shift, you hold ``test_mode`` and ``scan_en`` at 1 and ``mbist_en`` at 0,
 and clock all three clock ports at 25 MHz in phase. Of a scan test, the
@@ -369,13 +392,16 @@ BIST runs March C- on all 14 macros in parallel through their BIST ports at
 4. Assert ``rst_n``, set ``mbist_en`` to 0 and release ``rst_n`` to return
    to the functional mode.
 
-=======================================  ====================  =============================
+=======================================  ====================  =============================================
 Figure                                   Value                 Run
-=======================================  ====================  =============================
+=======================================  ====================  =============================================
 ``mbist_done`` after the release, bound  8,192 ``clk`` cycles  interface specification
-``mbist_done`` after the release         2,582 ``clk`` cycles  14d, final netlist, ``mbist``
-``mbist_fail``                           0                     14d, final netlist, ``mbist``
-=======================================  ====================  =============================
+``mbist_done`` after the release         2,583 ``clk`` cycles  15g, ``scripts/mbist_sim/run.sh``
+``mbist_fail``                           0 on all 14 macros    15g, ``scripts/mbist_sim/run.sh``
+forced faults caught                     4 of 4                15g, ``scripts/mbist_sim/run.sh``
+=======================================  ====================  =============================================
+
+The simulation runs on the final netlists of both levels.
 
 The BIST overwrites every macro, the response memory included.
 
@@ -383,17 +409,17 @@ The BIST overwrites every macro, the response memory included.
 Estimates and abstractions
 --------------------------
 
-================================  ===================================================================================================================
-Figure                            What it rests on
-================================  ===================================================================================================================
-top slack, run 14d                the partition's Liberty view, so paths inside the partitions are left out (flat timing of both netlists is run 14c)
-top DRC and LVS, run 14d          the partitions and the kit's SRAMs as black boxes, each partition checked in its own run (11c)
-power, runs 14d and 11c           the typical corner alone, activity without cell delays, each partition at its own run's figure
-IR drop, runs 14d and 11c         the typical-corner power above, with the taps as ideal supplies
-idle power ratio                  an estimate on the synthesized netlists, without tree or parasitics
-clock skew margin of ``clk_axi``  the ``func`` constraints on the run 14c database
-hand-off Liberty of the top       timing models written by OpenROAD from the final database and its SPEF, with the partitions as their own Liberty
-================================  ===================================================================================================================
+==============================================  =================================================================================================================
+Figure                                          What it rests on
+==============================================  =================================================================================================================
+top slack, run 15g                              the partition's Liberty view, so paths inside the partitions are left out (flat timing of both netlists is run 15g)
+top DRC and LVS, run 15h                        the partitions and the kit's SRAMs as black boxes, each partition checked in its own run (15a)
+power, runs 15h and 15a                         the typical corner alone, activity without cell delays, each partition at its own run's figure
+IR drop, runs 15h and 15a                       the typical-corner power above, with the taps as ideal supplies
+idle power ratio, run 15i                       the typical corner alone, standard cells alone, activity without cell delays
+clock skew margin of ``clk_axi``                the ``func`` constraints on run 15's final top database
+hand-off Liberty of the top                     timing models written by OpenROAD from the final database and its SPEF, with the partitions as their own Liberty
+==============================================  =================================================================================================================
 
 The kit gives every SRAM macro of the block Liberty at all three corners,
 so no timing figure rests on a typical-only SRAM model.
@@ -402,18 +428,23 @@ so no timing figure rests on a typical-only SRAM model.
 Open items
 ----------
 
-These misses stand in ``signoff/pending`` and touch the chip.
+On the final top, setup, hold and recovery pass in every mode and corner
+(setup +0.067 ns, hold +0.070 ns, recovery +2.829 ns, run 15g), and flat
+timing of both netlists passes (setup +0.063 ns, hold +0.019 ns,
+``scripts/flat_timing.sh -j 4``, run 15g). The port registers of
+``clk_axi`` lie within 0.015 ns of their mean arrival (run 15g). These
+misses stand in ``signoff/pending`` and touch the chip.
 
-=======================================  ==========================================================================  ===
-Item                                     Figure                                                                      Run
-=======================================  ==========================================================================  ===
-setup inside the top, slow corner        -3.024 ns on the solver's recursion (146 endpoints), so 140 MHz is not met  14d
-recovery, slow corner                    -0.807 ns from the core reset synchronizer into the capture block           14d
-hold at a port, fast corner              -0.020 ns from ``scan_in[2]``                                               14d
-port registers against the mean arrival  ``clk_axi`` up to 1.436 ns, ``clk`` up to 0.782 ns, limit 0.5 ns            14d
-slew and load                            48 pins over their slew limit and 37 over their load limit                  14d
-flat timing of both netlists             setup -2.623 ns, hold -0.006 ns at ``scan_in[2]``                           14c
-=======================================  ==========================================================================  ===
+===================================  ==============================================================================================  ===
+Item                                 Figure                                                                                          Run
+===================================  ==============================================================================================  ===
+port register on ``clk``             ``u_capture/u_buffer0/rdata[0]_reg``, which takes ``scan_in[2]``, 0.672 ns from the mean        15g
+                                     arrival at the slow corner (limit 0.5 ns, 1 of 97 port registers over)
+clock slew                           3 clock pins in capture collar 2 over the 150 ps limit at the typical corner, worst 733 ps      15g
+slew and load                        38 pins over their slew limit and 16 over their load limit at the slow corner, and memory 2's   15g
+                                     ``A_BIST_WEN`` at 0.840 ns against 0.476 ns at the typical corner
+===================================  ==============================================================================================  ===
 
-Not measured yet: idle power on the final netlists, and the slack of the
-port paths through the hand-off Liberty in a chip-level session.
+Not finished yet: the top's full sign-off run on run 15's layout (DRC, LVS,
+antennas, power and IR drop). Not measured yet: the slack of the port
+paths through the hand-off Liberty in a chip-level session.

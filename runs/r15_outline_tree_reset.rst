@@ -307,7 +307,112 @@ Check                                           Result
 Flat timing now reads the scaled extraction at each corner and gives the
 flow's final setup exactly (+0.063 ns in ``func`` at the slow corner).
 
-Not run on run 15's top: the fill and GDS, DRC, LVS, antenna, IR drop,
-power, gate-level simulation, equivalence, the bench and mutants through the
-full sign-off run, the idle-power simulation and ``make handoff``. The
-partition's sign-off (15a) covers its own level.
+The fill and GDS, the full sign-off run, the idle-power simulation and
+``make handoff`` followed on the same final databases (15h to 15k).
+
+15h: full sign-off of the top
+-----------------------------
+
+``make THREADS=4 pitaya_erl-gds`` streamed the top with the partitions'
+filled GDS and filled it in 54 minutes (Metal2 13.76% to 35.82%, TopMetal2
+31.80% to 40.00%). ``signoff run -j 7 signoff/pitaya_erl.toml --record``
+then ran every check in 71 minutes, beside the route stage of run 16::
+
+    OPEN  electrical   10 of 28 items passed, 496 s
+    PASS  slack        63 of 63 items passed, 692 s
+    OPEN  clocks       28 of 33 items passed, 920 s
+    PASS  lvs          13 of 13 items passed, 1326 s
+    PASS  power        5 of 5 items passed, 1371 s
+    PASS  ir           2 of 2 items passed, 1782 s
+    PASS  mutants      2 of 2 items passed, 2815 s
+    PASS  drc          3 of 3 items passed, 4233 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF OPEN pitaya_erl (not signed off): 28 passed; open: clocks, electrical; not applicable: frozen, rebuilt, faults, record
+
+=============================  ====================  ====================
+Top at sign-off                Run 14d               Run 15h
+=============================  ====================  ====================
+verdict                        FAIL, 25 passed       OPEN, 28 passed
+setup                          -3.024 ns             +0.067 ns
+hold                           -0.020 ns             +0.059 ns
+IR drop, VDD and VSS           0.867%, 0.691%        0.748%, 0.645%
+power, typical corner          200.2 mW              193.7 mW
+cell area                      885,583 um2           858,489 um2
+wire length                    3,671,950 um          3,489,690 um
+die area                       5,763,910 um2         5,614,508 um2
+DRC, LVS, antenna              pass                  pass
+mutants, all and control       90.0%, 85.0%          90.0%, 85.0%
+=============================  ====================  ====================
+
+The worst VDD drop, 8.98 mV, is at ``u_solver/u_levinson/x[2][15]_reg``
+(2,145.17, 740.39 um), and the worst VSS drop, 7.74 mV, at a solver buffer
+nearby. Of the 193.7 mW, the macros and partitions take 119.1 mW and the
+clock network 27.3 mW. The die-area goal passes at 5,614,508 um2 against
+5,630,000 um2. Clocks and electrical fail on the misses of 15g, which stand
+in ``signoff/pending``. Their causes, read on this database:
+
+- The three clock pins over the slew limit belong to collar 2 registers
+  that the route stage moved away from their clock buffer
+  (``clkbuf_leaf_231_clk_misc``, at 627.36 um). After its repairs on the
+  global routes, its legalization (``detailed_placement -max_displacement
+  {1000 300}``) moved 115 registers, 19 of them more than 50 um, and four
+  collar 2 address registers by 237 to 252 um into the neighbouring
+  columns (``bist_addr[3]_reg`` from x = 633.6 to 399.84 um). The column
+  beside memory 2 was full there, and the repair's new cells took the room.
+- The slew and load misses hang on nets whose antenna diodes the ECO's
+  legalization carried away. Its last attempt, which held nothing, moved
+  147 diodes, 76 of them more than 50 um and up to 261 um, and a diode stays
+  on its net: ``ANTENNA_89`` on ``u_capture/port_en[1]`` went 240 um west
+  (516.7 fF at the register's output), ``ANTENNA_334`` on
+  ``u_capture/u_collar1/read_issued`` 257 um east, and ``ANTENNA_407`` on
+  ``buf_rd_data[53]`` 232 um west (``u_stream/_922_/A1`` at 3.307 ns). The
+  first attempts failed because the ECO's stronger drivers found no gap in
+  the collar columns: at the final stage the column beside memory 2 holds
+  standard cells over 84.6% of its area, and the stream, the capture unit
+  and the capture FIFO own more of its cells than the memory's wrapper and
+  collar do.
+- ``u_capture/u_buffer0/rdata[0]_reg``, the first flop of scan chain 2, is
+  clocked behind the misc gate. That branch runs from the gate at (1,474,
+  404) um through 15 buffers to the south-west corner, where its last net
+  (``clkbuf_6_0_0_clk_misc``, 0.343 pF) reaches the leaf buffer with 0.680
+  ns of slew at the slow corner, so the flop's clock arrives 0.672 ns after
+  the mean of ``clk``'s port registers. A trial of the scan stage that took
+  each chain's ends from flops of ungated branches left chain 2's ends as
+  they were, since every flop of that chain is behind the misc gate.
+
+15i: idle power on the final netlists
+-------------------------------------
+
+``scripts/idle_power/idle_power.sh -j 3 -o build/idle_power`` on the final
+netlists and extracted parasitics of both levels (43 minutes, 19 of them to
+build the simulation)::
+
+    full load      156.587 mW (standard cells, whole correlation phase)
+    idle           8.839 mW (standard cells, idle window)
+    ratio          5.64%
+    limit          15.00%
+    annotated      corr 415191 of 415191 pins, idle 415191 of 415191 pins
+    idle_power: PASS
+
+Run 14's netlists gave 6.34% (10.36 of 163.39 mW).
+
+15j: hand-off views
+-------------------
+
+``make THREADS=4 handoff`` wrote the views of both levels from the final
+databases in under 16 minutes and passed every agreement check (LEF read back at
+2,845.44 x 1,973.16 um and 686.4 x 1,028.16 um, 241 and 129 signal pins,
+Liberty at three corners, GDS outline and 243 and 131 pin labels). Its
+clock report reads ``clk_axi may arrive up to 0.067 ns late and 0.286 ns
+early against clk``. ``doc/integration.rst`` now gives run 15's figures.
+
+15k: release run of the partition
+---------------------------------
+
+``signoff run -j 4 signoff/erl_corr.toml --release`` on the 15a layout, in
+26 minutes::
+
+    SIGNOFF PASS erl_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal 15a's record (setup +0.204 ns, hold +0.027 ns, 29.285 mW,
+705,729 um2 of die), and the record check passed 22 of 22 items.

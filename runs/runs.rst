@@ -66,4 +66,6 @@ Run   Level                       Stage         WNS (ns)   TNS (ns)   Hold    Ov
 15e   pitaya_erl (plain ports)    routed        +0.250     0.000      -0.007  0         0      n/a                  r15_outline_tree_reset.rst
 15f   pitaya_erl (one round)      ECO           +0.063     n/a        +0.062  156       0      n/a                  r15_outline_tree_reset.rst
 15g   pitaya_erl (early run)      sign-off      +0.067     0.000      +0.070  n/a       n/a    858,489              r15_outline_tree_reset.rst
+15h   pitaya_erl (full run)       sign-off      +0.067     0.000      +0.059  n/a       0      858,489              r15_outline_tree_reset.rst
+15k   erl_corr (release run)      sign-off      +0.204     0.000      +0.027  n/a       0      243,373              r15_outline_tree_reset.rst
 ====  ==========================  ============  =========  =========  ======  ========  =====  ===================  ================================

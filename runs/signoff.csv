@@ -21,22 +21,22 @@ erl_corr,timed_endpoints,9354
 erl_corr,wire_length_um,624455
 pitaya_erl,bench_corr_end_ns,410728
 pitaya_erl,bench_corr_start_ns,22555
-pitaya_erl,bench_idle_end_ns,940323
-pitaya_erl,bench_idle_start_ns,920323
+pitaya_erl,bench_idle_end_ns,954267
+pitaya_erl,bench_idle_start_ns,934267
 pitaya_erl,bench_peak_end_ns,141993
 pitaya_erl,bench_peak_start_ns,22555
-pitaya_erl,bench_step32_cycles,50
-pitaya_erl,bench_update_cycles,125102
-pitaya_erl,cell_area_um2,885583
-pitaya_erl,core_area_um2,5.66047e+06
-pitaya_erl,die_area_um2,5.76391e+06
-pitaya_erl,excepted_endpoints,380
+pitaya_erl,bench_step32_cycles,51
+pitaya_erl,bench_update_cycles,127055
+pitaya_erl,cell_area_um2,858489
+pitaya_erl,core_area_um2,5.51252e+06
+pitaya_erl,die_area_um2,5.61451e+06
+pitaya_erl,excepted_endpoints,374
 pitaya_erl,exceptions,33
-pitaya_erl,hold_slack_ns,-0.019801
+pitaya_erl,hold_slack_ns,0.059342
 pitaya_erl,max_delays_ns,7.14
 pitaya_erl,period_ns,7.14
-pitaya_erl,power_mw,200.23
-pitaya_erl,setup_slack_ns,-3.02392
-pitaya_erl,synth_cells,46457
-pitaya_erl,timed_endpoints,42401
-pitaya_erl,wire_length_um,3.67195e+06
+pitaya_erl,power_mw,193.662
+pitaya_erl,setup_slack_ns,0.067145
+pitaya_erl,synth_cells,45894
+pitaya_erl,timed_endpoints,42548
+pitaya_erl,wire_length_um,3.48969e+06

@@ -15,17 +15,21 @@ The picture is drawn from the final database of run 15 by `make image-final` (`f
 The design is **not signed off** as a whole. The partition `erl_corr` is signed off at the outline fixed at
 RTL freeze: `signoff run signoff/erl_corr.toml --record` ends in `SIGNOFF PASS erl_corr` (29 checks passed)
 on its run 15a layout, at 54.22% utilization and 705,729 um2 of die, with setup +0.204 ns and hold +0.027 ns
-over every mode and corner (`runs/r15_outline_tree_reset.rst`).
+over every mode and corner (`runs/r15_outline_tree_reset.rst`). Its release run, `signoff run
+signoff/erl_corr.toml --release`, also ends in `SIGNOFF PASS` (30 checks, run 15k).
 
 Run 15 rebuilt the top from synthesis at its new outline (2,845.44 x 1,973.16 um), with a release stage for
 each core unit's reset and a register stage on the solver's rounded forward error (`runs/rtl_after_freeze.rst`),
 a clock tree whose balancing delays are shared high in the tree, and estimates at the extraction's RC
 scaling. Its route stage routed with 0 violations to setup +0.250 ns and hold +0.164 ns (slow) and -0.007 ns
 (fast) on the extraction, where run 14a read -1.091 ns and -0.126 ns. One ECO round then met hold at both corners (+0.149 ns slow, +0.062 ns fast)
-with setup at +0.063 ns. On the final database, sign-off's slack check passes in every mode and corner
-(setup +0.067 ns, hold +0.070 ns), while its clocks and electrical checks fail on one port register's skew,
-three clock pins' slew and 38 slew and 16 load misses (run 15g). The top's fill, GDS and full sign-off run
-have not been run on this layout, so the top's IR-drop and DRC figures below are run 14's and are marked so. RTL freeze is declared at commit 013c768 (see `doc/plan.rst`,
+with setup at +0.063 ns. The full sign-off run on the filled GDS, `signoff run signoff/pitaya_erl.toml
+--record`, ends in `SIGNOFF OPEN` (run 15h): 28 checks pass, slack, DRC, LVS, antennas, IR drop, power,
+gate-level simulation, equivalence, bench, coverage and mutants among them, and clocks and electrical
+stay open on one port register's skew, three clock pins' slew and 38 slew and 16 load misses. The
+causes are read in the record: the route stage's legalization moved collar registers about 240 um from
+their leaf buffer, and the ECO's moved antenna diodes up to 261 um, since the collar columns were full.
+RTL freeze is declared at commit 013c768 (see `doc/plan.rst`,
 section RTL freeze), and run 14's report led to the two RTL changes since. Figures below come from the runs
 named beside them. `bash .ci/run` passed on a fresh clone with an empty HOME at commit fdd3d04 in 35 min with 6 cores (8 passed, 0 failed); the commits after it change only documents, run records, `signoff/pending` and the picture.
 
@@ -36,7 +40,7 @@ named beside them. `bash .ci/run` passed on a fresh clone with an empty HOME at 
 | Update latency | at most 170,000 cycles | 127,055 cycles | bench `workload`, `FIGURE update_cycles`, in `signoff run signoff/erl_corr.toml` (run 15a) and in CI |
 | Recursion step at order 32 | at most 58 cycles | 51 cycles | bench `workload`, `FIGURE step32_cycles`, the same runs |
 | Bench against the model | every run passes | every run, RTL and both netlists of the partition; the solver's bound assertions A1 to A4 pass | partition sign-off run 15a (bench, gatesim); `tb/solver_checks.sh` in CI |
-| Mutants | 85% and 70% caught | partition 86.7% and 85.0%; top 90.0% and 85.0% | partition sign-off run 15a; `signoff run signoff/pitaya_erl.toml --only lock,design,bench,mutants,coverage` (run 15) |
+| Mutants | 85% and 70% caught | partition 86.7% and 85.0%; top 90.0% and 85.0% | partition sign-off run 15a; top sign-off run 15h |
 | Coverage | 90% of lines and branches | partition 98.8% and 97.9%; top 98.7% and 97.6% | the same runs, also in CI |
 | Cells per partition | 15,000 planned, 30,000 at most | 13,588 logic cells (14,180 synthesized) | partition sign-off run 15a |
 | Cells in the top's own logic | 86,000 at most | 42,044 synthesized (3,850 of them buffers) | `make pitaya_erl-synth`, run 15 |
@@ -50,15 +54,15 @@ named beside them. `bash .ci/run` passed on a fresh clone with an empty HOME at 
 | Scan chains | at most 400 flops | partition 4 chains of 344 and 345, shifted clean; top 32 chains, 11,380 flops (147 to 389 a chain), shifted clean on the final netlists (run 15g) | `make scan-sim-erl_corr` (run 15a), `scripts/scan_shift/run.sh pitaya_erl` |
 | Reset in four states | no control output unknown | 13 control outputs known after reset, on the final netlists of both levels (run 15g) | `scripts/reset_sim/run.sh` |
 | Memory BIST | every macro passes, a fault is caught | all 14 macros pass on run 14's final netlists, and a stuck read bit on one macro of each kind sets its bit and `mbist_fail`; on run 15's final netlists all 14 pass again, `mbist_done` after 2,583 cycles, and every forced fault is caught (run 15g) | `scripts/mbist_sim/run.sh` (`make mbist-sim`) |
-| Idle power | under 15% of full load | 6.34% (10.36 of 163.39 mW) on run 14's final netlists with extracted parasitics; not yet measured on run 15's final netlists | `scripts/idle_power/idle_power.sh -j 2` |
+| Idle power | under 15% of full load | 5.64% (8.839 of 156.587 mW) on run 15's final netlists with extracted parasitics (6.34% on run 14's) | `scripts/idle_power/idle_power.sh -j 3`, run 15i |
 | Top die | at most 5,630,000 um2 | 2,845.44 x 1,973.16 um, 5,614,508 um2 | `make pitaya_erl-floorplan`, run 15 |
 | Top placement | setup at least +0.15 ns with the tree's margin | -0.103 ns after placement and -0.380 ns after scan, with 0.3 ns of margin (+0.197 and -0.080 ns without it) | run 15c |
 | Top global route | no overflow | 0 edges; setup -0.149 ns, hold -0.311 ns (fast) | run 15d |
 | Top detailed route | 0 violations | 0 violations, 0 antenna nets; extracted setup +0.250 ns, hold +0.164 ns (slow) and -0.007 ns (fast); recovery +0.943 ns | run 15e |
 | Top ECO | timing met, routed clean, incremental | one round: 21 drivers made stronger, 9 nets split, 22 hold buffers; the 360 changed nets overflowed 156 edges of the incremental global route (allowed up to 200 at the top) and routed in detail with 0 violations and 0 antenna nets; setup +0.063 ns, hold +0.149 ns (slow) and +0.062 ns (fast); 41 slew and 16 load misses left | run 15f |
-| Top sign-off | SIGNOFF PASS | not run on run 15's layout; run 14d: SIGNOFF FAIL, 25 checks passed (DRC, LVS, antenna, IR, power, routing, gate-level simulation and equivalence among them) | run 14d, `runs/r14_top_to_gds.rst` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (DRC, LVS, antenna, IR drop, power, routing, gate-level simulation, equivalence, bench, coverage, mutants, goals among them); clocks and electrical open | `signoff run -j 7 signoff/pitaya_erl.toml --record`, run 15h |
 | Top early sign-off on the final database | slack, clocks, electrical pass | slack passes in every mode and corner: setup +0.067 ns, hold +0.070 ns, recovery +2.829 ns; port skew 0.015 ns on `clk_axi`, 0.672 ns on `clk` (1 of 97 over 0.5 ns); 3 clock pins over the slew limit; 38 slew and 16 load misses | `signoff run -j 4 signoff/pitaya_erl.toml --only lock,design,structure,crossings,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions --out build/signoff_pre/top`, run 15g |
-| Static IR drop, top | 0.96% | run 14d: 0.867% on VDD and 0.691% on VSS at the ten supply taps, 200.2 mW (typical corner); not yet measured on run 15 | run 14d |
+| Static IR drop, top | 0.96% | 0.748% on VDD and 0.645% on VSS at the ten supply taps, 193.7 mW (typical corner) | top sign-off run 15h |
 | Flat timing | slack not negative | passes in every mode and corner: setup +0.063 ns (func and bist, slow), hold +0.019 ns (every mode, fast); boundaries between the levels met (setup +0.962 ns, hold +0.082 ns); the same setup as the flow, since both read the scaled extraction | `scripts/flat_timing.sh -j 4`, run 15g |
 
 ## What is closed and what is open
@@ -69,20 +73,20 @@ cases; constraints for `func`, `shift` and `bist` at both levels; the make-drive
 tree, global and detailed routing, ECO, fill and GDS; the partition `erl_corr`, signed off at its frozen
 outline in run 15a; the top's route stage without setup, recovery or routing misses (run 15e); the project's
 own checks on run 15's final top (scan shift, four-state reset, memory BIST, flat timing, decap and spares),
-each seen to fail on a bad input; the hand-off views (`make handoff`) and the integration notes
-(`doc/integration.rst`), written from run 14's layouts.
+each seen to fail on a bad input; idle power on run 15's final netlists (run 15i); the hand-off views
+(`make handoff`, run 15j) and the integration notes (`doc/integration.rst`), at run 15's layouts.
 
 Open (each miss of a sign-off run stands in `signoff/pending`, and so do the misses that the project's own
 checks found, under keys of the form `own:LEVEL:ITEM`):
-- The top's full sign-off run, fill and GDS have not been run on run 15's layout, and neither has `make
-  signoff` from a clean checkout. On the final database, slack passes at sign-off (run 15g); clocks and
-  electrical do not.
-- Port skew on `clk`: `u_capture/u_buffer0/rdata[0]_reg`, a scan-chain port register, is 0.672 ns from the
-  mean (1 of 97); `clk_axi` is at 0.015 ns after the balancing change. Three clock pins in capture collar 2
-  are over the 150 ps clock slew limit at the typical corner.
-- 38 slew and 16 load misses at the slow corner after the ECO, on capture registers driving long nets
-  across the strips, collar nets and a stream input; memory 2's `A_BIST_WEN` at the typical and fast
-  corners. The 20% repair margins before routing halved them but did not clear them.
+- The top is not signed off: its full sign-off run on run 15's GDS ends in `SIGNOFF OPEN` on clocks and
+  electrical (run 15h). `make signoff` has not been run from a clean checkout.
+- Port skew on `clk`: `u_capture/u_buffer0/rdata[0]_reg`, the first flop of scan chain 2, is 0.672 ns from
+  the mean (1 of 97), behind the misc gate, whose branch reaches the south-west corner late; `clk_axi` is at
+  0.015 ns after the balancing change. Three clock pins in capture collar 2 are over the 150 ps clock slew
+  limit at the typical corner, on registers that the route stage moved about 240 um from their leaf buffer.
+- 38 slew and 16 load misses at the slow corner after the ECO, on nets whose antenna diodes the ECO's
+  legalization moved up to 261 um; memory 2's `A_BIST_WEN` at the typical and fast corners. The 20%
+  repair margins before routing halved them but did not clear them.
 - The ECO's changes did not fit the room that placement left: legalization moved cells up to 261 um, and
   the 360 changed nets overflowed 156 edges of the incremental global route. The top allows that
   overflow (`eco_overflow_limit`), and the detailed router ended clean.
@@ -90,12 +94,9 @@ checks found, under keys of the form `own:LEVEL:ITEM`):
   -0.380 ns after scan, on the solver's write stage), though the route stage then ended at +0.250 ns.
 - No placement region keeps the solver together; its placed picture shows one cluster beside the window
   memory (run 15b).
-- Idle power has not been measured on run 15's final netlists (6.34% on run 14's).
-- The hand-off views and the integration notes were checked and written on run 14's layouts; `make
-  handoff` has not been run on run 15's.
 - Seven mutants survive at each level within the bars; `tb/README.md` gives the reason for each.
 - Release 1.0 has not been made, since neither `make signoff` from a clean checkout nor the top's
-  sign-off has passed.
+  sign-off has passed, and the port-skew class has had two attempts.
 
 ## Build and test
 
