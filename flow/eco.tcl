@@ -92,7 +92,27 @@ set slew_violations [sta::max_slew_violation_count]
 if {$slew_violations > 0 && [llength $slew_pins] == 0} {
   error "$eco_tag: $slew_violations slew violations counted, but [llength $slew_pins] pins read from the report"
 }
+# Note the drivers over their load limit on the extracted routes too
+# Repair judged them on its own estimate: in run 16 the top's first round
+# left 5 drivers over their load limit, and its second round, which read
+# only slew, changed nothing. Each such driver is made stronger or split
+# below, as a pin over its slew limit is.
+tee -variable text -quiet {report_check_types -max_capacitance -violators}
+set cap_pins {}
+foreach line [split $text "\n"] {
+  if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line match pin]} {
+    dict set cap_pins $pin 1
+  }
+}
 set cap_violations [sta::max_capacitance_violation_count]
+if {$cap_violations > 0 && [dict size $cap_pins] == 0} {
+  error "$eco_tag: $cap_violations load violations counted, but no pin read from the report"
+}
+foreach pin [dict keys $cap_pins] {
+  if {$pin ni $slew_pins} {
+    lappend slew_pins $pin
+  }
+}
 puts "$eco_tag: $slew_violations pins over their slew limit, $cap_violations over their load limit"
 if {$eco_round > 1 && [worst_slack -corner slow -max] >= 0 && [worst_slack -corner slow -min] >= 0 && [worst_slack -corner fast -min] >= 0
     && $slew_violations == 0 && $cap_violations == 0} {
@@ -190,19 +210,19 @@ set upsized {}
 foreach pin_name $slew_pins {
   set iterm [find_pin $block $pin_name]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    puts "$eco_tag: $pin_name is over its slew limit and is no cell pin, left as it is"
+    puts "$eco_tag: $pin_name is over its slew or load limit and is no cell pin, left as it is"
     continue
   }
   set driver [[$iterm getNet] getFirstOutput]
   if {$driver eq "NULL"} {
-    puts "$eco_tag: $pin_name is over its slew limit and its net has no driving cell, left as it is"
+    puts "$eco_tag: $pin_name is over its slew or load limit and its net has no driving cell, left as it is"
     continue
   }
   set inst [$driver getInst]
   set master [[$inst getMaster] getName]
   set stronger [stronger_master $master]
   if {$stronger eq ""} {
-    puts "$eco_tag: $pin_name is over its slew limit and its driver [$inst getName] ($master) has no stronger cell"
+    puts "$eco_tag: $pin_name is over its slew or load limit and its driver [$inst getName] ($master) has no stronger cell"
     if {![dict exists $upsized [$inst getName]]} {
       dict lappend no_stronger [[$iterm getNet] getName] $pin_name
     }
@@ -215,7 +235,7 @@ foreach pin_name $slew_pins {
   if {[$inst getPlacementStatus] eq "FIRM"} {
     $inst setPlacementStatus PLACED
   }
-  puts "$eco_tag: $pin_name over its slew limit, driver [$inst getName] $master replaced by $stronger"
+  puts "$eco_tag: $pin_name over its slew or load limit, driver [$inst getName] $master replaced by $stronger"
 }
 # Split the loads where the driver has no stronger cell
 # In the top's first ECO round of run 13d, 88 of the 129 pins over their
@@ -375,30 +395,47 @@ proc clear_spacers {block before margin} {
 # it was while legalization runs, so that only new and resized cells move
 # and only their nets lose their wires: in run 12e, legalization moved the
 # neighbours of the top's 2,261 changed cells up to 248 um and 2,462 nets
-# had to be routed again. The last attempt moves every movable cell.
-proc lock_unchanged {block before} {
+# had to be routed again. Where the held cells leave no gap wide enough
+# for a new or upsized cell, the later attempts hold only the registers,
+# clock cells and antenna diodes, and let the other cells make room within
+# a short reach. In run 15f the last attempt moved every cell as far as 400
+# by 600 um, and 76 antenna diodes went more than 50 um, up to 261 um: a
+# diode stays on its net, and the nets of 16 registers then read over
+# their load limit.
+proc lock_unchanged {block before registers_only} {
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    if {![dict exists $before $name] || [dict get $before $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
+    if {$registers_only} {
+      set clocked [expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"}]
+      foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] in {CLK GATE}} {
+          set clocked 1
+          break
+        }
+      }
+      if {!$clocked} continue
     }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
   return $locked
 }
 set lock [expr {[info exists eco_lock_unchanged] && $eco_lock_unchanged}]
 set legalized 0
-foreach {margin reach} {0 {200 60} 5 {200 60} 20 {200 200} 60 {400 600}} {
+# Each attempt: spacer margin (um), which unchanged cells are held, reach
+# (um, horizontal and vertical)
+foreach {margin held reach} {0 all {200 60} 5 all {200 60} 20 all {200 200} 20 registers {40 15} 60 registers {80 30} 60 registers {200 60}} {
   if {$margin > 0} {
     lassign [clear_spacers $block $before $margin] removed area cells freed
     puts "$eco_tag: legalization failed; removed $removed spacer cells ([format %.1f $area] um2) within $margin um of $cells new, moved or resized cells, made $freed resized FIRM cells movable, reach $reach um"
   }
   set locked {}
-  if {$lock && $margin < 60} {
-    set locked [lock_unchanged $block $before]
-    puts "$eco_tag: [llength $locked] unchanged cells held in place for legalization"
+  if {$lock} {
+    set locked [lock_unchanged $block $before [expr {$held eq "registers"}]]
+    puts "$eco_tag: [llength $locked] unchanged cells held in place for legalization ([expr {$held eq "registers" ? "registers, clock cells and diodes" : "all"}])"
   }
   set failed [catch {detailed_placement -max_displacement $reach} message]
   foreach inst $locked {
@@ -410,7 +447,31 @@ foreach {margin reach} {0 {200 60} 5 {200 60} 20 {200 200} 60 {400 600}} {
   }
 }
 if {!$legalized} {
-  error "$eco_tag: legalization failed with the spacers cleared within 60 um and a reach of 400 by 600 um: $message"
+  error "$eco_tag: legalization failed with the spacers cleared within 60 um, every register held and a reach of 200 by 60 um: $message"
+}
+# Report how far legalization moved the cells that repair left unchanged
+set moved 0
+set farthest 0.0
+set farthest_name ""
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  lassign [dict get $before $name] x0 y0 master0
+  if {$master0 ne [[$inst getMaster] getName]} continue
+  lassign [$inst getLocation] x y
+  set distance [ord::dbu_to_microns [expr {abs($x - $x0) + abs($y - $y0)}]]
+  if {$distance > 0} {
+    incr moved
+    if {$distance > $farthest} {
+      set farthest $distance
+      set farthest_name $name
+    }
+  }
+}
+puts "$eco_tag: legalization moved $moved unchanged cells, the farthest [format %.1f $farthest] um ($farthest_name)"
+if {[info exists ::env(ECO_LEGAL_TRIAL)]} {
+  puts "$eco_tag: legalization trial, nothing written"
+  exit
 }
 check_placement -verbose -report_file_name $build/reports/${eco_output}_legal.rpt
 

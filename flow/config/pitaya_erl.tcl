@@ -25,8 +25,12 @@ set macro_pin_halo 20.0
 # leave through its channel. Channels of 20 and 60 um overflowed there.
 set macro_channel 120.0
 # Of each channel between two strips, a column this wide beside the pins
-# takes the strip's collar, and the rest is kept for routing.
-set collar_column 30.0
+# takes the strip's collar, and the rest is kept for routing. At 30 um the
+# columns were packed to about 95% (run 15), and the ECO found no gap there
+# for the buffers that the memories' pins needed: in run 16's trial on run
+# 15's routed database, legalization failed for 10 cells with every
+# register held and the other cells let move 80 um.
+set collar_column 45.0
 # Each capture memory's wrapper and BIST collar are placed in the column
 # beside its pins (flow/place.tcl).
 set column_groups {
@@ -160,11 +164,10 @@ set eco_overflow_limit 200
 # The ECO's legalization holds the cells that repair did not change, so that
 # only new and resized cells move (see flow/eco.tcl).
 set eco_lock_unchanged 1
-# The top runs one ECO round. Each round whose changed nets overflow routes
-# the whole level again (about 90 minutes at 10 threads, run 13d), and a
-# second round cannot close setup, whose worst paths are the solver's
-# recursion (see runs 12 and 13).
-set eco_rounds 1
+# The top runs two ECO rounds, as the partition does: after run 15's single
+# round, 41 pins were over their slew limit and 16 over their load limit on
+# the extraction of the round's own changes.
+set eco_rounds 2
 # The ECO repairs slew, load and hold, and no setup (see flow/eco.tcl)
 set eco_repair_setup 0
 set antenna_diode sg13g2_antennanp
