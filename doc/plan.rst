@@ -574,7 +574,10 @@ the south region is 900 um tall. The partitions (1,028.16 um), a channel of
 20.16 um and the south region take 1,950.48 um of core on the row grid, and
 with core margins of 11.34 um the die is 2,845.44 x 1,973.16 um (5,614,508
 um2, against the goal of at most 5,630,000 um2). The capture strips keep
-120 um channels for their pins.
+120 um channels for their pins. Of each channel, 20 um beside the pins stay
+free for pin access, a column of 45 um takes the memory's wrapper and BIST
+collar, and the rest is kept for routing. Columns of 30 um filled to about
+95% where the ECO needed room (run 15h).
 
 The capture port, ``clk_cap`` and ``rst_cap_n`` are on the west edge. The AXI,
 cluster, test, clock and reset pins use the south edge between the macros.

@@ -68,4 +68,9 @@ Run   Level                       Stage         WNS (ns)   TNS (ns)   Hold    Ov
 15g   pitaya_erl (early run)      sign-off      +0.067     0.000      +0.070  n/a       n/a    858,489              r15_outline_tree_reset.rst
 15h   pitaya_erl (full run)       sign-off      +0.067     0.000      +0.059  n/a       0      858,489              r15_outline_tree_reset.rst
 15k   erl_corr (release run)      sign-off      +0.204     0.000      +0.027  n/a       0      243,373              r15_outline_tree_reset.rst
+16c   pitaya_erl (45 um columns)  clock tree    -0.003     -0.003     +0.095  n/a       n/a    n/a                  r16_collar_columns.rst
+16d   pitaya_erl (45 um columns)  global route  -0.116     -1.791     -0.207  26        n/a    n/a                  r16_collar_columns.rst
+16e   pitaya_erl (45 um columns)  routed        +0.115     0.000      -0.010  0         0      n/a                  r16_collar_columns.rst
+16f   pitaya_erl (held ECO)       ECO           +0.114     n/a        +0.064  0         0      n/a                  r16_collar_columns.rst
+16g   pitaya_erl (early run)      sign-off      +0.118     0.000      +0.069  n/a       n/a    n/a                  r16_collar_columns.rst
 ====  ==========================  ============  =========  =========  ======  ========  =====  ===================  ================================

@@ -7,9 +7,9 @@ normal equations of 63 half-overlapping windows by Levinson recursion, and sends
 32-bit valid/ready link. The top level `pitaya_erl` holds four copies of the hardened correlator partition
 `erl_corr` and 14 SRAM macros, with an AXI4-Lite slave for control and readback.
 
-![Final top level (run 15): four partitions along the north edge, capture strips with their collar columns at the south-west, window and response memories on the south edge, and the signal routes on Metal4 and Metal5](doc/final_top.png)
+![Final top level (run 16): four partitions along the north edge, capture strips with their collar columns at the south-west, window and response memories on the south edge, and the signal routes on Metal4 and Metal5](doc/final_top.png)
 
-The picture is drawn from the final database of run 15 by `make image-final` (`flow/image.tcl` with
+The picture is drawn from the final database of run 16 by `make image-final` (`flow/image.tcl` with
 `IMAGE_STAGE=final`), with the filler cells and supply nets hidden.
 
 The design is **not signed off** as a whole. The partition `erl_corr` is signed off at the outline fixed at
@@ -29,6 +29,16 @@ gate-level simulation, equivalence, bench, coverage and mutants among them, and 
 stay open on one port register's skew, three clock pins' slew and 38 slew and 16 load misses. The
 causes are read in the record: the route stage's legalization moved collar registers about 240 um from
 their leaf buffer, and the ECO's moved antenna diodes up to 261 um, since the collar columns were full.
+
+Run 16 rebuilt the top from its floorplan with collar columns of 45 um instead of 30, an ECO whose
+legalization holds the cells it did not change (and at least every register, clock cell and antenna diode),
+that repairs the drivers over their load limit on the extraction, and two ECO rounds
+(`runs/r16_collar_columns.rst`). The route stage moved no register more than 34 um, the ECO moved no cell
+more than 40.1 um, and its 150 changed nets routed without overflow. On the final database, sign-off's
+electrical check passes (0 slew and 0 load misses), slack passes (setup +0.118 ns, hold +0.069 ns), and
+port skew passes on every clock (`clk` 0.335 ns). Clocks stay open on 3 clock pins over the 150 ps slew
+limit, registers that the tree left on upper nets (run 16g). The top's fill, GDS and full sign-off run have
+not finished on run 16's layout, so its IR-drop, power, DRC and LVS figures below are run 15h's.
 RTL freeze is declared at commit 013c768 (see `doc/plan.rst`,
 section RTL freeze), and run 14's report led to the two RTL changes since. Figures below come from the runs
 named beside them. `bash .ci/run` passed on a fresh clone with an empty HOME at commit fdd3d04 in 35 min with 6 cores (8 passed, 0 failed); the commits after it change only documents, run records, `signoff/pending` and the picture.
@@ -49,21 +59,21 @@ named beside them. `bash .ci/run` passed on a fresh clone with an empty HOME at 
 | Partition clock | built tree, port skew under 0.5 ns | clocks check passes (15 of 15), port skew 0.146 ns | partition sign-off run 15a |
 | Partition DRC, LVS, antennas | clean, no waiver | DRC with density, LVS, routing and antenna pass | partition sign-off run 15a |
 | Partition power and IR drop | 0.64% drop | 29.28 mW over the peak window; static drop 0.037% on VDD, 0.039% on VSS | partition sign-off run 15a |
-| Decap | at least 8% of cell area | 9.00% in the partition; 8.85% in the final top (75,991 um2) | `scripts/check_physical.tcl` on runs 15a and 15 |
-| Spare groups | 1% of cell area, within 150 um | 2.15%, worst row point 122.8 um (43 groups) in the partition; 2.31%, worst 126.6 um (163 groups) in the final top | `scripts/check_physical.tcl` on runs 15a and 15 |
-| Scan chains | at most 400 flops | partition 4 chains of 344 and 345, shifted clean; top 32 chains, 11,380 flops (147 to 389 a chain), shifted clean on the final netlists (run 15g) | `make scan-sim-erl_corr` (run 15a), `scripts/scan_shift/run.sh pitaya_erl` |
-| Reset in four states | no control output unknown | 13 control outputs known after reset, on the final netlists of both levels (run 15g) | `scripts/reset_sim/run.sh` |
-| Memory BIST | every macro passes, a fault is caught | all 14 macros pass on run 14's final netlists, and a stuck read bit on one macro of each kind sets its bit and `mbist_fail`; on run 15's final netlists all 14 pass again, `mbist_done` after 2,583 cycles, and every forced fault is caught (run 15g) | `scripts/mbist_sim/run.sh` (`make mbist-sim`) |
+| Decap | at least 8% of cell area | 9.00% in the partition; 8.92% in the final top (76,270 um2) | `scripts/check_physical.tcl` on runs 15a and 16g |
+| Spare groups | 1% of cell area, within 150 um | 2.15%, worst row point 122.8 um (43 groups) in the partition; 2.35%, worst 126.6 um (165 groups) in the final top | `scripts/check_physical.tcl` on runs 15a and 16g |
+| Scan chains | at most 400 flops | partition 4 chains of 344 and 345, shifted clean; top 32 chains, 11,380 flops (147 to 389 a chain), shifted clean on the final netlists (run 16g) | `make scan-sim-erl_corr` (run 15a), `scripts/scan_shift/run.sh pitaya_erl` |
+| Reset in four states | no control output unknown | 13 control outputs known after reset, on the final netlists of both levels (run 16g) | `scripts/reset_sim/run.sh` |
+| Memory BIST | every macro passes, a fault is caught | all 14 macros pass on the final netlists of run 16, and a stuck read bit on one macro of each kind sets its bit and `mbist_fail` (4 of 4 caught); the same on runs 14 and 15 | `scripts/mbist_sim/run.sh` (`make mbist-sim`), run 16g |
 | Idle power | under 15% of full load | 5.64% (8.839 of 156.587 mW) on run 15's final netlists with extracted parasitics (6.34% on run 14's) | `scripts/idle_power/idle_power.sh -j 3`, run 15i |
 | Top die | at most 5,630,000 um2 | 2,845.44 x 1,973.16 um, 5,614,508 um2 | `make pitaya_erl-floorplan`, run 15 |
-| Top placement | setup at least +0.15 ns with the tree's margin | -0.103 ns after placement and -0.380 ns after scan, with 0.3 ns of margin (+0.197 and -0.080 ns without it) | run 15c |
-| Top global route | no overflow | 0 edges; setup -0.149 ns, hold -0.311 ns (fast) | run 15d |
-| Top detailed route | 0 violations | 0 violations, 0 antenna nets; extracted setup +0.250 ns, hold +0.164 ns (slow) and -0.007 ns (fast); recovery +0.943 ns | run 15e |
-| Top ECO | timing met, routed clean, incremental | one round: 21 drivers made stronger, 9 nets split, 22 hold buffers; the 360 changed nets overflowed 156 edges of the incremental global route (allowed up to 200 at the top) and routed in detail with 0 violations and 0 antenna nets; setup +0.063 ns, hold +0.149 ns (slow) and +0.062 ns (fast); 41 slew and 16 load misses left | run 15f |
+| Top placement | setup at least +0.15 ns with the tree's margin | -0.050 ns after placement and -0.347 ns after scan, with 0.3 ns of margin | run 16c |
+| Top global route | no overflow | 26 edges, within the level's limit of 40 (run 15: 0); setup -0.116 ns, hold -0.207 ns (fast) | run 16d |
+| Top detailed route | 0 violations | 0 violations, 0 antenna nets; extracted setup +0.115 ns, hold +0.180 ns (slow) and -0.010 ns (fast); 4 slew and 7 load misses (run 15: 67 and 24) | run 16e |
+| Top ECO | timing met, routed clean, incremental | round 1: 8 drivers made stronger, 3 nets split, 15 hold buffers, no cell moved more than 40.1 um, 150 changed nets routed incrementally with no overflow and 0 violations; setup +0.114 ns, hold +0.231 ns (slow) and +0.064 ns (fast); 0 slew and 0 load misses; round 2 found nothing to repair | run 16f |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (DRC, LVS, antenna, IR drop, power, routing, gate-level simulation, equivalence, bench, coverage, mutants, goals among them); clocks and electrical open | `signoff run -j 7 signoff/pitaya_erl.toml --record`, run 15h |
-| Top early sign-off on the final database | slack, clocks, electrical pass | slack passes in every mode and corner: setup +0.067 ns, hold +0.070 ns, recovery +2.829 ns; port skew 0.015 ns on `clk_axi`, 0.672 ns on `clk` (1 of 97 over 0.5 ns); 3 clock pins over the slew limit; 38 slew and 16 load misses | `signoff run -j 4 signoff/pitaya_erl.toml --only lock,design,structure,crossings,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions --out build/signoff_pre/top`, run 15g |
+| Top early sign-off on the final database | slack, clocks, electrical pass | slack passes in every mode and corner (setup +0.118 ns, hold +0.069 ns); electrical passes; port skew passes (`clk` 0.335 ns, `clk_axi` 0.009 ns, `clk_cap` 0.293 ns); 3 clock pins over the slew limit, worst 247 ps | `signoff run -j 4 signoff/pitaya_erl.toml --only lock,design,structure,crossings,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions --out build/signoff_pre/top`, run 16g |
 | Static IR drop, top | 0.96% | 0.748% on VDD and 0.645% on VSS at the ten supply taps, 193.7 mW (typical corner) | top sign-off run 15h |
-| Flat timing | slack not negative | passes in every mode and corner: setup +0.063 ns (func and bist, slow), hold +0.019 ns (every mode, fast); boundaries between the levels met (setup +0.962 ns, hold +0.082 ns); the same setup as the flow, since both read the scaled extraction | `scripts/flat_timing.sh -j 4`, run 15g |
+| Flat timing | slack not negative | passes in every mode and corner: setup +0.114 ns (func and bist, slow), hold +0.019 ns (every mode, fast); boundaries between the levels met (setup +0.915 ns, hold +0.080 ns) | `scripts/flat_timing.sh -j 4`, run 16g |
 
 ## What is closed and what is open
 
@@ -72,31 +82,29 @@ at 013c768 and changed twice since for run 14's report; the testbench, with the 
 cases; constraints for `func`, `shift` and `bist` at both levels; the make-driven flow through scan, clock
 tree, global and detailed routing, ECO, fill and GDS; the partition `erl_corr`, signed off at its frozen
 outline in run 15a; the top's route stage without setup, recovery or routing misses (run 15e); the project's
-own checks on run 15's final top (scan shift, four-state reset, memory BIST, flat timing, decap and spares),
+own checks on run 16's final top (scan shift, four-state reset, memory BIST, flat timing, decap and spares),
 each seen to fail on a bad input; idle power on run 15's final netlists (run 15i); the hand-off views
-(`make handoff`, run 15j) and the integration notes (`doc/integration.rst`), at run 15's layouts.
+(`make handoff`, run 15j) and the integration notes (`doc/integration.rst`), at run 15's layouts; the top's
+electrical check and port skew on run 16's final database (run 16g).
 
 Open (each miss of a sign-off run stands in `signoff/pending`, and so do the misses that the project's own
 checks found, under keys of the form `own:LEVEL:ITEM`):
-- The top is not signed off: its full sign-off run on run 15's GDS ends in `SIGNOFF OPEN` on clocks and
-  electrical (run 15h). `make signoff` has not been run from a clean checkout.
-- Port skew on `clk`: `u_capture/u_buffer0/rdata[0]_reg`, the first flop of scan chain 2, is 0.672 ns from
-  the mean (1 of 97), behind the misc gate, whose branch reaches the south-west corner late; `clk_axi` is at
-  0.015 ns after the balancing change. Three clock pins in capture collar 2 are over the 150 ps clock slew
-  limit at the typical corner, on registers that the route stage moved about 240 um from their leaf buffer.
-- 38 slew and 16 load misses at the slow corner after the ECO, on nets whose antenna diodes the ECO's
-  legalization moved up to 261 um; memory 2's `A_BIST_WEN` at the typical and fast corners. The 20%
-  repair margins before routing halved them but did not clear them.
-- The ECO's changes did not fit the room that placement left: legalization moved cells up to 261 um, and
-  the 360 changed nets overflowed 156 edges of the incremental global route. The top allows that
-  overflow (`eco_overflow_limit`), and the detailed router ended clean.
-- Placement does not reach its target of +0.15 ns with the tree's margin (-0.103 ns after placement,
-  -0.380 ns after scan, on the solver's write stage), though the route stage then ended at +0.250 ns.
+- The top is not signed off. Its full sign-off run on run 15's GDS ends in `SIGNOFF OPEN` on clocks and
+  electrical (run 15h). On run 16's final database electrical passes, and clocks stay open on 3 clock pins
+  over the 150 ps slew limit at the typical corner (247, 197 and 158 ps), on registers that the tree left
+  on upper nets (`signoff/pending`, run 16g). Run 16's fill, GDS and full sign-off run have not finished,
+  and `make signoff` has not been run from a clean checkout.
+- The ECO's legalization still finds no gap for a stronger buffer on two memory pins with every unchanged
+  cell held, and lets the other cells move up to 40.1 um once registers, clock cells and diodes are held
+  (run 16f).
+- The top's closing global route keeps 26 overflowing edges (limit 40), where run 15's had none (run 16d).
+- Placement does not reach its target of +0.15 ns with the tree's margin (-0.050 ns after placement,
+  -0.347 ns after scan), though the route stage then ended at +0.115 ns (run 16).
 - No placement region keeps the solver together; its placed picture shows one cluster beside the window
   memory (run 15b).
 - Seven mutants survive at each level within the bars; `tb/README.md` gives the reason for each.
 - Release 1.0 has not been made, since neither `make signoff` from a clean checkout nor the top's
-  sign-off has passed, and the port-skew class has had two attempts.
+  sign-off has passed.
 
 ## Build and test
 
