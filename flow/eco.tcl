@@ -142,50 +142,6 @@ foreach net [$block getNets] {
   }
 }
 
-# Put each register that hangs on a trunk of the tree behind a leaf buffer
-# The tree left a few registers on upper nets that run across the south
-# region: u_capture/dropped_binary[14]_reg on clknet_3_1_1_clk_cap read 247
-# ps of clock slew at the typical corner against 150 ps (run 16). Each such
-# register gets a buffer of its own beside it, in the first round only,
-# before repair, so that hold repair sees its new arrival.
-set leaf_buffers 0
-if {$eco_round == 1 && [info exists eco_leaf_trunk_sinks] && $eco_leaf_trunk_sinks} {
-  set trunk_pins {}
-  foreach net [$block getNets] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    if {![regexp {^clkbuf_[0-9]+_[0-9]+_[0-9]+_} [[$driver getInst] getName]]} continue
-    foreach pin [$net getITerms] {
-      set master [[$pin getInst] getMaster]
-      if {[[$pin getMTerm] getName] ne "CLK" || [$master isBlock] || [$master findMTerm GCLK] ne "NULL"} continue
-      lappend trunk_pins $pin
-    }
-  }
-  foreach pin $trunk_pins {
-    set net [$pin getNet]
-    set register [$pin getInst]
-    incr leaf_buffers
-    set name eco_leaf_$leaf_buffers
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $eco_leaf_cell] $name]
-    set leaf [odb::dbNet_create $block ${name}_net]
-    $leaf setSigType CLOCK
-    $pin disconnect
-    $pin connect $leaf
-    [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $leaf
-    $inst setLocation {*}[$register getLocation]
-    $inst setPlacementStatus PLACED
-    puts "$eco_tag: [$register getName] taken off [$net getName] behind $name"
-  }
-}
-puts "$eco_tag: $leaf_buffers registers put behind leaf buffers of their own"
-# Estimate the new nets and read the extraction again, since repair stops on
-# nets that the database changed under it (EST-0104)
-if {$leaf_buffers > 0} {
-  estimate_parasitics -placement
-  read_corner_parasitics $build/$eco_input.spef {slow fast}
-}
-
 # Repair on the extracted parasitics
 # Slew and load come first, since routed nets on the SRAM pins exceed the
 # macros' limits. Repair estimates the wires anew, which read 64 fF on the lag
