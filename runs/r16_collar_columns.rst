@@ -202,3 +202,34 @@ Check                                           Result
 Flat timing gives the flow's final setup (+0.114 ns in ``func`` at the slow
 corner), and the boundaries between the levels meet setup by 0.915 ns and
 hold by 0.080 ns.
+
+16h: leaf buffers for registers on upper nets (trial, reverted)
+---------------------------------------------------------------
+
+A trial of the ECO (commit 669edac, reverted in the next commit) took each
+register that the tree had left on an upper net off that net and drove it
+from a ``sg13g2_buf_8`` of its own beside it, in round 1 before repair. It
+ran both ECO rounds and the final stage on a copy of this run's routed
+database::
+
+    eco: 9 registers put behind leaf buffers of their own
+    eco: after repair, slow corner setup WNS 0.114 ns, hold WNS 0.231 ns
+    eco: after repair, fast corner setup WNS 2.331 ns, hold WNS 0.056 ns
+    eco: after repair, 0 pins over their slew limit, 0 over their load limit
+
+The same early sign-off run as 16g then failed on parasitics::
+
+    FAIL  parasitics   0 of 3 items passed, 216 s
+            fail slow_1p08V_125C: 4 of 53886 loaded nets have no or partial parasitics (unrouted or open?): eco_leaf_1_net, eco_leaf_5_net, eco_leaf_7_net, eco_leaf_9_net
+    FAIL  clocks       33 of 34 items passed, 522 s
+            fail pending/*: nothing fails under the pending row pitaya_erl:clocks: remove the row
+
+Four of the nine new nets, which the trial marked as clock nets, had no
+wires in the final database, although the detailed route reported 0
+violations. Every clock item passed, the worst clock pin at 47 ps, but the
+pins of those four registers, ``dropped_binary[14]_reg`` among them, were
+read without wire, so the result holds only for the two that failed in 16g
+on routed leaf nets (``stage[10]_reg`` and ``rdata[40]_reg``). Setup and
+hold passed (+0.118 ns, +0.036 ns). A second trial marks the new nets as
+signal nets; it was started on the same copy and had not finished when this
+record was written.

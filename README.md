@@ -37,11 +37,11 @@ that repairs the drivers over their load limit on the extraction, and two ECO ro
 more than 40.1 um, and its 150 changed nets routed without overflow. On the final database, sign-off's
 electrical check passes (0 slew and 0 load misses), slack passes (setup +0.118 ns, hold +0.069 ns), and
 port skew passes on every clock (`clk` 0.335 ns). Clocks stay open on 3 clock pins over the 150 ps slew
-limit, registers that the tree left on upper nets (run 16g). The top's fill, GDS and full sign-off run have
-not finished on run 16's layout, so its IR-drop, power, DRC and LVS figures below are run 15h's.
+limit, registers that the tree left on upper nets (run 16g). The top's full sign-off run has not finished
+on run 16's filled GDS, so its IR-drop, power, DRC and LVS figures below are run 15h's.
 RTL freeze is declared at commit 013c768 (see `doc/plan.rst`,
 section RTL freeze), and run 14's report led to the two RTL changes since. Figures below come from the runs
-named beside them. `bash .ci/run` passed on a fresh clone with an empty HOME at commit fdd3d04 in 35 min with 6 cores (8 passed, 0 failed); the commits after it change only documents, run records, `signoff/pending` and the picture.
+named beside them. `bash .ci/run` passed on a fresh clone with an empty HOME at commit c502ecb in 41 min with 6 cores (8 passed, 0 failed), on a machine busy with layout runs; the commits after it change only documents, run records, `signoff/pending` and the picture.
 
 ## Targets and results
 
@@ -92,8 +92,10 @@ checks found, under keys of the form `own:LEVEL:ITEM`):
 - The top is not signed off. Its full sign-off run on run 15's GDS ends in `SIGNOFF OPEN` on clocks and
   electrical (run 15h). On run 16's final database electrical passes, and clocks stay open on 3 clock pins
   over the 150 ps slew limit at the typical corner (247, 197 and 158 ps), on registers that the tree left
-  on upper nets (`signoff/pending`, run 16g). Run 16's fill, GDS and full sign-off run have not finished,
-  and `make signoff` has not been run from a clean checkout.
+  on upper nets (`signoff/pending`, run 16g). A trial that gave each such register a leaf buffer of its
+  own cleared the two of them whose new nets were routed, and left 4 of its 9 new nets without wires (run
+  16h, reverted). Run 16's GDS is filled; its full sign-off run has not finished, and `make signoff` has not
+  been run from a clean checkout.
 - The ECO's legalization still finds no gap for a stronger buffer on two memory pins with every unchanged
   cell held, and lets the other cells move up to 40.1 um once registers, clock cells and diodes are held
   (run 16f).
