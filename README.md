@@ -41,7 +41,7 @@ limit, registers that the tree left on upper nets (run 16g). The top's full sign
 on run 16's filled GDS, so its IR-drop, power, DRC and LVS figures below are run 15h's.
 RTL freeze is declared at commit 013c768 (see `doc/plan.rst`,
 section RTL freeze), and run 14's report led to the two RTL changes since. Figures below come from the runs
-named beside them. `bash .ci/run` passed on a fresh clone with an empty HOME at commit c502ecb in 41 min with 6 cores (8 passed, 0 failed), on a machine busy with layout runs; the commits after it change only documents, run records, `signoff/pending` and the picture.
+named beside them. `bash .ci/run` passed on a fresh clone with an empty HOME at commit c502ecb in 41 min with 6 cores (8 passed, 0 failed), on a machine busy with layout runs; the commits after it change only documents, run records, `signoff/pending` and the picture, and add a trial of the ECO that the next commit reverts, so the flow is the one CI ran.
 
 ## Targets and results
 
