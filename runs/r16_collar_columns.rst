@@ -230,6 +230,47 @@ violations. Every clock item passed, the worst clock pin at 47 ps, but the
 pins of those four registers, ``dropped_binary[14]_reg`` among them, were
 read without wire, so the result holds only for the two that failed in 16g
 on routed leaf nets (``stage[10]_reg`` and ``rdata[40]_reg``). Setup and
-hold passed (+0.118 ns, +0.036 ns). A second trial marks the new nets as
-signal nets; it was started on the same copy and had not finished when this
-record was written.
+hold passed (+0.118 ns, +0.036 ns). A second trial marked the new nets as
+signal nets and ran the same stages and checks again: the same four nets
+(``eco_leaf_1_net``, ``_5_``, ``_7_`` and ``_9_``) had no wires, so the
+marking is not the cause, and the cause was not found.
+
+16i: full sign-off of the top
+-----------------------------
+
+``make THREADS=2 pitaya_erl-gds`` filled the top's GDS in 51 minutes, with
+the partition's filled GDS of 15a (sha256 ``839bd383...``, the file that the
+partition's release run 15k judged). ``signoff run -j 7
+signoff/pitaya_erl.toml --record`` then ran every check in 80 minutes,
+beside the trials of 16h and CI::
+
+    PASS  electrical   28 of 28 items passed, 870 s
+    PASS  slack        63 of 63 items passed, 880 s
+    OPEN  clocks       30 of 33 items passed, 1116 s
+    PASS  lvs          13 of 13 items passed, 1784 s
+    PASS  ir           2 of 2 items passed, 2057 s
+    PASS  mutants      2 of 2 items passed, 3161 s
+    PASS  drc          3 of 3 items passed, 4776 s
+    SIGNOFF OPEN pitaya_erl (not signed off): 29 passed; open: clocks; not applicable: frozen, rebuilt, faults, record
+
+=============================  ====================  ====================
+Top at sign-off                Run 15h               Run 16i
+=============================  ====================  ====================
+verdict                        OPEN, 28 passed       OPEN, 29 passed
+open checks                    clocks, electrical    clocks
+setup                          +0.067 ns             +0.118 ns
+hold                           +0.059 ns             +0.069 ns
+IR drop, VDD and VSS           0.748%, 0.645%        0.743%, 0.632%
+power, typical corner          193.7 mW              193.1 mW
+cell area                      858,489 um2           854,920 um2
+wire length                    3,489,690 um          3,375,230 um
+DRC, LVS, antenna              pass                  pass
+mutants, all and control       90.0%, 85.0%          90.0%, 85.0%
+coverage, lines and branches   98.7%, 97.6%          98.7%, 97.6%
+=============================  ====================  ====================
+
+The worst VDD drop, 8.91 mV, is at ``balance1_1_4`` (2,324.71, 906.92 um)
+and the worst VSS drop, 7.58 mV, at ``ANTENNA_89`` (1,734.96, 873.18 um).
+Of the 193.1 mW, the macros and partitions take 119.1 mW and the clock
+network 26.8 mW. The clocks check stays open on the three clock pins of
+16g, which ``signoff/pending`` holds.

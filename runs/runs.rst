@@ -73,4 +73,5 @@ Run   Level                       Stage         WNS (ns)   TNS (ns)   Hold    Ov
 16e   pitaya_erl (45 um columns)  routed        +0.115     0.000      -0.010  0         0      n/a                  r16_collar_columns.rst
 16f   pitaya_erl (held ECO)       ECO           +0.114     n/a        +0.064  0         0      n/a                  r16_collar_columns.rst
 16g   pitaya_erl (early run)      sign-off      +0.118     0.000      +0.069  n/a       n/a    n/a                  r16_collar_columns.rst
+16i   pitaya_erl (full run)       sign-off      +0.118     0.000      +0.069  n/a       0      854,920              r16_collar_columns.rst
 ====  ==========================  ============  =========  =========  ======  ========  =====  ===================  ================================

@@ -37,8 +37,8 @@ that repairs the drivers over their load limit on the extraction, and two ECO ro
 more than 40.1 um, and its 150 changed nets routed without overflow. On the final database, sign-off's
 electrical check passes (0 slew and 0 load misses), slack passes (setup +0.118 ns, hold +0.069 ns), and
 port skew passes on every clock (`clk` 0.335 ns). Clocks stay open on 3 clock pins over the 150 ps slew
-limit, registers that the tree left on upper nets (run 16g). The top's full sign-off run has not finished
-on run 16's filled GDS, so its IR-drop, power, DRC and LVS figures below are run 15h's.
+limit, registers that the tree left on upper nets (run 16g). The full sign-off run on run 16's filled GDS
+ends in `SIGNOFF OPEN` with 29 checks passed and clocks alone open (run 16i).
 RTL freeze is declared at commit 013c768 (see `doc/plan.rst`,
 section RTL freeze), and run 14's report led to the two RTL changes since. Figures below come from the runs
 named beside them. `bash .ci/run` passed on a fresh clone with an empty HOME at commit c502ecb in 41 min with 6 cores (8 passed, 0 failed), on a machine busy with layout runs; the commits after it change only documents, run records, `signoff/pending` and the picture, and add a trial of the ECO that the next commit reverts, so the flow is the one CI ran.
@@ -50,7 +50,7 @@ named beside them. `bash .ci/run` passed on a fresh clone with an empty HOME at 
 | Update latency | at most 170,000 cycles | 127,055 cycles | bench `workload`, `FIGURE update_cycles`, in `signoff run signoff/erl_corr.toml` (run 15a) and in CI |
 | Recursion step at order 32 | at most 58 cycles | 51 cycles | bench `workload`, `FIGURE step32_cycles`, the same runs |
 | Bench against the model | every run passes | every run, RTL and both netlists of the partition; the solver's bound assertions A1 to A4 pass | partition sign-off run 15a (bench, gatesim); `tb/solver_checks.sh` in CI |
-| Mutants | 85% and 70% caught | partition 86.7% and 85.0%; top 90.0% and 85.0% | partition sign-off run 15a; top sign-off run 15h |
+| Mutants | 85% and 70% caught | partition 86.7% and 85.0%; top 90.0% and 85.0% | partition sign-off run 15a; top sign-off runs 15h and 16i |
 | Coverage | 90% of lines and branches | partition 98.8% and 97.9%; top 98.7% and 97.6% | the same runs, also in CI |
 | Cells per partition | 15,000 planned, 30,000 at most | 13,588 logic cells (14,180 synthesized) | partition sign-off run 15a |
 | Cells in the top's own logic | 86,000 at most | 42,044 synthesized (3,850 of them buffers) | `make pitaya_erl-synth`, run 15 |
@@ -70,9 +70,9 @@ named beside them. `bash .ci/run` passed on a fresh clone with an empty HOME at 
 | Top global route | no overflow | 26 edges, within the level's limit of 40 (run 15: 0); setup -0.116 ns, hold -0.207 ns (fast) | run 16d |
 | Top detailed route | 0 violations | 0 violations, 0 antenna nets; extracted setup +0.115 ns, hold +0.180 ns (slow) and -0.010 ns (fast); 4 slew and 7 load misses (run 15: 67 and 24) | run 16e |
 | Top ECO | timing met, routed clean, incremental | round 1: 8 drivers made stronger, 3 nets split, 15 hold buffers, no cell moved more than 40.1 um, 150 changed nets routed incrementally with no overflow and 0 violations; setup +0.114 ns, hold +0.231 ns (slow) and +0.064 ns (fast); 0 slew and 0 load misses; round 2 found nothing to repair | run 16f |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (DRC, LVS, antenna, IR drop, power, routing, gate-level simulation, equivalence, bench, coverage, mutants, goals among them); clocks and electrical open | `signoff run -j 7 signoff/pitaya_erl.toml --record`, run 15h |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass (DRC, LVS, antenna, electrical, slack, IR drop, power, routing, gate-level simulation, equivalence, bench, coverage, mutants, goals among them); clocks open on 3 clock pins over the slew limit (run 15h: 28 passed, clocks and electrical open) | `signoff run -j 7 signoff/pitaya_erl.toml --record`, run 16i |
 | Top early sign-off on the final database | slack, clocks, electrical pass | slack passes in every mode and corner (setup +0.118 ns, hold +0.069 ns); electrical passes; port skew passes (`clk` 0.335 ns, `clk_axi` 0.009 ns, `clk_cap` 0.293 ns); 3 clock pins over the slew limit, worst 247 ps | `signoff run -j 4 signoff/pitaya_erl.toml --only lock,design,structure,crossings,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions --out build/signoff_pre/top`, run 16g |
-| Static IR drop, top | 0.96% | 0.748% on VDD and 0.645% on VSS at the ten supply taps, 193.7 mW (typical corner) | top sign-off run 15h |
+| Static IR drop, top | 0.96% | 0.743% on VDD and 0.632% on VSS at the ten supply taps, 193.1 mW (typical corner) | top sign-off run 16i |
 | Flat timing | slack not negative | passes in every mode and corner: setup +0.114 ns (func and bist, slow), hold +0.019 ns (every mode, fast); boundaries between the levels met (setup +0.915 ns, hold +0.080 ns) | `scripts/flat_timing.sh -j 4`, run 16g |
 
 ## What is closed and what is open
@@ -89,13 +89,12 @@ electrical check and port skew on run 16's final database (run 16g).
 
 Open (each miss of a sign-off run stands in `signoff/pending`, and so do the misses that the project's own
 checks found, under keys of the form `own:LEVEL:ITEM`):
-- The top is not signed off. Its full sign-off run on run 15's GDS ends in `SIGNOFF OPEN` on clocks and
-  electrical (run 15h). On run 16's final database electrical passes, and clocks stay open on 3 clock pins
+- The top is not signed off. On run 16's final database electrical passes, and clocks stay open on 3 clock pins
   over the 150 ps slew limit at the typical corner (247, 197 and 158 ps), on registers that the tree left
   on upper nets (`signoff/pending`, run 16g). A trial that gave each such register a leaf buffer of its
   own cleared the two of them whose new nets were routed, and left 4 of its 9 new nets without wires (run
-  16h, reverted). Run 16's GDS is filled; its full sign-off run has not finished, and `make signoff` has not
-  been run from a clean checkout.
+  16h, reverted). Run 16's full sign-off run ends in `SIGNOFF OPEN` on that check alone (run 16i), and
+  `make signoff` has not been run from a clean checkout.
 - The ECO's legalization still finds no gap for a stronger buffer on two memory pins with every unchanged
   cell held, and lets the other cells move up to 40.1 um once registers, clock cells and diodes are held
   (run 16f).
