@@ -274,3 +274,16 @@ and the worst VSS drop, 7.58 mV, at ``ANTENNA_89`` (1,734.96, 873.18 um).
 Of the 193.1 mW, the macros and partitions take 119.1 mW and the clock
 network 26.8 mW. The clocks check stays open on the three clock pins of
 16g, which ``signoff/pending`` holds.
+
+16j: idle power on the final netlists
+-------------------------------------
+
+``scripts/idle_power/idle_power.sh -j 2 -o build/idle_power`` on run 16's
+final netlists and extracted parasitics, in 52 minutes beside the sign-off
+run::
+
+    full load      156.004 mW (standard cells, whole correlation phase)
+    idle           8.641 mW (standard cells, idle window)
+    ratio          5.54%
+    annotated      corr 414748 of 414748 pins, idle 414748 of 414748 pins
+    idle_power: PASS

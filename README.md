@@ -64,7 +64,7 @@ named beside them. `bash .ci/run` passed on a fresh clone with an empty HOME at 
 | Scan chains | at most 400 flops | partition 4 chains of 344 and 345, shifted clean; top 32 chains, 11,380 flops (147 to 389 a chain), shifted clean on the final netlists (run 16g) | `make scan-sim-erl_corr` (run 15a), `scripts/scan_shift/run.sh pitaya_erl` |
 | Reset in four states | no control output unknown | 13 control outputs known after reset, on the final netlists of both levels (run 16g) | `scripts/reset_sim/run.sh` |
 | Memory BIST | every macro passes, a fault is caught | all 14 macros pass on the final netlists of run 16, and a stuck read bit on one macro of each kind sets its bit and `mbist_fail` (4 of 4 caught); the same on runs 14 and 15 | `scripts/mbist_sim/run.sh` (`make mbist-sim`), run 16g |
-| Idle power | under 15% of full load | 5.64% (8.839 of 156.587 mW) on run 15's final netlists with extracted parasitics (6.34% on run 14's) | `scripts/idle_power/idle_power.sh -j 3`, run 15i |
+| Idle power | under 15% of full load | 5.54% (8.641 of 156.004 mW) on run 16's final netlists with extracted parasitics (5.64% on run 15's) | `scripts/idle_power/idle_power.sh -j 2`, run 16j |
 | Top die | at most 5,630,000 um2 | 2,845.44 x 1,973.16 um, 5,614,508 um2 | `make pitaya_erl-floorplan`, run 15 |
 | Top placement | setup at least +0.15 ns with the tree's margin | -0.050 ns after placement and -0.347 ns after scan, with 0.3 ns of margin | run 16c |
 | Top global route | no overflow | 26 edges, within the level's limit of 40 (run 15: 0); setup -0.116 ns, hold -0.207 ns (fast) | run 16d |
@@ -83,7 +83,7 @@ cases; constraints for `func`, `shift` and `bist` at both levels; the make-drive
 tree, global and detailed routing, ECO, fill and GDS; the partition `erl_corr`, signed off at its frozen
 outline in run 15a; the top's route stage without setup, recovery or routing misses (run 15e); the project's
 own checks on run 16's final top (scan shift, four-state reset, memory BIST, flat timing, decap and spares),
-each seen to fail on a bad input; idle power on run 15's final netlists (run 15i); the hand-off views
+each seen to fail on a bad input; idle power on run 16's final netlists (run 16j); the hand-off views
 (`make handoff`, run 15j) and the integration notes (`doc/integration.rst`), at run 15's layouts; the top's
 electrical check and port skew on run 16's final database (run 16g).
 
