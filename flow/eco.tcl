@@ -153,6 +153,55 @@ foreach net [$block getNets] {
 # 0.06 ns margin asked for.
 set eco_hold_margin 0.06
 global_route -start_incremental
+
+# Put each register that hangs on a trunk of the tree behind a leaf buffer
+# The tree left a few registers on upper nets that run across the south
+# region: u_capture/dropped_binary[14]_reg on clknet_3_1_1_clk_cap read 247
+# ps of clock slew at the typical corner against 150 ps (run 16). Each such
+# register gets a buffer of its own beside it, in the first round only,
+# before repair, so that hold repair sees its new arrival. The buffers go in
+# after the incremental global route has started, so that the router takes
+# their new nets as changed: inserted before it, 4 of 9 new nets that
+# legalization did not move got no route guides and were left without
+# wires (run 16h).
+set leaf_buffers 0
+if {$eco_round == 1 && [info exists eco_leaf_trunk_sinks] && $eco_leaf_trunk_sinks} {
+  set trunk_pins {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    if {![regexp {^clkbuf_[0-9]+_[0-9]+_[0-9]+_} [[$driver getInst] getName]]} continue
+    foreach pin [$net getITerms] {
+      set master [[$pin getInst] getMaster]
+      if {[[$pin getMTerm] getName] ne "CLK" || [$master isBlock] || [$master findMTerm GCLK] ne "NULL"} continue
+      lappend trunk_pins $pin
+    }
+  }
+  foreach pin $trunk_pins {
+    set net [$pin getNet]
+    set register [$pin getInst]
+    incr leaf_buffers
+    set name eco_leaf_$leaf_buffers
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $eco_leaf_cell] $name]
+    set leaf [odb::dbNet_create $block ${name}_net]
+    $leaf setSigType CLOCK
+    $pin disconnect
+    $pin connect $leaf
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $leaf
+    $inst setLocation {*}[$register getLocation]
+    $inst setPlacementStatus PLACED
+    puts "$eco_tag: [$register getName] taken off [$net getName] behind $name"
+  }
+}
+puts "$eco_tag: $leaf_buffers registers put behind leaf buffers of their own"
+# Estimate the new nets and read the extraction again, since repair stops on
+# nets that the database changed under it (EST-0104)
+if {$leaf_buffers > 0} {
+  estimate_parasitics -placement
+  read_corner_parasitics $build/$eco_input.spef {slow fast}
+}
+
 repair_design -slew_margin 10 -cap_margin 20
 # Setup repair by level
 # Removing a buffer joins the global routes of its two nets, and on the
@@ -616,6 +665,26 @@ for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
   detailed_route -output_drc $build/reports/${eco_output}_drc.rpt -verbose 1
   set antennas [count_antennas]
 }
+# Stop where a net with two or more pins has no wire
+# The router skips a net that has no route guides without an error: in run
+# 16h four new clock nets were left open, and only sign-off's parasitics
+# check found them.
+proc unrouted_nets {block} {
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+set unrouted [unrouted_nets $block]
+if {[llength $unrouted]} {
+  error "$eco_tag: [llength $unrouted] nets with two or more pins have no wire: [lrange $unrouted 0 19]"
+}
+puts "$eco_tag: every net with two or more pins has a wire"
 set markers 0
 if {[file exists $build/reports/${eco_output}_drc.rpt]} {
   set file [open $build/reports/${eco_output}_drc.rpt]

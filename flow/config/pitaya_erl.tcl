@@ -170,4 +170,8 @@ set eco_lock_unchanged 1
 set eco_rounds 2
 # The ECO repairs slew, load and hold, and no setup (see flow/eco.tcl)
 set eco_repair_setup 0
+# The ECO puts each register that the tree left on a trunk behind a leaf
+# buffer of its own (see flow/eco.tcl)
+set eco_leaf_trunk_sinks 1
+set eco_leaf_cell sg13g2_buf_8
 set antenna_diode sg13g2_antennanp
