@@ -59,7 +59,7 @@ updated as the runs are made.
      - The response memory and its output register sit on a gate of their
        own, which a read in the response range opens.
      - ``axi``, idle power on the final netlist
-     - readback passes; idle power 5.64% on the final netlists of run 15
+     - readback passes; idle power 5.55% on the final netlists of run 17
        with extracted parasitics (see L2)
    * - O5
      - At 9 lanes pass 28 has k0 = 252, so lanes 4 to 8 would write
@@ -78,7 +78,7 @@ updated as the runs are made.
        least 4 cycles after reset.
      - ``mbist`` on the RTL and the final netlist
      - passes on RTL and on the partition's final netlist (gatesim), and on
-       the final netlists of both levels of run 15 at 140 MHz, all 14
+       the final netlists of both levels of run 17 at 140 MHz, all 14
        macros, with each forced fault caught (``scripts/mbist_sim/run.sh``)
    * - L2
      - A silent transmitter gives r[0] = 0 and a division by zero. A single
@@ -138,9 +138,10 @@ updated as the runs are made.
      - A misc gate stops the stream, the buffer reads, the picker, the link
        and the BIST controller between updates.
      - sign-off power run on the idle window
-     - passes on the final netlists of run 15 with extracted parasitics:
-       8.839 mW idle against 156.587 mW, 5.64%, with a stimulus of its own
-       (``scripts/idle_power/idle_power.sh -j 3``); 6.34% on run 14's
+     - passes on the final netlists of run 17 with extracted parasitics:
+       8.655 mW idle against 156.058 mW, 5.55%, with a stimulus of its own
+       (``scripts/idle_power/idle_power.sh -j 2``); 5.64% on run 15's and
+       6.34% on run 14's
    * - B3
      - The solver's multipliers run only in the first eight passes, about 12%
        above the phase average, so an IR window over the whole phase covers
@@ -169,7 +170,7 @@ updated as the runs are made.
      - Decap is budgeted at 9% of the final cell area.
      - decap check on the routed database
      - passes in the partition, 9.00% (run 15a), and in the top's final
-       database, 8.85% (run 15g, ``scripts/check_physical.tcl``)
+       database, 8.81% (run 17b, ``scripts/check_physical.tcl``)
    * - R1
      - The floor bounds each step, yet the forward vector can grow past
        Q4.11 over many steps while every 1 - e^2 stays above the floor, as a

@@ -1,7 +1,7 @@
 Pitaya-ERL integration notes
 ============================
 
-Pitaya-ERL is a hard block of 2,845.44 x 1,973.16 um (run 15) in IHP SG13G2
+Pitaya-ERL is a hard block of 2,845.44 x 1,973.16 um (run 17e) in IHP SG13G2
 for the echo-management ASIC of a full-duplex cable node. It takes sample
 pairs from the RF PHY on a capture port, sends at most 16 tap clusters per
 update on a valid/ready link, and is controlled through an AXI4-Lite slave.
@@ -13,14 +13,17 @@ block. The ports and registers are specified in the interface specification
 plan (``doc/plan.rst``).
 
 The block is not signed off yet. The partition passes sign-off on its run
-15a layout (SIGNOFF PASS). On the top's final database of run 15, the early
-sign-off run 15g passes setup, hold and recovery in every mode and corner,
-and misses the skew of one port register on ``clk``, the slew limit at three
-clock pins and 38 slew and 16 load limits (see `Open items`_). The top's
-full sign-off run on this layout (run 15h) passes 28 checks, DRC, LVS,
-antennas, power and IR drop among them, and ends in ``SIGNOFF OPEN`` on these
-clock and electrical misses alone. Every figure below names the run that
-made it.
+15a layout (SIGNOFF PASS). The top's layout is that of run 17, which took
+run 16's routed top through the ECO again and put the nine registers that
+the clock tree had left on upper nets behind leaf buffers of their own. On
+its final database the early sign-off run 17b passes every item of the checks
+it ran: setup, hold and recovery in every mode and corner, port skew, clock
+slew, and the slew, load and fanout limits. It ended in ``SIGNOFF FAIL``
+only on the row that ``signoff/pending`` then kept for run 16's clock slew
+miss, and that row has since been removed. The top's full sign-off has not
+been run on run 17's layout, so DRC, LVS, antennas, power and IR drop are
+given from run 16's (run 16i, see `Open items`_). Every figure below names
+the run that made it.
 
 
 Hand-off views
@@ -60,8 +63,8 @@ arrival at the block's registers, which that procedure finds in the layout
 
 The target checks the views against each other and against the GDS, and
 fails with a ``handoff: FAIL`` line on any difference. On the final layouts
-of run 15 (the top) and run 15a (the partition), ``make THREADS=4 handoff``
-(run 15j) found:
+of run 17 (the top) and run 15a (the partition), ``make THREADS=2 handoff``
+(run 17e) found:
 
 ===============================================================  ===========================  =======================
 Check                                                            ``pitaya_erl``               ``erl_corr``
@@ -75,10 +78,12 @@ GDS top cell outline against the LEF size, on the 0.005 um grid  equal          
 GDS pin labels against the LEF pins                              243 agree                    131 agree
 ===============================================================  ===========================  =======================
 
-The MANIFEST of each level names checkout 462e26a with a clean tree and
-gives the sha256 of every file, ``0dee2357...`` for the top's GDS and
-``839bd383...`` for the partition's. The partition's release run (15k) and the top's
-full sign-off run (15h) read the same two GDS files, by their sha256.
+The MANIFEST of each level names checkout 99443ef with a dirty tree,
+since documents and run records had uncommitted changes while the target
+ran, and gives the sha256 of every file, ``c4e578fa...`` for the top's GDS
+and ``839bd383...`` for the partition's. The partition's release runs (15k
+and 17d) read the same partition GDS, by its sha256. No full sign-off run
+has read the top's GDS of run 17 yet.
 
 
 Outline and pins
@@ -87,45 +92,47 @@ Outline and pins
 ====================================  ======================  ===============================================
 Item                                  Value                   Run
 ====================================  ======================  ===============================================
-die                                   2,845.44 x 1,973.16 um  15j, ``make THREADS=4 handoff``
-core                                  2,826.24 x 1,950.48 um  15, as the plan sizes it (section Floorplan)
-partition ``erl_corr``, four of them  686.4 x 1,028.16 um     15a, ``make THREADS=4 handoff``
-signal pins                           241                     15j, ``make THREADS=4 handoff``
+die                                   2,845.44 x 1,973.16 um  17e, ``make THREADS=2 handoff``
+core                                  2,826.24 x 1,950.48 um  17, read from the final database
+partition ``erl_corr``, four of them  686.4 x 1,028.16 um     15a, ``make THREADS=2 handoff`` (17e)
+signal pins                           241                     17e, ``make THREADS=2 handoff``
 ====================================  ======================  ===============================================
 
 Every signal pin is a 0.2 x 0.72 um shape at the die edge. The pins were
-read from run 15's final top database by ``flow/handoff_pins.tcl``, which
-``make THREADS=4 handoff`` ran, and ``pitaya_erl_pins.txt`` lists each one.
+read from run 17's final top database by ``flow/handoff_pins.tcl``, which
+``make THREADS=2 handoff`` ran (17e), and ``pitaya_erl_pins.txt`` lists each
+one. The positions are those of run 16's floorplan, which run 17 kept, and
+several differ from run 15's.
 
-=====  ======  ====  ======================  ==============================================================  ====
+=====  ======  ====  ======================  ==============================================================  ===
 Side   Layer   Pins  Span (um)               Ports                                                           Run
-=====  ======  ====  ======================  ==============================================================  ====
-west   Metal3  27    y 618.2 to 674.9        ``rst_cap_n``, ``cap_valid``, ``cap_data[23:0]``, ``clk_cap``   15
-south  Metal2  214   x 1,878.7 to 2,040.8    all other ports                                                 15
-north          0                                                                                             15
-east           0                                                                                             15
-=====  ======  ====  ======================  ==============================================================  ====
+=====  ======  ====  ======================  ==============================================================  ===
+west   Metal3  27    y 618.2 to 670.6        ``rst_cap_n``, ``cap_valid``, ``cap_data[23:0]``, ``clk_cap``   17e
+south  Metal2  214   x 1,878.7 to 2,040.8    all other ports                                                 17e
+north          0                                                                                             17e
+east           0                                                                                             17e
+=====  ======  ====  ======================  ==============================================================  ===
 
 On the south edge the interfaces share one window. The pins stand one
-Metal2 track (0.42 um) apart where two tracks do not fit, and 178 of the
-213 gaps are that close. ``clk`` and ``clk_axi`` sit one track from each
+Metal2 track (0.42 um) apart where two tracks do not fit, and 175 of the
+213 gaps are that close (17e). ``clk`` and ``clk_axi`` sit one track from each
 other and from their neighbours, so a double-spacing rule on your clock
 routes cannot be met at these pins. The block's own routes of its three
-clock ports carry no such rule (run 15e).
+clock ports carry no such rule (run 17, read from the final database).
 
 ============================================  ====  ==================  ===
 Ports                                         Pins  Span of x (um)      Run
 ============================================  ====  ==================  ===
-``scan_in[31:0]``, ``scan_out[31:0]``         64    1,878.7 to 2,024.4  15
-``mbist_en``, ``mbist_done``, ``mbist_fail``  3     1,895.0 to 2,030.3  15
-``clk``                                       1     1,895.5             15
-``clk_axi``                                   1     1,895.9             15
-``s_axi_*``                                   106   1,896.3 to 2,032.8  15
-``rst_n``                                     1     1,901.8             15
-``scan_en``                                   1     1,903.0             15
-``rst_axi_n``                                 1     1,911.4             15
-``test_mode``                                 1     1,985.3             15
-``clus_*``                                    35    1,993.3 to 2,040.8  15
+``scan_in[31:0]``, ``scan_out[31:0]``         64    1,878.7 to 2,024.4  17e
+``s_axi_*``                                   106   1,890.4 to 2,030.7  17e
+``clk_axi``                                   1     1,896.7             17e
+``clk``                                       1     1,897.1             17e
+``rst_axi_n``                                 1     1,898.0             17e
+``scan_en``                                   1     1,901.3             17e
+``mbist_en``, ``mbist_done``, ``mbist_fail``  3     1,903.9 to 2,029.0  17e
+``rst_n``                                     1     1,939.1             17e
+``test_mode``                                 1     1,987.4             17e
+``clus_*``                                    35    2,002.6 to 2,040.8  17e
 ============================================  ====  ==================  ===
 
 
@@ -134,7 +141,7 @@ Routing over the block
 
 The block uses every layer from Metal1 to TopMetal2, so you route no chip
 wire across it. Its abstract obstructs Metal1 to TopMetal2 over the whole
-die (run 15j, ``make THREADS=4 handoff``). The GDS holds density fill on
+die (run 17e, ``make THREADS=2 handoff``). The GDS holds density fill on
 Activ and Metal1 to TopMetal2 up to 1 um (TopMetal1 and TopMetal2 3 um) from
 the die edge, as ``flow/fill.py`` sets it. You keep the chip's own fill out
 of the outline. You connect each signal pin at the die edge on its own
@@ -155,12 +162,13 @@ Each partition has its own TopMetal1 straps (4 um wide at a pitch of
 ==================  =========  ==========  ==========  =================  ===
 Straps of each net  Layer      Width (um)  Pitch (um)  Count per net      Run
 ==================  =========  ==========  ==========  =================  ===
-north to south      TopMetal1  4.0         75.6        38 VDD and 39 VSS  15
-east to west        TopMetal2  6.0         75.6        26                 15
+north to south      TopMetal1  4.0         75.6        38 VDD and 39 VSS  17e
+east to west        TopMetal2  6.0         75.6        26                 17e
 ==================  =========  ==========  ==========  =================  ===
 
 Width and pitch are set in ``flow/config/pitaya_erl.tcl``, and the counts
-are those that ``make THREADS=4 handoff`` read from the final top database.
+are those that ``make THREADS=2 handoff`` read from run 17's final top
+database.
 
 The chip grid feeds the block from five VDD and five VSS taps of TopMetal2,
 30 um wide, at the north and south edges. Each tap lands on the outermost
@@ -175,28 +183,30 @@ south edge  VSS  VDD  VSS    VDD    VSS    VDD 69.14, VSS 31.34
 ==========  ===  ===  =====  =====  =====  ==========================
 
 ``scripts/supply_taps.tcl`` wrote these positions into
-``signoff/pitaya_erl.toml`` from the top's grid at the run 15 outline.
+``signoff/pitaya_erl.toml`` from the top's grid at the run 15 outline. Run
+17's final database has its outermost TopMetal2 straps at the same heights.
 
 The requirement is a static drop under 2% per rail at 1.25 times the peak
 correlation-phase power. The drops of the two levels add, so the plan gives
 1.2% to the top and 0.8% to the partition, which is 0.96% and 0.64% at the
-measured peak power.
+measured peak power. The top's figures are those of run 16's layout, since
+the full sign-off has not been run on run 17's.
 
 ===================  ====  =========================  =====  ===========================
 Level                Rail  Drop at peak power         Limit  Run
 ===================  ====  =========================  =====  ===========================
-``pitaya_erl``       VDD   0.748%, 8.98 mV            0.96%  15h
-``pitaya_erl``       VSS   0.645%, 7.74 mV            0.96%  15h
+``pitaya_erl``       VDD   0.743%, 8.91 mV            0.96%  16i
+``pitaya_erl``       VSS   0.632%, 7.58 mV            0.96%  16i
 ``erl_corr``         VDD   0.037%                     0.64%  15a
 ``erl_corr``         VSS   0.039%                     0.64%  15a
-both, at 1.25 times  VDD   0.98%                      2%     15h and 15a
-both, at 1.25 times  VSS   0.86%                      2%     15h and 15a
+both, at 1.25 times  VDD   0.97%                      2%     16i and 15a
+both, at 1.25 times  VSS   0.84%                      2%     16i and 15a
 ===================  ====  =========================  =====  ===========================
 
 The last two rows add the two levels' drops and scale them by 1.25, which
 holds because a static drop is linear in the current. The worst VDD point
-of the top is at (2,145.17, 740.39) um, at a solver register
-(``u_solver/u_levinson/x[2][15]_reg``).
+of the top in run 16i is at (2,324.71, 906.92) um, at the clock balancing
+buffer ``balance1_1_4``, and the worst VSS point at (1,734.96, 873.18) um.
 
 
 Power
@@ -209,18 +219,19 @@ is the average over the whole correlation phase.
 ==========================================  ===========================  ===================================================================
 Figure                                      Value                        Run
 ==========================================  ===========================  ===================================================================
-block at peak, typical corner               193.7 mW                     15h
-of which macros and partitions              119.1 mW                     15h
-of which the clock network                  27.3 mW                      15h
+block at peak, typical corner               193.1 mW                     16i
+of which macros and partitions              119.1 mW                     16i
+of which the clock network                  26.8 mW                      16i
 one partition at peak, typical corner       29.28 mW                     15a
-idle standard-cell power against full load  5.64% (8.839 of 156.587 mW)  15i, ``scripts/idle_power/idle_power.sh -j 3 -o build/idle_power``
+idle standard-cell power against full load  5.54% (8.641 of 156.004 mW)  16j, ``scripts/idle_power/idle_power.sh -j 2 -o build/idle_power``
 ==========================================  ===========================  ===================================================================
 
-The top's sign-off counts each partition at its own run's figure (29.28 mW
-in run 15a), and activity comes from a simulation without cell delays, so
-glitch power is left out. The idle figure comes from run 15's final netlists
-of both levels with their extracted parasitics, at the typical corner, and
-counts the standard cells alone. It passes the limit of 15%.
+These are the figures of run 16's layout (16i and 16j). The top's sign-off
+counts each partition at its own run's figure (29.28 mW in run 15a), and
+activity comes from a simulation without cell delays, so glitch power is
+left out. The idle figure comes from run 16's final netlists of both levels
+with their extracted parasitics, at the typical corner, and counts the
+standard cells alone. It passes the limit of 15%.
 
 
 Clocks
@@ -237,22 +248,22 @@ Clock        Side   func and bist      shift           Relation
 You derive ``clk_axi`` from the source of ``clk`` by a divider of 2 and
 bring both to the ports with their rising edges aligned. The constraints
 time them as one 2:1 relation with no skew between the ports. The paths
-between the two domains leave this much room, measured on run 15's final
-top database by ``flow/handoff_clocks.tcl`` (``make THREADS=4 handoff``, the
-worse of the slow and fast corners, which is slow for setup and fast for
-hold):
+between the two domains leave this much room, measured on run 17's final
+top database by ``flow/handoff_clocks.tcl`` (``make THREADS=2 handoff``, run
+17e, the worse of the slow and fast corners, which is slow for setup and
+fast for hold):
 
 ======================  =====  ==========  ========================================
 Paths                   Check  Slack (ns)  Worst endpoint
 ======================  =====  ==========  ========================================
-``clk`` to ``clk_axi``  setup  3.891       ``u_axi/s_axi_rdata[8]_reg``
-``clk`` to ``clk_axi``  hold   0.067       ``u_axi/s_axi_rdata[31]_reg``
-``clk_axi`` to ``clk``  setup  3.058       ``u_control/threshold[3]_reg``
-``clk_axi`` to ``clk``  hold   0.286       ``u_control/threshold_register[9]_reg``
+``clk`` to ``clk_axi``  setup  3.757       ``u_axi/s_axi_rdata[22]_reg``
+``clk`` to ``clk_axi``  hold   0.064       ``u_axi/s_axi_rdata[29]_reg``
+``clk_axi`` to ``clk``  setup  3.095       ``u_control/threshold[7]_reg``
+``clk_axi`` to ``clk``  hold   0.261       ``u_control/threshold_register[7]_reg``
 ======================  =====  ==========  ========================================
 
-So ``clk_axi`` may reach its port at most 0.067 ns after ``clk`` and at
-most 0.286 ns before it. In the shift mode you drive all three clock ports
+So ``clk_axi`` may reach its port at most 0.064 ns after ``clk`` and at
+most 0.261 ns before it. In the shift mode you drive all three clock ports
 from one 25 MHz source in phase, since the shift constraints time the three
 clocks as one.
 
@@ -261,19 +272,25 @@ registers, so you clock the chip's flops at the far end of each port path
 with this insertion delay, or count the difference against the budget. The
 top's tree delays its own registers to meet those of the partitions, and
 its balancing delays stand high in the tree where their registers share
-them (see the plan, section Clock tree).
+them (see the plan, section Clock tree). The mean arrivals below are those
+that the early sign-off run 17b found on run 17's final top database.
 
 ===========  =========  ========  =========  ===
 Clock        Slow (ns)  Typ (ns)  Fast (ns)  Run
 ===========  =========  ========  =========  ===
-``clk``      3.767      2.339     1.556      15g
-``clk_axi``  3.981      2.492     1.691      15g
-``clk_cap``  1.716      1.077     0.724      15g
+``clk``      3.825      2.385     1.594      17b
+``clk_axi``  4.065      2.535     1.711      17b
+``clk_cap``  1.762      1.099     0.730      17b
 ===========  =========  ========  =========  ===
 
 For example, at the slow corner a capture input with its budget of 4.5 ns
-against 1.716 ns of mean arrival may arrive at its port up to 6.216 ns
+against 1.762 ns of mean arrival may arrive at its port up to 6.262 ns
 after the ``clk_cap`` edge at the clock port.
+
+The port registers of each clock lie close to that mean. At the slow corner
+the farthest lies 0.338 ns from it on ``clk``
+(``u_capture/u_buffer0/rdata[0]_reg``), 0.009 ns on ``clk_axi`` and
+0.263 ns on ``clk_cap``, where sign-off allows 0.5 ns (run 17b).
 
 
 Resets
@@ -357,16 +374,16 @@ partition ``u_corr<p>``. No chain mixes clock domains, and the two reset
 synchronizers and the 16 reset release stages of the top are on no chain.
 
 The chain lengths below come from ``scripts/scan_shift/run.sh pitaya_erl``
-on the final netlists of run 15 (15g), which shifted every chain clean.
+on the final netlists of run 17 (17b), which shifted every chain clean.
 
 ========  ============  =====  =======================================  ===
 Chains    Clock         Count  Flops in each                            Run
 ========  ============  =====  =======================================  ===
-0         ``clk_cap``   1      283                                      15g
-1         ``clk_axi``   1      147                                      15g
-2 to 15   ``clk``       14     388 or 389                               15g
-16 to 31  ``clk``       16     344 (c = 0 and 2) or 345 (c = 1 and 3)   15g
-all       three clocks  32     11,380 in all, at most 389 in one chain  15g
+0         ``clk_cap``   1      283                                      17b
+1         ``clk_axi``   1      147                                      17b
+2 to 15   ``clk``       14     388 or 389                               17b
+16 to 31  ``clk``       16     344 (c = 0 and 2) or 345 (c = 1 and 3)   17b
+all       three clocks  32     11,380 in all, at most 389 in one chain  17b
 ========  ============  =====  =======================================  ===
 
 A load of the longest chain takes 389 shift cycles, 15.6 us at 25 MHz.
@@ -396,12 +413,13 @@ BIST runs March C- on all 14 macros in parallel through their BIST ports at
 Figure                                   Value                 Run
 =======================================  ====================  =============================================
 ``mbist_done`` after the release, bound  8,192 ``clk`` cycles  interface specification
-``mbist_done`` after the release         2,583 ``clk`` cycles  15g, ``scripts/mbist_sim/run.sh``
-``mbist_fail``                           0 on all 14 macros    15g, ``scripts/mbist_sim/run.sh``
-forced faults caught                     4 of 4                15g, ``scripts/mbist_sim/run.sh``
+``mbist_done`` after the release         2,583 ``clk`` cycles  17b, ``scripts/mbist_sim/run.sh``
+``mbist_fail``                           0 on all 14 macros    17b, ``scripts/mbist_sim/run.sh``
+forced faults caught                     4 of 4                17b, ``scripts/mbist_sim/run.sh``
 =======================================  ====================  =============================================
 
-The simulation runs on the final netlists of both levels.
+The simulation runs on the final netlists of both levels, run 17's for the
+top.
 
 The BIST overwrites every macro, the response memory included.
 
@@ -412,12 +430,12 @@ Estimates and abstractions
 ==============================================  =================================================================================================================
 Figure                                          What it rests on
 ==============================================  =================================================================================================================
-top slack, run 15g                              the partition's Liberty view, so paths inside the partitions are left out (flat timing of both netlists is run 15g)
-top DRC and LVS, run 15h                        the partitions and the kit's SRAMs as black boxes, each partition checked in its own run (15a)
-power, runs 15h and 15a                         the typical corner alone, activity without cell delays, each partition at its own run's figure
-IR drop, runs 15h and 15a                       the typical-corner power above, with the taps as ideal supplies
-idle power ratio, run 15i                       the typical corner alone, standard cells alone, activity without cell delays
-clock skew margin of ``clk_axi``                the ``func`` constraints on run 15's final top database
+top slack, run 17b                              the partition's Liberty view, so paths inside the partitions are left out (flat timing of both netlists is run 17b)
+top DRC and LVS, run 16i                        run 16's layout, with the partitions and the kit's SRAMs as black boxes, each partition checked in its own run (15a)
+power, runs 16i and 15a                         run 16's layout, the typical corner alone, activity without cell delays, each partition at its own run's figure
+IR drop, runs 16i and 15a                       the typical-corner power above, with the taps as ideal supplies
+idle power ratio, run 16j                       run 16's netlists, the typical corner alone, standard cells alone, activity without cell delays
+clock skew margin of ``clk_axi``                the ``func`` constraints on run 17's final top database (17e)
 hand-off Liberty of the top                     timing models written by OpenROAD from the final database and its SPEF, with the partitions as their own Liberty
 ==============================================  =================================================================================================================
 
@@ -428,23 +446,15 @@ so no timing figure rests on a typical-only SRAM model.
 Open items
 ----------
 
-On the final top, setup, hold and recovery pass in every mode and corner
-(setup +0.067 ns, hold +0.070 ns, recovery +2.829 ns, run 15g), and flat
-timing of both netlists passes (setup +0.063 ns, hold +0.019 ns,
-``scripts/flat_timing.sh -j 4``, run 15g). The port registers of
-``clk_axi`` lie within 0.015 ns of their mean arrival (run 15g). These
-misses stand in ``signoff/pending`` and touch the chip.
+On run 17's final top, setup, hold and recovery pass in every mode and
+corner (setup +0.118 ns, hold +0.035 ns, recovery +3.176 ns, run 17b).
+Flat timing of both netlists passes in every mode and corner (setup
++0.114 ns, hold +0.019 ns, ``scripts/flat_timing.sh -j 4``, run 17b). Every
+clock pin is within the 150 ps slew limit at the typical corner, the worst
+at 47.2 ps, and no pin is over its slew, load or fanout limit (run 17b).
 
-===================================  ==============================================================================================  ===
-Item                                 Figure                                                                                          Run
-===================================  ==============================================================================================  ===
-port register on ``clk``             ``u_capture/u_buffer0/rdata[0]_reg``, which takes ``scan_in[2]``, 0.672 ns from the mean        15g
-                                     arrival at the slow corner (limit 0.5 ns, 1 of 97 port registers over)
-clock slew                           3 clock pins in capture collar 2 over the 150 ps limit at the typical corner, worst 733 ps      15g
-slew and load                        38 pins over their slew limit and 16 over their load limit at the slow corner, and memory 2's   15g
-                                     ``A_BIST_WEN`` at 0.840 ns against 0.476 ns at the typical corner
-===================================  ==============================================================================================  ===
-
-Not finished yet: the top's full sign-off run on run 15's layout (DRC, LVS,
-antennas, power and IR drop). Not measured yet: the slack of the port
-paths through the hand-off Liberty in a chip-level session.
+The top's full sign-off has not been run on run 17's layout. Its DRC, LVS,
+antennas, IR drop and power are therefore those of run 16's layout (run
+16i), which differs from run 17's only in the ECO. Not measured yet: the
+slack of the port paths through the hand-off Liberty in a chip-level
+session.

@@ -362,18 +362,26 @@ The top's tree is set by the partitions. Each partition's registers sit a
 partition's own latency behind its clock pin (1.20 ns at the slow corner in
 the partition's view of run 15), and its pin sits behind a gate beside it.
 The top's registers are then delayed to meet the partitions' registers, so
-that paths across the partition boundary see little skew. The figures below
-are the slow corner on the placement estimates of run 15's tree stage.
+that paths across the partition boundary see little skew. The planned
+figures below are the slow corner on the placement estimates of run 15's
+tree stage. Beside them are the same points on run 17's final database,
+timed by OpenSTA at the slow corner with the ``func`` constraints and the
+extraction at maximum RC. The partition registers are taken from both final
+netlists linked flat, and the pins from the top with the partition's
+Liberty view.
 
-==================================================  =================
-Stage                                               Arrival (ns)
-==================================================  =================
-``clk`` port and root buffer ``clkbuf_0_clk``       0.73
-nine levels of the H-tree (``sg13g2_buf_8``)        about 2.0
-partition gate and its wire to the clock pin        2.98 to 3.68
-partition registers, the pin plus 1.20 ns           4.18 to 4.88
-balancing target, median register                   4.22
-==================================================  =================
+==================================================  ============  ==========================================
+Stage                                               Planned (ns)  Run 17, final (ns)
+==================================================  ============  ==========================================
+``clk`` port and root buffer ``clkbuf_0_clk``       0.73          0.57
+nine levels of the H-tree (``sg13g2_buf_8``)        about 2.0     1.79 to 1.81, leaf buffers 1.99 to 2.33
+partition gate and its wire to the clock pin        2.98 to 3.68  2.74 to 3.06
+partition registers, the pin plus 1.20 ns           4.18 to 4.88  4.00 to 4.55, medians the pin plus 1.43 ns
+balancing target, median register                   4.22          4.17
+==================================================  ============  ==========================================
+
+The measured median is taken over the 10,986 register clock pins on ``clk``
+in both netlists.
 
 The ungated top registers arrive at about 2.0 ns from the tree alone, so
 about 2.2 ns of balancing delay goes in front of them. The delay stands as
@@ -383,8 +391,10 @@ setup or hold, which is about 0.4 ns for 4 ns of clock path of their own.
 Chains in front of each leaf, as in runs 7 to 14, cost that on most paths
 between top registers. The gate cell (``sg13g2_slgcp_1``, the kit's only
 size) takes about 0.6 ns to drive a partition's clock pin, and the long
-wire to ``u_corr0``'s gate adds about 0.7 ns. A stronger buffer behind each
-gate would shorten the tree, which has not been tried.
+wire to ``u_corr0``'s gate adds about 0.7 ns. In run 17 the gate takes
+0.73 ns, and ``u_corr0``'s pin is reached 0.33 ns after ``u_corr3``'s. A
+stronger buffer behind each gate would shorten the tree, which has not been
+tried.
 
 Sign-off times the slow corner at maximum RC and the fast corner at minimum
 RC. The flow reads one nominal extraction scaled by 1.12 and 0.88 for those
@@ -513,25 +523,27 @@ The core is sized from the area that the signed-off layout of run 13
 measured, not from an estimate of growth. Sized from the synthesized cells
 with a growth of 1.33, it came out at 52.22%.
 
-===============================================  ==========================
-Item                                             Value
-===============================================  ==========================
-cells with signal pins, signed-off layout        242,810 um2
-delay line, 2P 256x16, 419.95 x 136.97 um        57,521 um2
-lag results, 1P 256x48, 596.48 x 118.78 um       70,850 um2
-cells and macros                                 371,180 um2
-core area at 54%, 371,180 / 0.54                 687,370 um2
-core width, sqrt(687,370 x 2 / 3), site grid     676.80 um
-core height, 676.80 x 3 / 2, row grid            1,013.04 um (268 rows)
-core area                                        685,625 um2
-die, core and margins of 4.8 and 7.56 um         686.40 x 1,028.16 um
-die area, goal at most 707,500 um2               705,729 um2
-decap, 9% of the cells                           21,900 um2
-spare groups, 1% of the cells                    2,430 um2
-===============================================  ==========================
+===============================================  ==========================  ==========================
+Item                                             Planned                     Run 15a, final
+===============================================  ==========================  ==========================
+cells with signal pins, signed-off layout        242,810 um2                 243,373 um2
+delay line, 2P 256x16, 419.95 x 136.97 um        57,521 um2                  57,521 um2
+lag results, 1P 256x48, 596.48 x 118.78 um       70,850 um2                  70,850 um2
+cells and macros                                 371,180 um2                 371,743 um2
+core area at 54%, 371,180 / 0.54                 687,370 um2                 54.22% of the core
+core width, sqrt(687,370 x 2 / 3), site grid     676.80 um                   676.80 um
+core height, 676.80 x 3 / 2, row grid            1,013.04 um (268 rows)      1,013.04 um (268 rows)
+core area                                        685,625 um2                 685,625 um2
+die, core and margins of 4.8 and 7.56 um         686.40 x 1,028.16 um        686.40 x 1,028.16 um
+die area, goal at most 707,500 um2               705,729 um2                 705,729 um2
+decap, 9% of the cells                           21,900 um2                  21,898 um2 (9.00%)
+spare groups, 1% of the cells                    2,430 um2                   5,227 um2 (2.15%)
+===============================================  ==========================  ==========================
 
-Run 15 measured 54.22% on the rebuilt partition, whose cells came out at
-243,373 um2.
+The measured column is the partition's signed-off layout of run 15a, which
+runs 16 and 17 use unchanged. Its areas come from the partition's sign-off
+report and ``scripts/check_physical.tcl``, and its core and rows were read
+from its final database.
 
 The two macros are strips turned by 90 degrees, placed from the north edge
 down. The delay line lies on the west edge with its pins facing east, 137 um
@@ -579,6 +591,11 @@ free for pin access, a column of 45 um takes the memory's wrapper and BIST
 collar, and the rest is kept for routing. Columns of 30 um filled to about
 95% where the ECO needed room (run 15h).
 
+On run 17's final database the partitions span y = 933.66 to 1,961.82 um,
+each with its 20.16 um channel to the west. Cells take 855,138 um2 and
+macros 3,249,985 um2 of the 5,512,525 um2 core, which is 74.47%
+(``scripts/check_physical.tcl``, run 17b).
+
 The capture port, ``clk_cap`` and ``rst_cap_n`` are on the west edge. The AXI,
 cluster, test, clock and reset pins use the south edge between the macros.
 Signals use Metal1 to Metal5, and the grid is TopMetal1 and TopMetal2. The
@@ -611,14 +628,19 @@ correlation-phase power. The drops of the two levels add, so the 2% is
 divided into 1.2% for the top and 0.8% for the partition. Sign-off measures
 the drop at the simulated peak power, so each share is divided by 1.25.
 
-==================================  ===========================  ===========================
-Item                                Top                          Partition
-==================================  ===========================  ===========================
-IR drop at 1.25 x peak power        1.2%                         0.8%
-IR drop at measured peak power      0.96%                        0.64%
-decap                               at least 8%, planned 9%      at least 8%, planned 9%
-spare groups                        1% of cell area              1% of cell area
-==================================  ===========================  ===========================
+==============================  =======================  ===============================  =======================  ===============================
+Item                            Top                      Top, measured                    Partition                Partition, measured
+==============================  =======================  ===============================  =======================  ===============================
+IR drop at 1.25 x peak power    1.2%                                                      0.8%
+IR drop at measured peak power  0.96%                    VDD 0.743%, VSS 0.632% (16i)     0.64%                    VDD 0.037%, VSS 0.039% (15a)
+decap                           at least 8%, planned 9%  8.81% (17b)                      at least 8%, planned 9%  9.00% (15a)
+spare groups                    1% of cell area          2.35%, worst 126.6 um (17b)      1% of cell area          2.15%, worst 122.8 um (15a)
+==============================  =======================  ===============================  =======================  ===============================
+
+The top's IR drop is run 16's, since the full sign-off has not been run on
+run 17's layout. The decap and spare figures come from
+``scripts/check_physical.tcl`` on each level's final database, and the
+worst figure is the farthest row point from a spare group.
 
 Peak power is measured over the first eight passes, where the solver's
 multipliers run beside the lanes. Decap and spares are counted against the

@@ -133,3 +133,16 @@ partitions' filled GDS and filled it, in 48 minutes::
 run 15a layout, unchanged, at commit 5994f46::
 
     SIGNOFF PASS erl_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+17f: idle power on the final netlists
+-------------------------------------
+
+``scripts/idle_power/idle_power.sh -j 2 -o build/idle_power`` on run 17's
+final netlists and extracted parasitics, in 48 minutes beside the other
+runs::
+
+    full load      156.058 mW (standard cells, whole correlation phase)
+    idle           8.655 mW (standard cells, idle window)
+    ratio          5.55%
+    annotated      corr 414767 of 414767 pins, idle 414767 of 414767 pins
+    idle_power: PASS
