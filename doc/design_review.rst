@@ -153,8 +153,8 @@ updated as the runs are made.
      - sign-off power and IR runs at both levels
      - passes in the partition: 29.28 mW over the peak window and 0.037%
        (VDD) and 0.039% (VSS) static drop against 0.64% (partition sign-off
-       run 15a); passes at the top of run 15: 193.7 mW, 0.748% (VDD) and
-       0.645% (VSS) against 0.96% (top sign-off run 15h)
+       run 15a); passes at the top of run 17: 193.2 mW, 0.743% (VDD) and
+       0.632% (VSS) against 0.96% (top release run 17g)
    * - B4
      - Utilization was counted with decap, which sign-off leaves out, so a
        core of 705 x 1,057 um would read 50.8%.

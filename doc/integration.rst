@@ -12,18 +12,13 @@ block. The ports and registers are specified in the interface specification
 (``doc/interface.rst``), and the function, clocking and floorplan in the
 plan (``doc/plan.rst``).
 
-The block is not signed off yet. The partition passes sign-off on its run
-15a layout (SIGNOFF PASS). The top's layout is that of run 17, which took
-run 16's routed top through the ECO again and put the nine registers that
-the clock tree had left on upper nets behind leaf buffers of their own. On
-its final database the early sign-off run 17b passes every item of the checks
-it ran: setup, hold and recovery in every mode and corner, port skew, clock
-slew, and the slew, load and fanout limits. It ended in ``SIGNOFF FAIL``
-only on the row that ``signoff/pending`` then kept for run 16's clock slew
-miss, and that row has since been removed. The top's full sign-off has not
-been run on run 17's layout, so DRC, LVS, antennas, power and IR drop are
-given from run 16's (run 16i, see `Open items`_). Every figure below names
-the run that made it.
+The block is signed off and released as version 1.0 (``doc/release.rst``).
+The top's release run on run 17's filled GDS ends in ``SIGNOFF PASS`` with
+31 checks passed (run 17g), and the partition's on its run 15a layout in
+``SIGNOFF PASS`` with 30 (run 17d). Run 17 took run 16's routed top through
+the ECO again and put the nine registers that the clock tree had left on
+upper nets behind leaf buffers of their own. Every figure below names the
+run that made it.
 
 
 Hand-off views
@@ -78,12 +73,12 @@ GDS top cell outline against the LEF size, on the 0.005 um grid  equal          
 GDS pin labels against the LEF pins                              243 agree                    131 agree
 ===============================================================  ===========================  =======================
 
-The MANIFEST of each level names checkout 99443ef with a dirty tree,
-since documents and run records had uncommitted changes while the target
-ran, and gives the sha256 of every file, ``c4e578fa...`` for the top's GDS
-and ``839bd383...`` for the partition's. The partition's release runs (15k
-and 17d) read the same partition GDS, by its sha256. No full sign-off run
-has read the top's GDS of run 17 yet.
+The MANIFEST of each level names checkout a87329c with a clean tree (the
+target's second run of 17e, after the documents were committed), and gives
+the sha256 of every file, ``c4e578fa...`` for the top's GDS and
+``839bd383...`` for the partition's. The release runs read the same two
+GDS files, by their sha256: the top's in run 17g and the partition's in runs
+15k and 17d.
 
 
 Outline and pins
@@ -189,23 +184,22 @@ south edge  VSS  VDD  VSS    VDD    VSS    VDD 69.14, VSS 31.34
 The requirement is a static drop under 2% per rail at 1.25 times the peak
 correlation-phase power. The drops of the two levels add, so the plan gives
 1.2% to the top and 0.8% to the partition, which is 0.96% and 0.64% at the
-measured peak power. The top's figures are those of run 16's layout, since
-the full sign-off has not been run on run 17's.
+measured peak power.
 
 ===================  ====  =========================  =====  ===========================
 Level                Rail  Drop at peak power         Limit  Run
 ===================  ====  =========================  =====  ===========================
-``pitaya_erl``       VDD   0.743%, 8.91 mV            0.96%  16i
-``pitaya_erl``       VSS   0.632%, 7.58 mV            0.96%  16i
+``pitaya_erl``       VDD   0.743%, 8.91 mV            0.96%  17g
+``pitaya_erl``       VSS   0.632%, 7.59 mV            0.96%  17g
 ``erl_corr``         VDD   0.037%                     0.64%  15a
 ``erl_corr``         VSS   0.039%                     0.64%  15a
-both, at 1.25 times  VDD   0.97%                      2%     16i and 15a
-both, at 1.25 times  VSS   0.84%                      2%     16i and 15a
+both, at 1.25 times  VDD   0.97%                      2%     17g and 15a
+both, at 1.25 times  VSS   0.84%                      2%     17g and 15a
 ===================  ====  =========================  =====  ===========================
 
 The last two rows add the two levels' drops and scale them by 1.25, which
 holds because a static drop is linear in the current. The worst VDD point
-of the top in run 16i is at (2,324.71, 906.92) um, at the clock balancing
+of the top in run 17g is at (2,324.71, 906.92) um, at the clock balancing
 buffer ``balance1_1_4``, and the worst VSS point at (1,734.96, 873.18) um.
 
 
@@ -219,17 +213,18 @@ is the average over the whole correlation phase.
 ==========================================  ===========================  ===================================================================
 Figure                                      Value                        Run
 ==========================================  ===========================  ===================================================================
-block at peak, typical corner               193.1 mW                     16i
-of which macros and partitions              119.1 mW                     16i
+block at peak, typical corner               193.2 mW                     17g
+of which macros and partitions              119.0 mW                     17g
 of which the clock network                  26.8 mW                      16i
 one partition at peak, typical corner       29.28 mW                     15a
-idle standard-cell power against full load  5.54% (8.641 of 156.004 mW)  16j, ``scripts/idle_power/idle_power.sh -j 2 -o build/idle_power``
+idle standard-cell power against full load  5.55% (8.655 of 156.058 mW)  17f, ``scripts/idle_power/idle_power.sh -j 2 -o build/idle_power``
 ==========================================  ===========================  ===================================================================
 
-These are the figures of run 16's layout (16i and 16j). The top's sign-off
-counts each partition at its own run's figure (29.28 mW in run 15a), and
+These are the figures of run 17's layout (17g and 17f), but for the clock
+network's share, which was split out of run 16i's power alone. The top's
+sign-off counts each partition at its own run's figure (29.28 mW in run 15a), and
 activity comes from a simulation without cell delays, so glitch power is
-left out. The idle figure comes from run 16's final netlists of both levels
+left out. The idle figure comes from run 17's final netlists of both levels
 with their extracted parasitics, at the typical corner, and counts the
 standard cells alone. It passes the limit of 15%.
 
@@ -431,10 +426,10 @@ Estimates and abstractions
 Figure                                          What it rests on
 ==============================================  =================================================================================================================
 top slack, run 17b                              the partition's Liberty view, so paths inside the partitions are left out (flat timing of both netlists is run 17b)
-top DRC and LVS, run 16i                        run 16's layout, with the partitions and the kit's SRAMs as black boxes, each partition checked in its own run (15a)
-power, runs 16i and 15a                         run 16's layout, the typical corner alone, activity without cell delays, each partition at its own run's figure
-IR drop, runs 16i and 15a                       the typical-corner power above, with the taps as ideal supplies
-idle power ratio, run 16j                       run 16's netlists, the typical corner alone, standard cells alone, activity without cell delays
+top DRC and LVS, run 17g                        run 17's layout, with the partitions and the kit's SRAMs as black boxes, each partition checked in its own run (15a)
+power, runs 17g and 15a                         run 17's layout, the typical corner alone, activity without cell delays, each partition at its own run's figure
+IR drop, runs 17g and 15a                       the typical-corner power above, with the taps as ideal supplies
+idle power ratio, run 17f                       run 17's netlists, the typical corner alone, standard cells alone, activity without cell delays
 clock skew margin of ``clk_axi``                the ``func`` constraints on run 17's final top database (17e)
 hand-off Liberty of the top                     timing models written by OpenROAD from the final database and its SPEF, with the partitions as their own Liberty
 ==============================================  =================================================================================================================
@@ -453,8 +448,5 @@ Flat timing of both netlists passes in every mode and corner (setup
 clock pin is within the 150 ps slew limit at the typical corner, the worst
 at 47.2 ps, and no pin is over its slew, load or fanout limit (run 17b).
 
-The top's full sign-off has not been run on run 17's layout. Its DRC, LVS,
-antennas, IR drop and power are therefore those of run 16's layout (run
-16i), which differs from run 17's only in the ECO. Not measured yet: the
-slack of the port paths through the hand-off Liberty in a chip-level
-session.
+Not measured yet: the slack of the port paths through the hand-off Liberty
+in a chip-level session.

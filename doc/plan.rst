@@ -632,13 +632,13 @@ the drop at the simulated peak power, so each share is divided by 1.25.
 Item                            Top                      Top, measured                    Partition                Partition, measured
 ==============================  =======================  ===============================  =======================  ===============================
 IR drop at 1.25 x peak power    1.2%                                                      0.8%
-IR drop at measured peak power  0.96%                    VDD 0.743%, VSS 0.632% (16i)     0.64%                    VDD 0.037%, VSS 0.039% (15a)
+IR drop at measured peak power  0.96%                    VDD 0.743%, VSS 0.632% (17g)     0.64%                    VDD 0.037%, VSS 0.039% (15a)
 decap                           at least 8%, planned 9%  8.81% (17b)                      at least 8%, planned 9%  9.00% (15a)
 spare groups                    1% of cell area          2.35%, worst 126.6 um (17b)      1% of cell area          2.15%, worst 122.8 um (15a)
 ==============================  =======================  ===============================  =======================  ===============================
 
-The top's IR drop is run 16's, since the full sign-off has not been run on
-run 17's layout. The decap and spare figures come from
+The IR drops come from the top's release run (17g) and the partition's
+sign-off run (15a). The decap and spare figures come from
 ``scripts/check_physical.tcl`` on each level's final database, and the
 worst figure is the farthest row point from a spare group.
 

@@ -134,6 +134,21 @@ run 15a layout, unchanged, at commit 5994f46::
 
     SIGNOFF PASS erl_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+17e: hand-off views
+-------------------
+
+``make THREADS=2 handoff`` wrote the views of both levels from run 17's
+top and run 15a's partition and checked them against each other, in 6
+minutes. It ran twice: the first run's MANIFEST named a dirty tree, since
+documents were being edited, so it ran again once they were committed::
+
+    erl_corr hand-off from checkout a87329c4be8cd36289e1150c669086d61bfebda6, tree clean
+    pitaya_erl hand-off from checkout a87329c4be8cd36289e1150c669086d61bfebda6, tree clean
+    clocks: clk_axi may arrive up to 0.064 ns late and 0.261 ns early against clk
+    handoff: pitaya_erl in build/handoff/pitaya_erl, 15 files
+
+The top's GDS has sha256 ``c4e578fa...`` and the partition's ``839bd383...``.
+
 17f: idle power on the final netlists
 -------------------------------------
 
@@ -146,3 +161,63 @@ runs::
     ratio          5.55%
     annotated      corr 414767 of 414767 pins, idle 414767 of 414767 pins
     idle_power: PASS
+
+17g: release run of the top
+---------------------------
+
+``signoff run -j 10 signoff/pitaya_erl.toml --release`` on run 17's filled
+GDS, with ``signoff/pending`` empty, started at commit 5994f46 and ended
+in 44 minutes beside the hand-off and the idle power runs::
+
+    PASS  slack        63 of 63 items passed, 310 s
+    PASS  clocks       33 of 33 items passed, 528 s
+    PASS  ir           2 of 2 items passed, 1389 s
+    PASS  lvs          13 of 13 items passed, 1582 s
+    PASS  mutants      2 of 2 items passed, 1649 s
+    PASS  drc          3 of 3 items passed, 2611 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS pitaya_erl: 31 passed; not applicable: frozen, rebuilt, faults
+
+``levels`` read the partition's report of run 17d, on the same partition
+GDS. ``record`` compared the run's figures with run 16i's in
+``runs/signoff.csv``; hold moved most, from +0.069 to +0.035 ns, within the
+bar of 2% of the period.
+
+=============================  ====================  ====================
+Top at sign-off                Run 16i               Run 17g
+=============================  ====================  ====================
+verdict                        SIGNOFF OPEN          SIGNOFF PASS
+open checks                    clocks                none
+setup                          +0.118 ns             +0.118 ns
+hold                           +0.069 ns             +0.035 ns
+IR drop, VDD and VSS           0.743%, 0.632%        0.743%, 0.632%
+power, typical corner          193.1 mW              193.2 mW
+DRC, LVS, antenna              pass                  pass
+mutants, all and control       90.0%, 85.0%          90.0%, 85.0%
+coverage, lines and branches   98.7%, 97.6%          98.7%, 97.6%
+=============================  ====================  ====================
+
+The worst VDD drop, 8.91 mV, is at ``balance1_1_4`` (2,324.71, 906.92 um)
+and the worst VSS drop, 7.59 mV, at ``ANTENNA_89`` (1,734.96, 873.18 um),
+as in run 16i.
+
+17h: figures of run 17 recorded
+-------------------------------
+
+``runs/signoff.csv`` held run 16i's figures. The checks that measure the
+layout's figures ran again on run 17 with ``--record``, which writes their
+figures to the file::
+
+    signoff run -j 4 signoff/pitaya_erl.toml --only placement,routing,power,slack --record --out build/signoff_rec/top
+
+    PASS  placement    3 of 3 items passed, 39 s
+    PASS  routing      6 of 6 items passed, 793 s
+    PASS  slack        63 of 63 items passed, 928 s
+    PASS  power        5 of 5 items passed, 938 s
+    N/A   record       8 figures were written to runs/signoff.csv, not compared
+
+Cell area went from 854,920 to 855,138 um2, wire length from 3,375,230 to
+3,373,480 um, power from 193.101 to 193.156 mW, and hold from +0.069 to
++0.035 ns. The bench and size figures are those of run 16i, since no
+source that they read has changed.

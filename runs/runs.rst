@@ -75,6 +75,7 @@ Run   Level                       Stage         WNS (ns)   TNS (ns)   Hold    Ov
 16g   pitaya_erl (early run)      sign-off      +0.118     0.000      +0.069  n/a       n/a    n/a                  r16_collar_columns.rst
 16i   pitaya_erl (full run)       sign-off      +0.118     0.000      +0.069  n/a       0      854,920              r16_collar_columns.rst
 17a   pitaya_erl (leaf buffers)   ECO           +0.114     n/a        +0.056  0         0      n/a                  r17_leaf_buffers.rst
-17b   pitaya_erl (early run)      sign-off      +0.118     0.000      +0.035  n/a       n/a    855,138              r17_leaf_buffers.rst
+17b   pitaya_erl (early run)      sign-off      +0.118     0.000      +0.035  n/a       n/a    n/a                  r17_leaf_buffers.rst
 17d   erl_corr (release run)      sign-off      +0.204     0.000      +0.027  n/a       0      243,373              r17_leaf_buffers.rst
+17g   pitaya_erl (release run)    sign-off      +0.118     0.000      +0.035  n/a       0      855,138              r17_leaf_buffers.rst
 ====  ==========================  ============  =========  =========  ======  ========  =====  ===================  ================================
