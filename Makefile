@@ -141,22 +141,33 @@ $(EARLY_VIEWS) &: build/erl_corr/early_views.stamp
 
 # Stream and fill the layouts
 # The partition's fill keeps clear of the top's TopMetal2 straps, which
-# cross it, and the top's GDS holds the partitions' filled GDS.
+# cross it, and the top's GDS holds the partitions' filled GDS. Each step
+# has a stamp of its inputs' content, as the stages have.
 KLAYOUT := klayout -zz
-build/erl_corr/keepout.txt: build/pitaya_erl/pdn.odb flow/keepout.tcl
+build/erl_corr/keepout.stamp: build/pitaya_erl/pdn.odb flow/keepout.tcl FORCE
+	$(stamp)
+build/erl_corr/keepout.txt: build/erl_corr/keepout.stamp
 	$(call run,erl_corr,keepout,$(OPENROAD) flow/keepout.tcl,KEEPOUT=$@)
 
-build/erl_corr/stream.gds: build/erl_corr/final.odb flow/gds.py
+build/erl_corr/gds.stamp: build/erl_corr/final.odb flow/gds.py FORCE
+	$(stamp)
+build/erl_corr/stream.gds: build/erl_corr/gds.stamp
 	$(call run,erl_corr,gds,$(KLAYOUT) -r flow/gds.py -rd def=build/erl_corr/final.def -rd gds=$@ -rd level=erl_corr)
 
-build/erl_corr/final.gds: build/erl_corr/stream.gds build/erl_corr/keepout.txt flow/fill.py
-	$(call run,erl_corr,fill,$(KLAYOUT) -r flow/fill.py -rd input=$< -rd output=$@ -rd keepout=build/erl_corr/keepout.txt)
+build/erl_corr/fill.stamp: build/erl_corr/stream.gds build/erl_corr/keepout.txt flow/fill.py FORCE
+	$(stamp)
+build/erl_corr/final.gds: build/erl_corr/fill.stamp
+	$(call run,erl_corr,fill,$(KLAYOUT) -r flow/fill.py -rd input=build/erl_corr/stream.gds -rd output=$@ -rd keepout=build/erl_corr/keepout.txt)
 
-build/pitaya_erl/stream.gds: build/pitaya_erl/final.odb build/erl_corr/final.gds flow/gds.py
+build/pitaya_erl/gds.stamp: build/pitaya_erl/final.odb build/erl_corr/final.gds flow/gds.py FORCE
+	$(stamp)
+build/pitaya_erl/stream.gds: build/pitaya_erl/gds.stamp
 	$(call run,pitaya_erl,gds,$(KLAYOUT) -r flow/gds.py -rd def=build/pitaya_erl/final.def -rd gds=$@ -rd level=pitaya_erl -rd block=build/erl_corr/final.gds)
 
-build/pitaya_erl/final.gds: build/pitaya_erl/stream.gds flow/fill.py
-	$(call run,pitaya_erl,fill,$(KLAYOUT) -r flow/fill.py -rd input=$< -rd output=$@)
+build/pitaya_erl/fill.stamp: build/pitaya_erl/stream.gds flow/fill.py FORCE
+	$(stamp)
+build/pitaya_erl/final.gds: build/pitaya_erl/fill.stamp
+	$(call run,pitaya_erl,fill,$(KLAYOUT) -r flow/fill.py -rd input=build/pitaya_erl/stream.gds -rd output=$@)
 
 erl_corr-gds: build/erl_corr/final.gds
 pitaya_erl-gds: build/pitaya_erl/final.gds
