@@ -60,10 +60,12 @@ stage's work as it was (a setting that only another level reads, or a step
 that only a later stage runs), that stage was not run again, and its stamp
 was brought forward by hand. Each run's record names those stages.
 ``make signoff`` from a clean checkout, which rebuilds both levels from
-synthesis, has not been run for this release: it takes longer than one
-working session of the machine. CI (``bash .ci/run``) runs the bench,
-mutants, the partition's flow to placement and the early sign-off of both
-levels on every commit.
+synthesis, had not finished when this release was marked. Run 18, that
+command in a fresh clone, rebuilt the partition through its filled GDS and
+the top through its global route, each output with the same sha256 as in
+the released build (``runs/r18_clean_checkout.rst``). CI (``bash .ci/run``)
+runs the bench, mutants, the partition's flow to placement and the early
+sign-off of both levels on every commit.
 
 Known limits
 ------------

@@ -30,7 +30,7 @@ clock slew misses (`runs/r17_leaf_buffers.rst`). The partition's layout is that 
 utilization and 705,729 um2 of die (`runs/r15_outline_tree_reset.rst`).
 
 RTL freeze is declared at commit 013c768 (see `doc/plan.rst`, section RTL freeze), and run 14's report led
-to the two RTL changes since. Figures below come from the runs named beside them. `bash .ci/run` passed on a fresh clone with an empty HOME at commit 1f70955, which holds run 17's flow, in 39 min with 6 cores (8 passed, 0 failed); the later commits change only documents, run records, `runs/signoff.csv`, `signoff/pending` and the picture.
+to the two RTL changes since. Figures below come from the runs named beside them. `bash .ci/run` passed on a fresh clone with an empty HOME at commit f1e7524 in 49 min with 6 cores (8 passed, 0 failed), on a machine busy with layout runs; the commits after it change only documents and run records. The layouts were built with run 17's flow (commit 1f70955); f1e7524 changes only how the stream and fill steps decide to run again.
 
 ## Targets and results
 
@@ -76,10 +76,12 @@ idle power on run 17's final netlists (run 17f); the hand-off views (`make hando
 integration notes (`doc/integration.rst`) at the released layouts.
 
 Open (`signoff/pending` is empty; each item below is a known limit, not a sign-off miss):
-- `make signoff` has not been run from a clean checkout. The released layouts were built stage by stage
+- `make signoff` from a clean checkout has not finished. The released layouts were built stage by stage
   over runs 15 to 17, and where a change of the flow left a stage's work as it was, that stage's stamp was
-  brought forward by hand (each run's record names them). A clean rebuild of both levels takes longer
-  than one working session of the machine.
+  brought forward by hand (each run's record names them). Run 18, `make THREADS=8 signoff` in a fresh
+  clone, rebuilt the partition through its filled GDS and the top through its global route, each output
+  with the same sha256 as in the released build, and had not reached sign-off when the release was marked
+  (`runs/r18_clean_checkout.rst`).
 - The ECO's legalization still finds no gap for a stronger buffer on two memory pins with every unchanged
   cell held, and lets the other cells move up to 40.1 um once registers, clock cells and diodes are held
   (runs 16f and 17a).
