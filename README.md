@@ -12,7 +12,7 @@ normal equations of 63 half-overlapping windows by Levinson recursion, and sends
 The picture is drawn from the final database of run 17 by `make image-final` (`flow/image.tcl` with
 `IMAGE_STAGE=final`), with the filler cells and supply nets hidden.
 
-**Release 1.0** (`doc/release.rst`). Both levels are signed off on their released layouts. The top's
+**Release 1.0** (tag `v1.0`, `doc/release.rst`). Both levels are signed off on their released layouts. The top's
 release run, `signoff run -j 10 signoff/pitaya_erl.toml --release`, ends in `SIGNOFF PASS pitaya_erl` with
 31 checks passed on run 17's filled GDS (run 17g), and the partition's, `signoff run -j 4
 signoff/erl_corr.toml --release`, ends in `SIGNOFF PASS erl_corr` with 30 checks passed on its run 15a
