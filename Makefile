@@ -194,6 +194,18 @@ check-physical-pitaya_erl: build/pitaya_erl/final.odb
 
 .PHONY: scan-sim-erl_corr scan-sim-pitaya_erl reset-sim check-physical-erl_corr check-physical-pitaya_erl
 
+# Antenna ratios of each level's filled GDS
+# A stricter copy of the kit's deck, which counts a gate's driver only from
+# the layer at which it joins the gate (scripts/strict_antenna/run.sh). The
+# top's run reads the partitions' cells as well and takes about 40 minutes.
+strict-antenna-erl_corr: build/erl_corr/final.gds
+	scripts/strict_antenna/run.sh -j $(THREADS) erl_corr
+
+strict-antenna-pitaya_erl: build/pitaya_erl/final.gds
+	scripts/strict_antenna/run.sh -j $(THREADS) pitaya_erl
+
+.PHONY: strict-antenna-erl_corr strict-antenna-pitaya_erl
+
 # Flat timing across both levels
 flat-timing: build/erl_corr/final.odb build/pitaya_erl/final.odb
 	scripts/flat_timing.sh -j $(THREADS) -o build/flat_timing
@@ -208,7 +220,7 @@ idle-power: build/erl_corr/final.odb build/pitaya_erl/final.odb
 # Every step runs even when an earlier one failed, and the last line counts
 # them.
 SIGNOFF_CORES ?= 8
-SIGNOFF_STEPS := signoff-erl_corr signoff-pitaya_erl scan-sim-erl_corr scan-sim-pitaya_erl reset-sim mbist-sim flat-timing idle-power check-physical-erl_corr check-physical-pitaya_erl
+SIGNOFF_STEPS := signoff-erl_corr signoff-pitaya_erl scan-sim-erl_corr scan-sim-pitaya_erl reset-sim mbist-sim flat-timing idle-power check-physical-erl_corr check-physical-pitaya_erl strict-antenna-erl_corr strict-antenna-pitaya_erl
 
 signoff: build/erl_corr/final.gds build/pitaya_erl/final.gds
 	@passed=0; failed=0; \

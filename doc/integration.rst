@@ -450,3 +450,13 @@ at 47.2 ps, and no pin is over its slew, load or fanout limit (run 17b).
 
 Not measured yet: the slack of the port paths through the hand-off Liberty
 in a chip-level session.
+
+Antennas in the GDS: sign-off's antenna check and the kit's deck pass both
+levels, but a stricter copy of the kit's deck, which counts a gate's
+driver only from the layer at which it joins the gate, marks 9 inputs of
+the partition's two-port delay memory at cumulative ratios of 220.1 to
+265.6 against the rule's 200, in each of the four copies, and 4 gates of
+the top's own cells at 200.5 to 209.3 (``make strict-antenna-<level>``,
+run 19a). The wires to these pins lie inside the block, so a chip-level
+route does not change them. A diode beside each memory input cleared the
+partition's 9 in a trial (19b) that is not yet in the released layout.

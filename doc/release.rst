@@ -19,7 +19,7 @@ Partition layout           run 15a (``runs/r15_outline_tree_reset.rst``)
 Top layout                 run 17 (``runs/r17_leaf_buffers.rst``): run 16's routed top, ECO of run 17a
 Partition release run      run 17d, ``signoff run -j 4 signoff/erl_corr.toml --release``: SIGNOFF PASS, 30 checks
 Top release run            run 17g, ``signoff run -j 10 signoff/pitaya_erl.toml --release``: SIGNOFF PASS, 31 checks
-Open items                 none in ``signoff/pending``
+Open items                 none in ``signoff/pending`` at the release; since run 19a, the two antenna rows below (Known limits)
 =========================  =====================================================================
 
 Figures
@@ -69,6 +69,15 @@ sign-off of both levels on every commit.
 
 Known limits
 ------------
+
+- Antennas: a stricter copy of the kit's antenna deck, which counts a
+  gate's driver only from the layer at which it joins the gate, marks 9
+  inputs of the partition's two-port memory at cumulative ratios of 220.1
+  to 265.6 and 4 gates of the top's own cells at 200.5 to 209.3, against
+  the rule's 200 (run 19a, after the release). Sign-off's antenna check and
+  the kit's deck pass both levels. The item is open in ``signoff/pending``,
+  with ``make strict-antenna-<level>`` standing in for sign-off; a diode
+  beside each memory input cleared the partition's 9 in trial 19b.
 
 - The top's closing global route keeps 26 overflowing edges, within the
   level's limit of 40 (run 16d). The detailed route ended with 0 violations.

@@ -47,6 +47,7 @@ to the two RTL changes since. Figures below come from the runs named beside them
 | Partition setup and hold, signed off | slack not negative | setup +0.204 ns, hold +0.027 ns (every mode and corner, slow at maximum RC) | partition sign-off run 15a, release run 17d |
 | Partition clock | built tree, port skew under 0.5 ns | clocks check passes (15 of 15), port skew 0.146 ns | partition sign-off run 15a, release run 17d |
 | Partition DRC, LVS, antennas | clean, no waiver | DRC with density, LVS, routing and antenna pass | partition sign-off run 15a, release run 17d |
+| Antennas in the filled GDS, driver counted from the layer it joins | cumulative ratio at most 200 (rule Ant.b), no waiver | open: 9 inputs of the partition's two-port memory at 220.1 to 265.6 (in each of the four copies); in the top's own cells, 3 memory inputs at 200.5 to 209.3 and one register at 200.8. A diode beside each memory input cleared the partition's 9 in trial 19b | `make strict-antenna-<level>` (`scripts/strict_antenna/run.sh`), run 19a on the released GDS files |
 | Partition power and IR drop | 0.64% drop | 29.28 mW over the peak window; static drop 0.037% on VDD, 0.039% on VSS | partition sign-off run 15a, release run 17d |
 | Decap | at least 8% of cell area | 9.00% in the partition; 8.81% in the final top (75,379 um2) | `scripts/check_physical.tcl` on runs 15a and 17b |
 | Spare groups | 1% of cell area, within 150 um | 2.15%, worst row point 122.8 um (43 groups) in the partition; 2.35%, worst 126.6 um (165 groups) in the final top | `scripts/check_physical.tcl` on runs 15a and 17b |
@@ -108,6 +109,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`, and the installed `signoff` command, which is
 | `make scan-sim-<level>`, `make reset-sim` | scan shift through every chain, four-state reset simulation |
 | `make flat-timing`, `make idle-power` | flat timing of both netlists, idle against full-load power |
 | `make check-physical-<level>` | decap, spare groups and utilization of the final database |
+| `make strict-antenna-<level>` | antenna ratios of the filled GDS with a stricter copy of the kit's deck, which counts a gate's driver only from the layer at which it joins (about 10 minutes for the partition, 40 for the top) |
 | `make mbist-sim` | memory BIST on the final netlists of both levels, clean and with a forced fault on each kind of macro |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF by corner and SDC by mode of both levels in `build/handoff/<level>/`, checked against each other |
 | `make image`, `make image-final` | the placed and the final top as pictures in `doc/` (need `xvfb-run` and ImageMagick) |
