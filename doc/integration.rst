@@ -12,13 +12,15 @@ block. The ports and registers are specified in the interface specification
 (``doc/interface.rst``), and the function, clocking and floorplan in the
 plan (``doc/plan.rst``).
 
-The block is signed off and released as version 1.0 (``doc/release.rst``).
-The top's release run on run 17's filled GDS ends in ``SIGNOFF PASS`` with
-31 checks passed (run 17g), and the partition's on its run 15a layout in
-``SIGNOFF PASS`` with 30 (run 17d). Run 17 took run 16's routed top through
-the ECO again and put the nine registers that the clock tree had left on
-upper nets behind leaf buffers of their own. Every figure below names the
-run that made it.
+The block is signed off and released as version 1.0.1 (``doc/release.rst``).
+``make signoff`` from a clean checkout built both levels and ends in
+``SIGNOFF PASS`` at both (run 18), and the release runs on those layouts end
+in ``SIGNOFF PASS`` with 30 checks for the partition (run 18r) and 31 for the
+top (run 18s). Run 18's partition is run 15a's bit for bit, and its top is
+run 17's except for the ECO, whose legalization placed about 40 cells a
+little differently. Figures below that name run 17 were measured on run 17's
+top; the release runs read the same slack, power and IR drop within 2 ps and
+0.1 mW. Every figure below names the run that made it.
 
 
 Hand-off views
@@ -73,12 +75,16 @@ GDS top cell outline against the LEF size, on the 0.005 um grid  equal          
 GDS pin labels against the LEF pins                              243 agree                    131 agree
 ===============================================================  ===========================  =======================
 
-The MANIFEST of each level names checkout a87329c with a clean tree (the
-target's second run of 17e, after the documents were committed), and gives
-the sha256 of every file, ``c4e578fa...`` for the top's GDS and
-``839bd383...`` for the partition's. The release runs read the same two
-GDS files, by their sha256: the top's in run 17g and the partition's in runs
-15k and 17d.
+For release 1.0.1, ``make THREADS=2 handoff`` ran in run 18's clean clone
+of a87329c. The MANIFEST of each level names that checkout with a dirty
+tree, the one changed file being ``runs/signoff.csv``, which ``make
+signoff --record`` rewrites, and gives the sha256 of every file:
+``b9fc3d94...`` for the top's GDS and ``839bd383...`` for the partition's.
+The release runs 18r and 18s read the same two GDS files. The check table
+above is from run 17e, on run 17's top; run 18's hand-off printed the same
+pin counts (241 and 129 LEF signal pins against the netlists, 243 and 131
+Liberty and GDS pins against the LEF) and outlines, and "views agree" at
+both levels.
 
 
 Outline and pins

@@ -13,12 +13,12 @@ whole. The copy is written at run time by ``scripts/strict_antenna/run.sh``
 (commit of this record); ``make strict-antenna-<level>`` runs it. It fails
 on any gate over the rule's cumulative ratio of 200 (Ant.b).
 
-The runs read the released GDS files of run 17: the top's
+The runs read the GDS files of release 1.0 (run 17): the top's
 ``final.gds`` (sha256 c4e578fa8c71) and the partition's (839bd3836d2c),
-in KLayout's deep mode.
+and then run 18's top (b9fc3d948a8e), in KLayout's deep mode.
 
-19a: the released layouts
--------------------------
+19a: the layouts of runs 17 and 18
+----------------------------------
 
 ================================  =====================  ==========================================================
 Run                               Time                   Result
@@ -27,6 +27,7 @@ top GDS, stricter deck            40 min 40 s, 5.0 GB    26 gate shapes marked: 
 partition GDS, stricter deck      7 min 41 s             the same 18 gate shapes at 220.1 to 265.6
 partition GDS, the kit's deck     about 6 min            no marker
 ``make strict-antenna-erl_corr``  9 min                  FAIL, 18 gate shapes over 200 (the same 18)
+run 18's top GDS, the script      39 min 45 s            FAIL, the same 26 gate shapes at the same ratios
 ================================  =====================  ==========================================================
 
 A marker stands once in the cell that holds the gate, in that cell's own
@@ -67,15 +68,16 @@ gave the result above.
 input pin of each memory, clock pins and tied pins left out, before global
 routing, as the route stage already does for the hardened blocks' pins.
 The partition was rebuilt from its clock tree in a separate checkout with
-the patch applied (its comment was reworded after the run), ``make THREADS=4 build/erl_corr/final.gds``, on a copy
-of run 18's partition stages:
+the patch applied (its comment was reworded after the run),
+``make THREADS=4 build/erl_corr/final.gds``, on a copy of run 18's
+partition stages:
 
 ================================  ===================================  ===================================
 Stage                             Run 18 (released layout)             19b (memory diodes)
 ================================  ===================================  ===================================
 diodes                            none at memory pins                  189, 187 of them 20.9 to 104 um from their pin (median 25.9, beyond the 20 um pin-side halo); 2 on nets that repair then split off
 global route                      overflow 0, setup -0.113 ns          overflow 0, setup -0.074 ns
-detailed route                    0 violations, antenna rounds 17, 1  0 violations, antenna round 3 nets
+detailed route                    0 violations; antenna 17, 1 nets     0 violations; antenna 3 nets
 extracted (slow, fast hold)       setup +0.224 ns, hold +0.005 ns      setup +0.175 ns, hold +0.009 ns
 ECO                               setup +0.202 ns, hold +0.024 ns      setup +0.194 ns, hold +0.027 ns; 1 driver made stronger
 final                             setup +0.202 ns, hold +0.024 ns      setup +0.194 ns, hold +0.027 ns

@@ -78,7 +78,9 @@ Run   Level                       Stage         WNS (ns)   TNS (ns)   Hold    Ov
 17b   pitaya_erl (early run)      sign-off      +0.118     0.000      +0.035  n/a       n/a    n/a                  r17_leaf_buffers.rst
 17d   erl_corr (release run)      sign-off      +0.204     0.000      +0.027  n/a       0      243,373              r17_leaf_buffers.rst
 17g   pitaya_erl (release run)    sign-off      +0.118     0.000      +0.035  n/a       0      855,138              r17_leaf_buffers.rst
-18    both (clean checkout)       global route  -0.116     -1.791     -0.207  26        n/a    n/a                  r18_clean_checkout.rst
+18    both (clean checkout)       ECO           +0.114     n/a        +0.057  0         0      n/a                  r18_clean_checkout.rst
+18r   erl_corr (release run)      sign-off      +0.204     0.000      +0.027  n/a       0      243,373              r18_clean_checkout.rst
+18s   pitaya_erl (release run)    sign-off      +0.118     0.000      +0.037  n/a       0      855,127              r18_clean_checkout.rst
 19a   both (stricter antenna)     GDS           n/a        n/a        n/a     n/a       n/a    n/a                  r19_strict_antenna.rst
 19b   erl_corr (memory diodes)    sign-off      +0.159     n/a        +0.029  0         0      244,240              r19_strict_antenna.rst
 ====  ==========================  ============  =========  =========  ======  ========  =====  ===================  ================================

@@ -27,16 +27,16 @@ pitaya_erl,bench_peak_end_ns,141993
 pitaya_erl,bench_peak_start_ns,22555
 pitaya_erl,bench_step32_cycles,51
 pitaya_erl,bench_update_cycles,127055
-pitaya_erl,cell_area_um2,855138
+pitaya_erl,cell_area_um2,855127
 pitaya_erl,core_area_um2,5.51252e+06
 pitaya_erl,die_area_um2,5.61451e+06
 pitaya_erl,excepted_endpoints,374
 pitaya_erl,exceptions,33
-pitaya_erl,hold_slack_ns,0.035445
+pitaya_erl,hold_slack_ns,0.036554
 pitaya_erl,max_delays_ns,7.14
 pitaya_erl,period_ns,7.14
-pitaya_erl,power_mw,193.156
-pitaya_erl,setup_slack_ns,0.118001
+pitaya_erl,power_mw,193.161
+pitaya_erl,setup_slack_ns,0.117947
 pitaya_erl,synth_cells,45894
 pitaya_erl,timed_endpoints,42548
-pitaya_erl,wire_length_um,3.37348e+06
+pitaya_erl,wire_length_um,3.37422e+06

@@ -7,30 +7,40 @@ normal equations of 63 half-overlapping windows by Levinson recursion, and sends
 32-bit valid/ready link. The top level `pitaya_erl` holds four copies of the hardened correlator partition
 `erl_corr` and 14 SRAM macros, with an AXI4-Lite slave for control and readback.
 
-![Final top level (run 17): four partitions along the north edge, capture strips with their collar columns at the south-west, window and response memories on the south edge, and the signal routes on Metal4 and Metal5](doc/final_top.png)
+![Final top level (run 18): four partitions along the north edge, capture strips with their collar columns at the south-west, window and response memories on the south edge, and the signal routes on Metal4 and Metal5](doc/final_top.png)
 
-The picture is drawn from the final database of run 17 by `make image-final` (`flow/image.tcl` with
+The picture is drawn from the final database of run 18 by `make image-final` (`flow/image.tcl` with
 `IMAGE_STAGE=final`), with the filler cells and supply nets hidden.
 
-**Release 1.0** (tag `v1.0`, `doc/release.rst`). Both levels are signed off on their released layouts. The top's
-release run, `signoff run -j 10 signoff/pitaya_erl.toml --release`, ends in `SIGNOFF PASS pitaya_erl` with
-31 checks passed on run 17's filled GDS (run 17g), and the partition's, `signoff run -j 4
-signoff/erl_corr.toml --release`, ends in `SIGNOFF PASS erl_corr` with 30 checks passed on its run 15a
-layout (run 17d). `signoff/pending` is empty. `make signoff` has not yet been run from a clean checkout
-(see What is closed and what is open).
+**Release 1.0.1** (tag `v1.0.1`, `doc/release.rst`). `make THREADS=8 signoff` from a clean checkout of
+a87329c (run 18) built both levels from synthesis to the filled GDS and ends in `SIGNOFF PASS` at both
+levels: `erl_corr` with 28 checks and `pitaya_erl` with 29 (`lock` has nothing to compare in a clone). The
+project's own checks pass on run 18's layouts (scan shift, four-state reset, memory BIST, flat timing, idle
+power, decap, spares, utilization). The release runs on run 18's layouts,
+`signoff run --release` at 1d66369, end in `SIGNOFF PASS erl_corr` (30 checks, run 18r) and `SIGNOFF PASS
+pitaya_erl` (31 checks, run 18s). Two rows stand in `signoff/pending`, both for antennas that sign-off
+cannot see: a stricter copy of the kit's deck marks 9 inputs of the partition's two-port memory and 4 gates
+of the top's own over the rule's cumulative ratio of 200 (run 19a; see What is closed and what is open).
+Release 1.0.1 replaces 1.0 (tag `v1.0`, run 17), whose top cannot be rebuilt bit for bit: the ECO's
+legalization does not repeat exactly, and run 18's top differs from run 17's in the places of about 40
+cells (`runs/r18_clean_checkout.rst`).
 
-The top's layout comes from three runs (`runs/`). Run 15 rebuilt it from synthesis at its outline of
-2,845.44 x 1,973.16 um, with a release stage for each core unit's reset, a register stage on the solver's
-rounded forward error (`runs/rtl_after_freeze.rst`) and a clock tree whose balancing delays are shared high
-in the tree. Run 16 rebuilt it from its floorplan with collar columns of 45 um and an ECO whose
-legalization holds what it did not change, which closed the electrical check and port skew
-(`runs/r16_collar_columns.rst`). Run 17 took run 16's routed top through the ECO again, with the 9
-registers that the tree had left on upper nets behind leaf buffers of their own, and closed the last
-clock slew misses (`runs/r17_leaf_buffers.rst`). The partition's layout is that of run 15a, at 54.22%
-utilization and 705,729 um2 of die (`runs/r15_outline_tree_reset.rst`).
+The layouts were made by three runs before run 18 rebuilt them in one pass (`runs/`). Run 15 built the top
+from synthesis at its outline of 2,845.44 x 1,973.16 um, with a release stage for each core unit's reset, a
+register stage on the solver's rounded forward error (`runs/rtl_after_freeze.rst`) and a clock tree whose
+balancing delays are shared high in the tree. Run 16 rebuilt it from its floorplan with collar columns of
+45 um and an ECO whose legalization holds what it did not change, which closed the electrical check and
+port skew (`runs/r16_collar_columns.rst`). Run 17 took run 16's routed top through the ECO again, with the 9
+registers that the tree had left on upper nets behind leaf buffers of their own, and closed the last clock
+slew misses (`runs/r17_leaf_buffers.rst`). Run 18 gave the partition (run 15a's, at 54.22% utilization and
+705,729 um2 of die) and the top up to its routed database bit for bit, and its own ECO.
 
 RTL freeze is declared at commit 013c768 (see `doc/plan.rst`, section RTL freeze), and run 14's report led
-to the two RTL changes since. Figures below come from the runs named beside them. `bash .ci/run` passed on a fresh clone with an empty HOME at commit f1e7524 in 49 min with 6 cores (8 passed, 0 failed), on a machine busy with layout runs; the commits after it change only documents and run records. The layouts were built with run 17's flow (commit 1f70955); f1e7524 changes only how the stream and fill steps decide to run again.
+to the two RTL changes since. Figures below come from the runs named beside them. `bash .ci/run` passed on a
+fresh clone with an empty HOME at commit 1d66369 in 35 min with 6 cores (8 passed, 0 failed); the commits
+after it change only documents, run records, `runs/signoff.csv` and the picture. Run 18 ran at a87329c:
+from there to 1d66369, `flow/`, `rtl/`, `constraints/` and the sign-off configurations are unchanged, and
+the `Makefile` gained content stamps for the stream and fill steps and the stricter antenna check.
 
 ## Targets and results
 
@@ -39,53 +49,60 @@ to the two RTL changes since. Figures below come from the runs named beside them
 | Update latency | at most 170,000 cycles | 127,055 cycles | bench `workload`, `FIGURE update_cycles`, in `signoff run signoff/erl_corr.toml` (run 15a) and in CI |
 | Recursion step at order 32 | at most 58 cycles | 51 cycles | bench `workload`, `FIGURE step32_cycles`, the same runs |
 | Bench against the model | every run passes | every run, RTL and both netlists of the partition; the solver's bound assertions A1 to A4 pass | partition sign-off run 15a (bench, gatesim); `tb/solver_checks.sh` in CI |
-| Mutants | 85% and 70% caught | partition 86.7% and 85.0%; top 90.0% and 85.0% | partition sign-off run 15a; top release run 17g |
+| Mutants | 85% and 70% caught | partition 86.7% and 85.0%; top 90.0% and 85.0% | release runs 18r and 18s (the same as runs 15a and 17g) |
 | Coverage | 90% of lines and branches | partition 98.8% and 97.9%; top 98.7% and 97.6% | the same runs, also in CI |
-| Cells per partition | 15,000 planned, 30,000 at most | 13,588 logic cells (14,180 synthesized) | partition sign-off run 15a, release run 17d |
+| Cells per partition | 15,000 planned, 30,000 at most | 13,588 logic cells (14,180 synthesized) | partition sign-off runs 15a and 18, release run 18r |
 | Cells in the top's own logic | 86,000 at most | 42,044 synthesized (3,850 of them buffers) | `make pitaya_erl-synth`, run 15 |
-| Partition outline | die at most 707,500 um2, 54% utilization | 686.4 x 1,028.16 um, 705,729 um2; 54.22% | partition sign-off run 15a (goals), `scripts/check_physical.tcl` |
-| Partition setup and hold, signed off | slack not negative | setup +0.204 ns, hold +0.027 ns (every mode and corner, slow at maximum RC) | partition sign-off run 15a, release run 17d |
-| Partition clock | built tree, port skew under 0.5 ns | clocks check passes (15 of 15), port skew 0.146 ns | partition sign-off run 15a, release run 17d |
-| Partition DRC, LVS, antennas | clean, no waiver | DRC with density, LVS, routing and antenna pass | partition sign-off run 15a, release run 17d |
-| Antennas in the filled GDS, driver counted from the layer it joins | cumulative ratio at most 200 (rule Ant.b), no waiver | open: 9 inputs of the partition's two-port memory at 220.1 to 265.6 (in each of the four copies); in the top's own cells, 3 memory inputs at 200.5 to 209.3 and one register at 200.8. A diode beside each memory input cleared the partition's 9 in trial 19b | `make strict-antenna-<level>` (`scripts/strict_antenna/run.sh`), run 19a on the released GDS files |
-| Partition power and IR drop | 0.64% drop | 29.28 mW over the peak window; static drop 0.037% on VDD, 0.039% on VSS | partition sign-off run 15a, release run 17d |
-| Decap | at least 8% of cell area | 9.00% in the partition; 8.81% in the final top (75,379 um2) | `scripts/check_physical.tcl` on runs 15a and 17b |
-| Spare groups | 1% of cell area, within 150 um | 2.15%, worst row point 122.8 um (43 groups) in the partition; 2.35%, worst 126.6 um (165 groups) in the final top | `scripts/check_physical.tcl` on runs 15a and 17b |
-| Scan chains | at most 400 flops | partition 4 chains of 344 and 345, shifted clean; top 32 chains, 11,380 flops (147 to 389 a chain), shifted clean on the final netlists (run 17b) | `make scan-sim-erl_corr` (run 15a), `scripts/scan_shift/run.sh pitaya_erl` |
-| Reset in four states | no control output unknown | 13 control outputs known after reset, on the final netlists of both levels (run 17b) | `scripts/reset_sim/run.sh` |
-| Memory BIST | every macro passes, a fault is caught | all 14 macros pass on the final netlists of run 17, and a stuck read bit on one macro of each kind sets its bit and `mbist_fail` (4 of 4 caught); the same on runs 14 to 16 | `scripts/mbist_sim/run.sh` (`make mbist-sim`), run 17b |
-| Idle power | under 15% of full load | 5.55% (8.655 of 156.058 mW) on run 17's final netlists with extracted parasitics (5.54% on run 16's) | `scripts/idle_power/idle_power.sh -j 2`, run 17f |
+| Partition outline | die at most 707,500 um2, 54% utilization | 686.4 x 1,028.16 um, 705,729 um2; 54.22% | partition sign-off runs 15a and 18 (goals), `scripts/check_physical.tcl` |
+| Partition setup and hold, signed off | slack not negative | setup +0.204 ns, hold +0.027 ns (every mode and corner, slow at maximum RC) | partition sign-off runs 15a and 18, release run 18r |
+| Partition clock | built tree, port skew under 0.5 ns | clocks check passes (15 of 15), port skew 0.146 ns | partition sign-off runs 15a and 18, release run 18r |
+| Partition DRC, LVS, antennas | clean, no waiver | DRC with density, LVS, routing and antenna pass | partition sign-off runs 15a and 18, release run 18r |
+| Antennas in the filled GDS, driver counted from the layer it joins | cumulative ratio at most 200 (rule Ant.b), no waiver | open: 9 inputs of the partition's two-port memory at 220.1 to 265.6 (in each of the four copies); in the top's own cells, 3 memory inputs at 200.5 to 209.3 and one register at 200.8. A diode beside each memory input cleared the partition's 9 in trial 19b | `make strict-antenna-<level>` (`scripts/strict_antenna/run.sh`), run 19a on the GDS files of runs 17 and 18 |
+| Partition power and IR drop | 0.64% drop | 29.28 mW over the peak window; static drop 0.037% on VDD, 0.039% on VSS | partition sign-off runs 15a and 18, release run 18r |
+| Decap | at least 8% of cell area | 9.00% in the partition; 8.90% in the final top (76,136 um2; run 17: 8.81%) | `scripts/check_physical.tcl` on run 18 |
+| Spare groups | 1% of cell area, within 150 um | 2.15%, worst row point 122.8 um (43 groups) in the partition; 2.35%, worst 126.6 um (165 groups) in the final top | `scripts/check_physical.tcl` on run 18 |
+| Scan chains | at most 400 flops | partition 4 chains of 344 and 345, shifted clean; top 32 chains, 11,380 flops (147 to 389 a chain), shifted clean on the final netlists | `scripts/scan_shift/run.sh <level>` on run 18 |
+| Reset in four states | no control output unknown | 13 control outputs known after reset, on the final netlists of both levels | `scripts/reset_sim/run.sh` on run 18 |
+| Memory BIST | every macro passes, a fault is caught | all 14 macros pass on the final netlists of run 18, and a stuck read bit on one macro of each kind sets its bit and `mbist_fail` (4 of 4 caught); the same on runs 14 to 17 | `scripts/mbist_sim/run.sh` (`make mbist-sim`) on run 18 |
+| Idle power | under 15% of full load | 5.55% (8.660 of 156.064 mW) on run 18's final netlists with extracted parasitics (run 17: 5.55%) | `scripts/idle_power/idle_power.sh -j 3` on run 18 |
 | Top die | at most 5,630,000 um2 | 2,845.44 x 1,973.16 um, 5,614,508 um2 | `make pitaya_erl-floorplan`, run 15 |
 | Top placement | setup at least +0.15 ns with the tree's margin | -0.050 ns after placement and -0.347 ns after scan, with 0.3 ns of margin | run 16c |
 | Top global route | no overflow | 26 edges, within the level's limit of 40 (run 15: 0); setup -0.116 ns, hold -0.207 ns (fast) | run 16d |
 | Top detailed route | 0 violations | 0 violations, 0 antenna nets; extracted setup +0.115 ns, hold +0.180 ns (slow) and -0.010 ns (fast); 4 slew and 7 load misses (run 15: 67 and 24) | run 16e |
-| Top ECO | timing met, routed clean, incremental | round 1: 9 registers taken off upper nets of the tree behind leaf buffers, 8 drivers made stronger, 3 nets split, 15 hold buffers, no cell moved more than 40.1 um, 162 changed nets routed incrementally with no overflow and 0 violations, every net with two or more pins routed; setup +0.114 ns, hold +0.226 ns (slow) and +0.056 ns (fast); 0 slew and 0 load misses; round 2 found nothing to repair | run 17a |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, release run: 31 checks pass, slack (setup +0.118 ns, hold +0.035 ns), clocks, electrical, DRC, LVS, antenna, IR drop, power, routing, gate-level simulation, equivalence, bench, coverage, mutants, goals and record among them (run 16i: SIGNOFF OPEN, clocks open) | `signoff run -j 10 signoff/pitaya_erl.toml --release`, run 17g |
-| Top early sign-off on the final database | slack, clocks, electrical pass | slack passes in every mode and corner (setup +0.118 ns, hold +0.035 ns); electrical passes; clocks passes: worst clock pin slew 47 ps at the typical corner against 150 ps (run 16: 247 ps), port skew `clk` 0.338 ns, `clk_axi` 0.009 ns, `clk_cap` 0.263 ns | `signoff run -j 4 signoff/pitaya_erl.toml --only lock,design,structure,crossings,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions --out build/signoff_pre/top`, run 17b |
-| Static IR drop, top | 0.96% | 0.743% on VDD and 0.632% on VSS at the ten supply taps, 193.2 mW (typical corner) | top release run 17g |
-| Flat timing | slack not negative | passes in every mode and corner: setup +0.114 ns (func and bist, slow), hold +0.019 ns (every mode, fast); boundaries between the levels met (setup +0.915 ns, hold +0.080 ns) | `scripts/flat_timing.sh -j 4`, run 17b |
+| Top ECO | timing met, routed clean, incremental | round 1: 9 registers taken off upper nets of the tree behind leaf buffers, 8 drivers made stronger, 3 nets split, 15 hold buffers, 43 unchanged cells moved, none more than 40.1 um, 167 changed nets routed incrementally with no overflow and 0 violations, every net with two or more pins routed; setup +0.114 ns, hold +0.226 ns (slow) and +0.057 ns (fast); 0 slew and 0 load misses; round 2 found nothing to repair (run 17a: 35 cells moved, 162 nets, fast hold +0.056 ns) | run 18 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` (29 checks; `lock` has nothing to compare in the clone) and in the release run (31 checks): slack (setup +0.118 ns, hold +0.037 ns), clocks, electrical, DRC, LVS, antenna, IR drop, power, routing, gate-level simulation, equivalence, bench, coverage, mutants, goals and levels among them (run 17g on run 17's layout: the same, hold +0.035 ns) | run 18, `signoff run -j 5 signoff/pitaya_erl.toml --release` (run 18s) |
+| Top clocks on the final database | clock slew and port skew | worst clock pin slew 47.2 ps at the typical corner against 150 ps (run 16: 247 ps); port skew at the slow corner `clk` 0.351 ns, `clk_axi` 0.009 ns, `clk_cap` 0.258 ns, against 0.5 ns | release run 18s |
+| Static IR drop, top | 0.96% | 0.743% on VDD and 0.632% on VSS at the supply points of `power.sources`, 193.2 mW (typical corner) | release run 18s (17g: the same) |
+| Flat timing | slack not negative | passes in every mode and corner: setup +0.114 ns (func and bist, slow), hold +0.019 ns (every mode, fast); boundaries between the levels met (setup +0.915 ns, hold +0.080 ns) | `scripts/flat_timing.sh -j 4` on run 18 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface specification and review table; the reference model; the RTL, frozen
 at 013c768 and changed twice since for run 14's report; the testbench, with the solver's read-after-write
 cases; constraints for `func`, `shift` and `bist` at both levels; the make-driven flow through scan, clock
-tree, global and detailed routing, ECO, fill and GDS; the partition `erl_corr`, signed off at its frozen
-outline (run 15a) and released (run 17d); the top `pitaya_erl`, signed off and released on run 17's layout (run 17g); the project's own checks on run 17's final top (scan
-shift, four-state reset, memory BIST, flat timing, decap and spares), each seen to fail on a bad input;
-idle power on run 17's final netlists (run 17f); the hand-off views (`make handoff`, run 17e) and the
-integration notes (`doc/integration.rst`) at the released layouts.
+tree, global and detailed routing, ECO, fill and GDS; `make signoff` from a clean checkout (run 18), with
+`SIGNOFF PASS` at both levels; the partition `erl_corr` and the top `pitaya_erl`, released as 1.0.1 on run
+18's layouts (release runs 18r and 18s); the project's own checks on run 18's final netlists and
+databases (scan shift, four-state reset, memory BIST, flat timing, idle power, decap, spares and
+utilization), each seen to fail on a bad input; the hand-off views (`make handoff`) and the
+integration notes (`doc/integration.rst`).
 
-Open (`signoff/pending` is empty; each item below is a known limit, not a sign-off miss):
-- `make signoff` from a clean checkout has not finished. The released layouts were built stage by stage
-  over runs 15 to 17, and where a change of the flow left a stage's work as it was, that stage's stamp was
-  brought forward by hand (each run's record names them). Run 18, `make THREADS=8 signoff` in a fresh
-  clone, rebuilt the partition through its filled GDS and the top through its global route, each output
-  with the same sha256 as in the released build, and had not reached sign-off when the release was marked
-  (`runs/r18_clean_checkout.rst`).
+Open (`signoff/pending` holds two rows, both for the first item):
+- Antennas that sign-off cannot see. Its antenna check reads the memories' LEF views, and the kit's deck
+  counts a gate's driver at any layer. A stricter copy of the deck, `make strict-antenna-<level>`, which
+  stands in, marks 9 inputs of the partition's two-port memory `u_delay/g_256x16.u_macro` at cumulative
+  ratios of 220.1 to 265.6 against the rule's 200, in each of the four copies, and 4 gates of the top's own
+  at 200.5 to 209.3: the inputs of three capture memories and one solver register (run 19a, on the GDS files
+  of runs 17 and 18). A diode beside each memory input cleared the partition's 9 in trial 19b
+  (`runs/r19_memory_diodes.patch`, sign-off's layout checks and slack pass); the patch changes the
+  partition's timing views, so the top must be rebuilt from placement with it, and the register needs a
+  repair of its own.
+- The top's ECO does not repeat exactly: its legalization placed the same cells with a wire length 0.5 um
+  apart in two runs on the same inputs, and run 17a's took a fifth attempt where run 18's passed at the
+  fourth (`runs/r18_clean_checkout.rst`). Every stage before it repeats bit for bit at 8 threads.
 - The ECO's legalization still finds no gap for a stronger buffer on two memory pins with every unchanged
   cell held, and lets the other cells move up to 40.1 um once registers, clock cells and diodes are held
-  (runs 16f and 17a).
+  (runs 16f, 17a and 18).
 - The top's closing global route keeps 26 overflowing edges (limit 40), where run 15's had none (run 16d).
 - Placement does not reach its target of +0.15 ns with the tree's margin (-0.050 ns after placement,
   -0.347 ns after scan), though the route stage then ended at +0.115 ns (run 16).
@@ -105,7 +122,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`, and the installed `signoff` command, which is
 | `make place` | both levels to a placed database in `build/<level>/place.odb` |
 | `make erl_corr-final`, `make pitaya_erl-final` | a level through scan, clock tree, routing and ECO to `build/<level>/final.odb` |
 | `make gds` | both levels streamed and filled to `build/<level>/final.gds` |
-| `make signoff` | rebuilds both levels to GDS, runs `signoff` at both levels and the project's own checks, BIST simulation included |
+| `make signoff` | rebuilds both levels to GDS, runs `signoff` at both levels and the project's own checks, BIST simulation and the stricter antenna check included (about 6 hours at 8 threads) |
 | `make scan-sim-<level>`, `make reset-sim` | scan shift through every chain, four-state reset simulation |
 | `make flat-timing`, `make idle-power` | flat timing of both netlists, idle against full-load power |
 | `make check-physical-<level>` | decap, spare groups and utilization of the final database |
@@ -127,7 +144,7 @@ redone when the content of their inputs changes.
 | `model/`, `tests/cases/` | reference model, case generator and its generated cases |
 | `constraints/<level>/` | SDC for `func`, `shift` and `bist` |
 | `flow/`, `Makefile` | Yosys and OpenROAD Tcl, one script per stage |
-| `scripts/` | floorplan check, physical check, scan, reset and BIST simulations, flat timing, idle power, supply taps |
+| `scripts/` | floorplan check, physical check, scan, reset and BIST simulations, flat timing, idle power, stricter antenna check, supply taps |
 | `signoff/`, `design.json`, `designs/` | sign-off configurations and their locked limits |
 | `doc/` | specification, interface, review table, integration notes, release notes |
 | `runs/` | table of runs and a record of each run that decided something |
