@@ -69,8 +69,8 @@ How the layouts were built
 --------------------------
 
 Run 18 is one ``make THREADS=8 signoff`` in a fresh clone of a87329c, with
-``build`` a link to an empty folder. It ran in two parts, since the session
-that started it ended during the top's detailed route; the same command in
+``build`` a link to an empty folder. It ran in two parts, since the first was
+stopped during the top's detailed route; the same command in
 the same clone went on from the last complete stage. No stamp was written by
 hand. Every output up to the top's routed database has the sha256 of the
 build that runs 15 to 17 made stage by stage. The top's ECO does not

@@ -10,8 +10,8 @@ timing, idle power, and decap, spares and utilization at both levels.
 
 The command ran in two parts. The first, started at 06:38 on the day of
 the release, built the partition through its filled GDS and the top
-through its global route, and was in the top's detailed route when the
-session that ran it ended. The same command in the same clone then went
+through its global route, and was stopped during the top's detailed
+route. The same command in the same clone then went
 on from the last stage whose output was complete (the top's route stage
 ran again from its start), and ran to its end. Every stage ran once from
 the committed flow; no stamp was written by hand.
