@@ -6,7 +6,7 @@ SHELL := /bin/bash
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
-export THREADS ?= 8
+export THREADS ?= 14
 
 RTL := rtl/erl_pkg.sv $(filter-out rtl/erl_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BLOCK_VIEWS := $(foreach corner,slow typ fast,build/erl_corr/views/erl_corr_$(corner).lib) build/erl_corr/views/erl_corr.lef
@@ -27,10 +27,11 @@ endef
 # $(1) level, $(2) stage, $(3) tool command, $(4) extra environment
 define run
 	@mkdir -p build/$(1)/logs
-	@echo "$(2): $(1)"
-	@LEVEL=$(1) BUILD=build/$(1) $(4) $(3) > build/$(1)/logs/$(2).log 2>&1 \
-	  || { tail -40 build/$(1)/logs/$(2).log; echo "$(2): $(1) failed, log in build/$(1)/logs/$(2).log"; exit 1; }
-	@grep -h "^$(2):" build/$(1)/logs/$(2).log || true
+	@echo "$(2): $(1) started at $$(date +%H:%M:%S)"
+	@start=$$(date +%s); LEVEL=$(1) BUILD=build/$(1) $(4) $(3) > build/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -40 build/$(1)/logs/$(2).log; echo "$(2): $(1) failed, log in build/$(1)/logs/$(2).log"; exit 1; }; \
+	  grep -h "^$(2):" build/$(1)/logs/$(2).log; \
+	  echo "$(2): $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
 OPENROAD := openroad -exit -no_splash -no_init
@@ -174,70 +175,97 @@ pitaya_erl-gds: build/pitaya_erl/final.gds
 gds: build/erl_corr/final.gds build/pitaya_erl/final.gds
 .PHONY: erl_corr-gds pitaya_erl-gds gds
 
-# Scan shift and reset simulations
-# Each reads the final netlists that final.tcl writes beside final.odb.
-scan-sim-erl_corr: build/erl_corr/final.odb
-	scripts/scan_shift/run.sh erl_corr
+# Project checks
+# Each check is a command of its own, so that a check target and its step
+# in make signoff run the same line. Thread and job counts are pinned per
+# check, since the checks of a level run side by side.
+STRICT_THREADS ?= 4
+FLAT_JOBS ?= 4
+IDLE_JOBS ?= 3
+SIGNOFF_CORES_erl_corr ?= 4
+SIGNOFF_CORES_pitaya_erl ?= 8
+CHECK_scan-sim-erl_corr := scripts/scan_shift/run.sh erl_corr
+CHECK_scan-sim-pitaya_erl := scripts/scan_shift/run.sh pitaya_erl
+CHECK_reset-sim := scripts/reset_sim/run.sh
+CHECK_mbist-sim := scripts/mbist_sim/run.sh
+CHECK_flat-timing := scripts/flat_timing.sh -j $(FLAT_JOBS) -o build/flat_timing
+CHECK_idle-power := scripts/idle_power/idle_power.sh -j $(IDLE_JOBS) -o build/idle_power
+CHECK_check-physical-erl_corr := LEVEL=erl_corr DB=build/erl_corr/final.odb $(OPENROAD) scripts/check_physical.tcl
+CHECK_check-physical-pitaya_erl := LEVEL=pitaya_erl DB=build/pitaya_erl/final.odb $(OPENROAD) scripts/check_physical.tcl
+CHECK_strict-antenna-erl_corr := scripts/strict_antenna/run.sh -j $(STRICT_THREADS) erl_corr
+CHECK_strict-antenna-pitaya_erl := scripts/strict_antenna/run.sh -j $(STRICT_THREADS) pitaya_erl
+CHECK_signoff-erl_corr := signoff run -j $(SIGNOFF_CORES_erl_corr) signoff/erl_corr.toml --record
+CHECK_signoff-pitaya_erl := signoff run -j $(SIGNOFF_CORES_pitaya_erl) signoff/pitaya_erl.toml --record
 
-scan-sim-pitaya_erl: build/pitaya_erl/final.odb build/erl_corr/final.odb
-	scripts/scan_shift/run.sh pitaya_erl
+# What each check reads
+# The top's sign-off reads the partition's sign-off report, so it follows
+# the partition's run.
+NEEDS_scan-sim-erl_corr := build/erl_corr/final.odb
+NEEDS_check-physical-erl_corr := build/erl_corr/final.odb
+NEEDS_strict-antenna-erl_corr := build/erl_corr/final.gds
+NEEDS_signoff-erl_corr := build/erl_corr/final.gds
+TOP_FINAL := build/erl_corr/final.odb build/pitaya_erl/final.odb
+NEEDS_scan-sim-pitaya_erl := $(TOP_FINAL)
+NEEDS_reset-sim := $(TOP_FINAL)
+NEEDS_mbist-sim := $(TOP_FINAL)
+NEEDS_flat-timing := $(TOP_FINAL)
+NEEDS_idle-power := $(TOP_FINAL)
+NEEDS_check-physical-pitaya_erl := build/pitaya_erl/final.odb
+NEEDS_strict-antenna-pitaya_erl := build/pitaya_erl/final.gds
+NEEDS_signoff-pitaya_erl := build/erl_corr/final.gds build/pitaya_erl/final.gds
 
-reset-sim: build/pitaya_erl/final.odb build/erl_corr/final.odb
-	scripts/reset_sim/run.sh
+# The partition's checks come first in the list, so that make starts them
+# beside the top's layout
+SIGNOFF_STEPS := signoff-erl_corr strict-antenna-erl_corr scan-sim-erl_corr check-physical-erl_corr \
+  scan-sim-pitaya_erl reset-sim mbist-sim flat-timing idle-power check-physical-pitaya_erl \
+  signoff-pitaya_erl strict-antenna-pitaya_erl
 
-# Decap, spares and utilization of each level
-check-physical-erl_corr: build/erl_corr/final.odb
-	LEVEL=erl_corr DB=build/erl_corr/final.odb $(OPENROAD) scripts/check_physical.tcl
+# Steps of make signoff
+# Each step logs to build/steps and writes its result and time to a status
+# file, so that one failed check stops none of the others.
+define step
+	@mkdir -p build/steps
+	@echo "signoff: $(1) started at $$(date +%H:%M:%S)"
+	@start=$$(date +%s); \
+	if $(CHECK_$(1)) > build/steps/$(1).log 2>&1; then result=passed; else result=FAILED; fi; \
+	took=$$(( $$(date +%s) - start )); \
+	echo "$$result $$took" > build/steps/$(1).status; \
+	echo "signoff: $(1) $$result in $$took s, log in build/steps/$(1).log"; \
+	tail -n 3 build/steps/$(1).log | sed 's/^/    /'
+endef
+# A target for each check alone, and its step
+define check_rules
+$(1): $(NEEDS_$(1))
+	$(CHECK_$(1))
+step-$(1): $(NEEDS_$(1))
+	$$(call step,$(1))
+.PHONY: $(1) step-$(1)
+endef
+$(foreach check,$(SIGNOFF_STEPS),$(eval $(call check_rules,$(check))))
+step-signoff-pitaya_erl: | step-signoff-erl_corr
 
-check-physical-pitaya_erl: build/pitaya_erl/final.odb
-	LEVEL=pitaya_erl DB=build/pitaya_erl/final.odb $(OPENROAD) scripts/check_physical.tcl
-
-.PHONY: scan-sim-erl_corr scan-sim-pitaya_erl reset-sim check-physical-erl_corr check-physical-pitaya_erl
-
-# Antenna ratios of each level's filled GDS
-# A stricter copy of the kit's deck, which counts a gate's driver only from
-# the layer at which it joins the gate (scripts/strict_antenna/run.sh). The
-# top's run reads the partitions' cells as well and takes about 40 minutes.
-strict-antenna-erl_corr: build/erl_corr/final.gds
-	scripts/strict_antenna/run.sh -j $(THREADS) erl_corr
-
-strict-antenna-pitaya_erl: build/pitaya_erl/final.gds
-	scripts/strict_antenna/run.sh -j $(THREADS) pitaya_erl
-
-.PHONY: strict-antenna-erl_corr strict-antenna-pitaya_erl
-
-# Flat timing across both levels
-flat-timing: build/erl_corr/final.odb build/pitaya_erl/final.odb
-	scripts/flat_timing.sh -j $(THREADS) -o build/flat_timing
-
-# Idle standard-cell power against full load
-# The script runs three simulations side by side.
-idle-power: build/erl_corr/final.odb build/pitaya_erl/final.odb
-	scripts/idle_power/idle_power.sh -j $(THREADS) -o build/idle_power
-
-# Sign-off of both levels and the project's own checks
-# The partition is signed off first, since the top's run reads its report.
-# Every step runs even when an earlier one failed, and the last line counts
-# them.
-SIGNOFF_CORES ?= 8
-SIGNOFF_STEPS := signoff-erl_corr signoff-pitaya_erl scan-sim-erl_corr scan-sim-pitaya_erl reset-sim mbist-sim flat-timing idle-power check-physical-erl_corr check-physical-pitaya_erl strict-antenna-erl_corr strict-antenna-pitaya_erl
-
-signoff: build/erl_corr/final.gds build/pitaya_erl/final.gds
-	@passed=0; failed=0; \
+# Build both levels and run every check
+# Make runs the stages and checks side by side as their inputs allow, at
+# most SIGNOFF_JOBS at once: the partition's checks beside the top's
+# layout, and the top's checks beside its fill and each other. The last
+# lines give each step's result and time and count them.
+SIGNOFF_JOBS ?= 6
+signoff:
+	@rm -rf build/steps
+	@echo "signoff: started at $$(date '+%F %T')"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix step-,$(SIGNOFF_STEPS)); \
+	passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else echo "signoff: $$step FAILED"; failed=$$((failed + 1)); fi; \
+	  if [ -f build/steps/$$step.status ]; then read result took < build/steps/$$step.status; else result="FAILED (did not run)"; took=0; fi; \
+	  printf 'signoff: %-28s %s in %s s\n' $$step "$$result" $$took; \
+	  if [ "$$result" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
+	echo "signoff: ended at $$(date '+%F %T'), $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-signoff-erl_corr: build/erl_corr/final.gds
-	signoff run -j $(SIGNOFF_CORES) signoff/erl_corr.toml --record
-
-signoff-pitaya_erl: build/pitaya_erl/final.gds
-	signoff run -j $(SIGNOFF_CORES) signoff/pitaya_erl.toml --record
-
-.PHONY: flat-timing idle-power signoff signoff-erl_corr signoff-pitaya_erl
+.PHONY: signoff
 
 # Picture of the placed top
 # The viewer draws into a virtual display (Debian's xvfb).
@@ -311,10 +339,9 @@ ci-floorplan-check: build/erl_corr/place.odb
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
 clean:
-	rm -rf build/erl_corr build/pitaya_erl build/ci build/scan_sim build/reset_sim build/mbist_sim build/flat_timing build/idle_power build/signoff build/handoff build/solver_checks
+	rm -rf build/erl_corr build/pitaya_erl build/ci build/scan_sim build/reset_sim build/mbist_sim build/flat_timing build/idle_power build/signoff build/steps build/handoff build/solver_checks
 
-# Memory BIST simulation and hand-off views
-include scripts/mbist_sim/mbist.mk
+# Hand-off views
 include flow/handoff.mk
 handoff-erl_corr: build/erl_corr/final.gds
 handoff-pitaya_erl: build/pitaya_erl/final.gds

@@ -79,10 +79,8 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Protect the gates behind hardened block pins
-if {[llength $design_blocks]} {
-  source flow/block_antennas.tcl
-}
+# Protect the gates behind memory and hardened block pins
+source flow/block_antennas.tcl
 
 # Route globally and count the overflow
 proc route_globally {report} {

@@ -100,6 +100,13 @@ if {[llength [$tied getITerms]] == [llength $ties]} {
 # Synthesis ties each constant from one cell, whose net then reaches hundreds
 # of flop and SRAM pins with a slew that repair leaves alone, since the net is
 # constant. Neighbouring pins are taken in groups, each from a tie cell of its own.
+# A group ends after tie_fanout pins, or where the next pin lies farther than
+# tie_span from its first pin, by which the tie cell stands. A row bin with
+# few tied pins otherwise made one group of pins 1.3 mm apart: a tie cell's
+# output diffusion is below the kit's deck's 0.16 um2 for a diode, so such a
+# net has no protection, and the stricter antenna deck marked one of its
+# registers, u_solver/u_levinson/resp_wr_data[13]_reg, at a cumulative
+# ratio of 200.8 against 200 (run 19a).
 # Each macro pin gets a tie cell to itself: a shared net would run along the
 # macro's pin row, where global routing has no track (the window memory's
 # tied pins in run 7).
@@ -128,8 +135,20 @@ foreach tie [$block getInsts] {
     }
   }
   set loads [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
-  for {set first 0} {$first < [llength $loads]} {incr first $tie_fanout} {
-    lappend groups [lrange $loads $first [expr {$first + $tie_fanout - 1}]]
+  set group {}
+  foreach pin $loads {
+    lassign [pin_xy $pin] x y
+    if {[llength $group] == $tie_fanout || ([llength $group] > 0 && [um [expr {abs($x - $group_x) + abs($y - $group_y)}]] > $tie_span)} {
+      lappend groups $group
+      set group {}
+    }
+    if {![llength $group]} {
+      lassign [list $x $y] group_x group_y
+    }
+    lappend group $pin
+  }
+  if {[llength $group]} {
+    lappend groups $group
   }
   foreach group [lrange $groups 1 end] {
     set copy [odb::dbInst_create $block [$tie getMaster] "[$tie getName]_split$split"]
@@ -144,7 +163,7 @@ foreach tie [$block getInsts] {
     incr split
   }
 }
-puts "scan: $split tie cells added, one for every $tie_fanout tied cell pins and one for each tied macro pin"
+puts "scan: $split tie cells added, one for every $tie_fanout tied cell pins within $tie_span um and one for each tied macro pin"
 
 # Find each flop's clock port
 # The clock net is traced back through buffers and clock gates.

@@ -54,6 +54,7 @@ set scan_chain_limit 400
 set scan_row_bin 20.0
 set scan_end_forbidden {u_sync\w*[./]stage\\?\[0\\?\]}
 set tie_fanout 8
+set tie_span 50.0
 
 # Clock tree
 # The kit's fanout limit of 8 binds the tree's leaves too, and the root needs

@@ -87,6 +87,7 @@ set scan_end_forbidden {sync|u_resets/}
 # clears, so they stay off the chains.
 set scan_excluded {^u_resets/u_(core|capture|release_\w+)/}
 set tie_fanout 8
+set tie_span 50.0
 
 # Clock tree
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
