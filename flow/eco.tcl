@@ -685,19 +685,22 @@ proc count_antennas {} {
   regexp {Found (\d+) net violations} $log match nets
   return $nets
 }
-set antennas [count_antennas]
-for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
-  puts "$eco_tag: antenna round $round, $antennas nets"
+# Repair each net within 10% of a ratio, as the route stage does
+for {set round 1} {$round <= 3} {incr round} {
   if {$overflow > 0} {
     # Carry on over the few overflowing edges that the global route may
     # keep, as the route stage does (GRT-0232 stopped it in run 9)
-    repair_antennas $antenna_diode -ratio_margin 10 -allow_congestion
+    tee -variable log [list repair_antennas $antenna_diode -ratio_margin 10 -allow_congestion]
   } else {
-    repair_antennas $antenna_diode -ratio_margin 10
+    tee -variable log [list repair_antennas $antenna_diode -ratio_margin 10]
   }
+  set margin_nets 0
+  regexp {Found (\d+) antenna violations} $log match margin_nets
+  if {$margin_nets == 0} break
+  puts "$eco_tag: antenna round $round, $margin_nets nets within 10% of a ratio"
   detailed_route -output_drc $build/reports/${eco_output}_drc.rpt -verbose 1
-  set antennas [count_antennas]
 }
+set antennas [count_antennas]
 # Stop where a net with two or more pins has no wire
 # The router skips a net that has no route guides without an error: in run
 # 16h four new clock nets were left open, and only sign-off's parasitics

@@ -87,8 +87,9 @@ Sign-off in make signoff
 ------------------------
 
 ``make signoff`` runs ``signoff run -j 8 signoff/<level>.toml --record``
-at each level. The clone has no ``../shared``, so ``lock`` is not
-applicable there; the release runs below compare the lock::
+at each level. The clone has no locked copy of the limits to compare, so
+``lock`` is not applicable there; the release runs below compare the
+lock::
 
     SIGNOFF PASS erl_corr: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
     SIGNOFF PASS pitaya_erl: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
