@@ -85,17 +85,17 @@ build/$(1)/cts.stamp: build/$(1)/scan.odb flow/cts.tcl $$(CTS_INPUTS_$(1)) $$(LA
 build/$(1)/cts.odb: build/$(1)/cts.stamp
 	$$(call run,$(1),cts,$(OPENROAD) flow/cts.tcl)
 
-build/$(1)/groute.stamp: build/$(1)/cts.odb flow/route.tcl flow/spares.tcl flow/decap.tcl flow/block_antennas.tcl $$(LAYOUT_INPUTS_$(1)) FORCE
+build/$(1)/groute.stamp: build/$(1)/cts.odb flow/route.tcl flow/spares.tcl flow/decap.tcl flow/block_antennas.tcl flow/antenna_aim.tcl $$(LAYOUT_INPUTS_$(1)) FORCE
 	$$(stamp)
 build/$(1)/global_route.odb: build/$(1)/groute.stamp
 	$$(call run,$(1),groute,$(OPENROAD) flow/route.tcl)
 
-build/$(1)/route.stamp: build/$(1)/global_route.odb flow/droute.tcl $$(LAYOUT_INPUTS_$(1)) FORCE
+build/$(1)/route.stamp: build/$(1)/global_route.odb flow/droute.tcl flow/antenna_aim.tcl $$(LAYOUT_INPUTS_$(1)) FORCE
 	$$(stamp)
 build/$(1)/route.odb: build/$(1)/route.stamp
 	$$(call run,$(1),route,$(OPENROAD) flow/droute.tcl)
 
-build/$(1)/eco.stamp: build/$(1)/route.odb flow/eco.tcl $$(LAYOUT_INPUTS_$(1)) FORCE
+build/$(1)/eco.stamp: build/$(1)/route.odb flow/eco.tcl flow/antenna_aim.tcl $$(LAYOUT_INPUTS_$(1)) FORCE
 	$$(stamp)
 build/$(1)/eco.odb: build/$(1)/eco.stamp
 	$$(call run,$(1),eco,$(OPENROAD) flow/eco.tcl,ECO_ROUND=1)

@@ -38,26 +38,29 @@ if {[info exists route_plain_clock_ports] && $route_plain_clock_ports} {
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 
 # Repair antennas on the detailed routes
-# Each round puts diodes on the nets over 90% of a ratio and reroutes them.
-# The router's checker measures a little under the kit's deck: a memory
-# input of the partition read 193.6 against the rule's 200 here, where a
-# stricter copy of the deck read 203.8 (run 20b). So a round runs wherever
-# a net is within the margin, not only where one is over the rule.
+# Each round puts diodes on the nets over 90% of a ratio and reroutes them
+# (flow/antenna_aim.tcl), and the stage then counts the nets over the
+# kit's own ratios.
+source flow/antenna_aim.tcl
 proc count_antennas {} {
   tee -variable log -quiet {check_antennas}
   set nets 0
   regexp {Found (\d+) net violations} $log match nets
   return $nets
 }
+aim_antennas
 for {set round 1} {$round <= 3} {incr round} {
   tee -variable log [list repair_antennas $antenna_diode -ratio_margin 10 -allow_congestion]
   set margin_nets 0
   regexp {Found (\d+) antenna violations} $log match margin_nets
   if {$margin_nets == 0} break
-  puts "route: antenna round $round, $margin_nets nets within 10% of a ratio"
+  puts "route: antenna round $round, $margin_nets nets over 90% of a ratio"
   detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 }
+set aimed [count_antennas]
+restore_antennas
 set antennas [count_antennas]
+puts "route: $aimed nets over 90% of a ratio after repair"
 set markers 0
 if {[file exists $build/reports/route_drc.rpt]} {
   set file [open $build/reports/route_drc.rpt]

@@ -685,7 +685,9 @@ proc count_antennas {} {
   regexp {Found (\d+) net violations} $log match nets
   return $nets
 }
-# Repair each net within 10% of a ratio, as the route stage does
+# Repair each net over 90% of a ratio, as the route stage does
+source flow/antenna_aim.tcl
+aim_antennas
 for {set round 1} {$round <= 3} {incr round} {
   if {$overflow > 0} {
     # Carry on over the few overflowing edges that the global route may
@@ -697,10 +699,13 @@ for {set round 1} {$round <= 3} {incr round} {
   set margin_nets 0
   regexp {Found (\d+) antenna violations} $log match margin_nets
   if {$margin_nets == 0} break
-  puts "$eco_tag: antenna round $round, $margin_nets nets within 10% of a ratio"
+  puts "$eco_tag: antenna round $round, $margin_nets nets over 90% of a ratio"
   detailed_route -output_drc $build/reports/${eco_output}_drc.rpt -verbose 1
 }
+set aimed [count_antennas]
+restore_antennas
 set antennas [count_antennas]
+puts "$eco_tag: $aimed nets over 90% of a ratio after repair"
 # Stop where a net with two or more pins has no wire
 # The router skips a net that has no route guides without an error: in run
 # 16h four new clock nets were left open, and only sign-off's parasitics

@@ -156,7 +156,10 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 # Antenna repair reroutes its nets incrementally, and carries on over the
 # top's few overflowing edges as global routing does (GRT-0232 stopped the
 # top's route stage there in run 9).
+source flow/antenna_aim.tcl
+aim_antennas
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 10 -allow_congestion
+restore_antennas
 source flow/decap.tcl
 check_placement -verbose -report_file_name $build/reports/route_legal.rpt
 global_connect
