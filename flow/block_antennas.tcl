@@ -36,9 +36,10 @@ set diode_count 0
 # pin. The pin-side halo keeps cells 20 um from the macro, so the diode lands
 # just outside it: in trial 19b, 187 of the partition's 189 stood 20.9 to
 # 104 um from their pin, on the wire's own path to it, and the stricter deck
-# then marked no memory input. Clock pins carry the tree's own rule and are
-# left out, as are pins held by a tie cell of their own, which stands
-# beside the pin (flow/scan.tcl).
+# then marked no memory input. Pins held by a tie cell get one too: the tie
+# cell's output diffusion is under the deck's 0.16 um2 for a diode, and the
+# rebuilt partition's tied u_delay/g_256x16.u_macro/A_DIN[15] read 218.3
+# (run 20b). Clock pins carry the tree's own rule and are left out.
 set memory_diodes 0
 foreach inst [$block getInsts] {
   if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
@@ -46,13 +47,6 @@ foreach inst [$block getInsts] {
     set net [$pin getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$pin isInputSignal]} continue
     if {[string match *CLK* [[$pin getMTerm] getName]]} continue
-    set tied 0
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
-        set tied 1
-      }
-    }
-    if {$tied} continue
     lassign [$pin getAvgXY] found x y
     add_diode $net $x $y
     incr memory_diodes
