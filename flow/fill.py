@@ -123,7 +123,18 @@ def grid(inner, box_width, box_height, pitch_x, pitch_y, offset_x, offset_y):
     return boxes
 
 
-def place(inner, blocked, patterns, spacing, carve):
+def broken(region, vertices, ratio):
+    """Cut the rectilinear polygons of a region into short pieces.
+
+    A slanted edge is left whole, since a cut through it would round."""
+    pieces = region.rectilinear()
+    pieces.merged_semantics = False
+    pieces.break_(vertices, ratio)
+    pieces += region.non_rectilinear()
+    return pieces
+
+
+def place(inner, blocked, patterns, spacing, carve, outlines=None):
     """Fill around the blocked shapes with each pattern in turn, largest first.
 
     Device layers carve their free area out of the inner box and keep the
@@ -131,7 +142,13 @@ def place(inner, blocked, patterns, spacing, carve):
     shape, since their free area would be one polygon with very many holes."""
     fill = db.Region()
     if carve:
-        allowed = db.Region(inner) - blocked
+        # Cut the outlines first
+        # The cell rows leave a device layer little room, so only the drawn
+        # shapes that reach that room are subtracted. Subtracting all of
+        # them from the inner box took the top's Activ 280 s, and the room
+        # is cut into pieces so that few shapes meet each piece.
+        allowed = db.Region(inner) - outlines
+        allowed -= blocked.interacting(broken(allowed, 16, 2.0))
         for pattern in patterns:
             chosen = grid(inner, *pattern).inside(allowed)
             fill += chosen
@@ -262,20 +279,28 @@ for name, number, margin, keepouts, patterns, spacing, device in layers:
         say(f"{name} {100 * before:.2f}% needs no fill")
         report.append((name, before))
         continue
-    blocked = blocks.sized(microns(margin))
-    blocked.merged_semantics = False
+    outlines = blocks.sized(microns(margin))
+    outlines.merged_semantics = False
     if name in macro_layers:
-        blocked += macros.sized(microns(margin))
+        outlines += macros.sized(microns(margin))
     if device:
-        blocked += cells.sized(microns(margin))
+        outlines += cells.sized(microns(margin))
     if number in foreign:
-        blocked += foreign[number].sized(microns(margin))
+        outlines += foreign[number].sized(microns(margin))
+    blocked = db.Region()
+    blocked.merged_semantics = False
     for keep_number, keep_datatype, distance in keepouts:
         region = drawn(keep_number, keep_datatype)
         if region.count():
             blocked += region.sized(microns(distance))
     inner = die.enlarged(-microns(margin), -microns(margin))
-    fill = place(inner, blocked, patterns, spacing, device)
+    if not device:
+        # Break the long polygons
+        # A sized rail runs the whole row, so the interaction test met it with
+        # every box of the row and took the top's Metal1 30 minutes.
+        blocked += outlines
+        blocked = broken(blocked, 64, 8.0)
+    fill = place(inner, blocked, patterns, spacing, device, outlines)
     if not device and (measured.area() + fill.area()) / reference < low:
         taken = blocked.dup()
         taken += fill.sized(microns(spacing))
