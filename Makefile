@@ -144,6 +144,9 @@ $(EARLY_VIEWS) &: build/erl_corr/early_views.stamp
 # cross it, and the top's GDS holds the partitions' filled GDS. Each step
 # has a stamp of its inputs' content, as the stages have.
 KLAYOUT := klayout -zz
+# Fill runs one KLayout process per layer, FILL_JOBS of them at a time, each
+# with up to 4 GB on the top.
+FILL_JOBS ?= 5
 build/erl_corr/keepout.stamp: build/pitaya_erl/pdn.odb flow/keepout.tcl FORCE
 	$(stamp)
 build/erl_corr/keepout.txt: build/erl_corr/keepout.stamp
@@ -157,7 +160,7 @@ build/erl_corr/stream.gds: build/erl_corr/gds.stamp
 build/erl_corr/fill.stamp: build/erl_corr/stream.gds build/erl_corr/keepout.txt flow/fill.py FORCE
 	$(stamp)
 build/erl_corr/final.gds: build/erl_corr/fill.stamp
-	$(call run,erl_corr,fill,$(KLAYOUT) -r flow/fill.py -rd input=build/erl_corr/stream.gds -rd output=$@ -rd keepout=build/erl_corr/keepout.txt)
+	$(call run,erl_corr,fill,$(KLAYOUT) -r flow/fill.py -rd input=build/erl_corr/stream.gds -rd output=$@ -rd keepout=build/erl_corr/keepout.txt -rd jobs=$(FILL_JOBS))
 
 build/pitaya_erl/gds.stamp: build/pitaya_erl/final.odb build/erl_corr/final.gds flow/gds.py FORCE
 	$(stamp)
@@ -167,7 +170,7 @@ build/pitaya_erl/stream.gds: build/pitaya_erl/gds.stamp
 build/pitaya_erl/fill.stamp: build/pitaya_erl/stream.gds flow/fill.py FORCE
 	$(stamp)
 build/pitaya_erl/final.gds: build/pitaya_erl/fill.stamp
-	$(call run,pitaya_erl,fill,$(KLAYOUT) -r flow/fill.py -rd input=build/pitaya_erl/stream.gds -rd output=$@)
+	$(call run,pitaya_erl,fill,$(KLAYOUT) -r flow/fill.py -rd input=build/pitaya_erl/stream.gds -rd output=$@ -rd jobs=$(FILL_JOBS))
 
 erl_corr-gds: build/erl_corr/final.gds
 pitaya_erl-gds: build/pitaya_erl/final.gds

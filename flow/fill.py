@@ -1,6 +1,8 @@
 # Density fill
 
 import os
+import shutil
+import subprocess
 import sys
 import time
 
@@ -10,12 +12,12 @@ except ImportError:
     import klayout.db as db
 
 
-def argument(name, position, default=None):
+def argument(name, position=None, default=None):
     """Take a value from KLayout's -rd option, or else from the command line."""
     if name in globals():
         return globals()[name]
     words = [word for word in sys.argv[1:] if not word.startswith("-")]
-    if len(words) > position:
+    if position is not None and len(words) > position:
         return words[position]
     return default
 
@@ -32,10 +34,16 @@ def say(message):
 input_gds = argument("input", 0)
 output_gds = argument("output", 1)
 keepout_file = argument("keepout", 2, "")
-if not input_gds or not output_gds:
-    fail("usage: klayout -zz -r flow/fill.py -rd input=GDS -rd output=GDS [-rd keepout=FILE]")
+jobs = argument("jobs", None, "1")
+only_layer = argument("layer")
+part_file = argument("part")
+if not input_gds or not (output_gds or part_file) or not jobs.isdigit() or int(jobs) < 1:
+    fail("usage: klayout -zz -r flow/fill.py -rd input=GDS -rd output=GDS [-rd keepout=FILE] [-rd jobs=N]")
+if part_file and not only_layer:
+    fail("a part file needs its layer")
 if not os.path.isfile(input_gds):
     fail(f"no GDS {input_gds}")
+jobs = int(jobs)
 start = time.time()
 
 layout = db.Layout()
@@ -265,20 +273,18 @@ limits = {
 # Macros block the layers that they draw
 macro_layers = {"Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4"}
 
-# Fill each layer
+# Fill one layer
 # Device layers stay off every cell, and every layer stays off the blocks.
 # Densities are taken over the die less the blocks.
 reference = die.area() - blocks.area()
-report = []
-for name, number, margin, keepouts, patterns, spacing, device in layers:
+
+
+def fill_layer(name, number, margin, keepouts, patterns, spacing, device):
+    """Return the measured area, the fill or None where none is needed, and whether the spare offsets were tried."""
     low, high, aim = limits[name]
-    existing = drawn(number, 0)
     measured = drawn(number, 0, macros_too=True)
-    before = measured.area() / reference
-    if before >= aim:
-        say(f"{name} {100 * before:.2f}% needs no fill")
-        report.append((name, before))
-        continue
+    if measured.area() / reference >= aim:
+        return measured.area(), None, False
     outlines = blocks.sized(microns(margin))
     outlines.merged_semantics = False
     if name in macro_layers:
@@ -301,17 +307,133 @@ for name, number, margin, keepouts, patterns, spacing, device in layers:
         blocked += outlines
         blocked = broken(blocked, 64, 8.0)
     fill = place(inner, blocked, patterns, spacing, device, outlines)
+    spare = False
     if not device and (measured.area() + fill.area()) / reference < low:
         taken = blocked.dup()
         taken += fill.sized(microns(spacing))
         fill += place(inner, taken, spare_metal_patterns, spacing, device)
-        say(f"{name} below {100 * low:.0f}% with the first patterns, four more offsets tried")
+        spare = True
     fill = thin(fill, aim * reference - measured.area())
-    if fill.count():
-        top.shapes(layout.layer(number, 22)).insert(fill)
-    after = (measured.area() + fill.area()) / reference
+    return measured.area(), fill, spare
+
+
+report = []
+
+
+def add_fill(name, number, measured, polygons, fill_area, spare):
+    """Insert one layer's fill polygons into the top and report its density.
+
+    The polygons go in one by one in the given order, since a region of
+    them would iterate in its own sorted order."""
+    low, high, aim = limits[name]
+    before = measured / reference
+    if polygons is None:
+        say(f"{name} {100 * before:.2f}% needs no fill")
+        report.append((name, before))
+        return
+    if spare:
+        say(f"{name} below {100 * low:.0f}% with the first patterns, four more offsets tried")
+    if polygons:
+        shapes = top.shapes(layout.layer(number, 22))
+        for polygon in polygons:
+            shapes.insert(polygon)
+    after = (measured + fill_area) / reference
     report.append((name, after))
-    say(f"{name} {100 * before:.2f}% to {100 * after:.2f}% with {fill.count()} shapes, {time.time() - start:.0f} s")
+    say(f"{name} {100 * before:.2f}% to {100 * after:.2f}% with {len(polygons)} shapes, {time.time() - start:.0f} s")
+
+
+def write_part(path, name, measured, fill, spare):
+    """Write one layer's fill boxes in their order, so that the merge inserts them alike."""
+    with open(path + ".new", "w") as file:
+        if fill is None:
+            file.write(f"{name} {measured} none\n")
+        else:
+            file.write(f"{name} {measured} {fill.area()} {int(spare)}\n")
+            for polygon in fill.each():
+                box = polygon.bbox()
+                file.write(f"{box.left} {box.bottom} {box.right} {box.top}\n")
+        file.write("end\n")
+    os.replace(path + ".new", path)
+
+
+def read_part(path, name):
+    """Read one layer's part file back as its measured area, fill polygons, fill area and spare flag."""
+    if not os.path.isfile(path):
+        fail(f"{name} wrote no {path}")
+    with open(path) as file:
+        lines = file.read().split("\n")
+    header = lines[0].split()
+    if len(header) < 3 or header[0] != name or lines[-2:] != ["end", ""]:
+        fail(f"{path} is not a whole part file of {name}")
+    if header[2] == "none":
+        return int(header[1]), None, 0, False
+    polygons = [db.Polygon(db.Box(*(int(word) for word in line.split()))) for line in lines[1:-2]]
+    return int(header[1]), polygons, int(header[2]), header[3] == "1"
+
+
+# Fill the one layer of a part
+if part_file:
+    specs = [entry for entry in layers if entry[0] == only_layer]
+    if not specs:
+        fail(f"no layer {only_layer}")
+    measured, fill, spare = fill_layer(*specs[0])
+    write_part(part_file, only_layer, measured, fill, spare)
+    say(f"wrote {part_file} in {time.time() - start:.0f} s")
+    sys.exit(0)
+
+# Fill each layer in this process
+if jobs == 1:
+    for spec in layers:
+        measured, fill, spare = fill_layer(*spec)
+        if fill is None:
+            add_fill(spec[0], spec[1], measured, None, 0, spare)
+        else:
+            add_fill(spec[0], spec[1], measured, list(fill.each()), fill.area(), spare)
+
+# Fill the layers in parallel
+# Each layer runs in its own KLayout process, the slowest first. A process
+# writes its boxes in the order that it found them, so that the output is
+# the same as one process writes.
+else:
+    parts = output_gds + ".parts"
+    os.makedirs(parts, exist_ok=True)
+    klayout = shutil.which("klayout")
+    if not klayout:
+        fail("no klayout on the PATH for the layer processes")
+    slowest = ["Metal1", "Activ", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2", "GatPoly"]
+    waiting = sorted(layers, key=lambda spec: slowest.index(spec[0]))
+    running = {}
+    while waiting or running:
+        while waiting and len(running) < jobs:
+            name = waiting.pop(0)[0]
+            command = [klayout, "-zz", "-r", os.path.abspath(__file__), "-rd", f"input={input_gds}",
+                       "-rd", f"layer={name}", "-rd", f"part={parts}/{name}.txt"]
+            if keepout_file:
+                command += ["-rd", f"keepout={keepout_file}"]
+            with open(f"{parts}/{name}.log", "w") as log:
+                process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT)
+            running[process.pid] = (name, process, time.time())
+        pid, status, usage = os.wait4(-1, 0)
+        if pid not in running:
+            continue
+        name, process, began = running.pop(pid)
+        process.returncode = os.waitstatus_to_exitcode(status)
+        say(f"{name} process ended with {process.returncode} after {time.time() - began:.0f} s, "
+            f"{usage.ru_maxrss / 1e6:.1f} GB at most")
+        if process.returncode != 0:
+            # Stop the other layers
+            for other in running.values():
+                other[1].kill()
+                other[1].wait()
+            with open(f"{parts}/{name}.log") as log:
+                print(log.read()[-3000:])
+            fail(f"{name} failed, log in {parts}/{name}.log")
+
+    # Insert the parts in layer order
+    for name, number, *_ in layers:
+        measured, polygons, fill_area, spare = read_part(f"{parts}/{name}.txt", name)
+        add_fill(name, number, measured, polygons, fill_area, spare)
+    shutil.rmtree(parts)
 
 options = db.SaveLayoutOptions()
 options.format = "GDS2"

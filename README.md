@@ -121,7 +121,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`, and the installed `signoff` command, which is
 | `make ci` | model tests, lock, design, bench and mutants at both levels, the solver's bound assertions (`tb/solver_checks.sh`), the partition flow to placement, the early sign-off at both levels, the floorplan check |
 | `make place` | both levels to a placed database in `build/<level>/place.odb` |
 | `make erl_corr-final`, `make pitaya_erl-final` | a level through scan, clock tree, routing and ECO to `build/<level>/final.odb` |
-| `make gds` | both levels streamed and filled to `build/<level>/final.gds` |
+| `make gds` | both levels streamed and filled to `build/<level>/final.gds`, the fill with `FILL_JOBS` KLayout processes at a time (5 by default, up to 4 GB each on the top) |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff` at both levels and the project's own checks, BIST simulation and the stricter antenna check included (about 6 hours at 8 threads) |
 | `make scan-sim-<level>`, `make reset-sim` | scan shift through every chain, four-state reset simulation |
 | `make flat-timing`, `make idle-power` | flat timing of both netlists, idle against full-load power |
