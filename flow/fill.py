@@ -420,14 +420,14 @@ else:
         process.returncode = os.waitstatus_to_exitcode(status)
         say(f"{name} process ended with {process.returncode} after {time.time() - began:.0f} s, "
             f"{usage.ru_maxrss / 1e6:.1f} GB at most")
-        if process.returncode != 0:
+        if process.returncode != 0 or not os.path.isfile(f"{parts}/{name}.txt"):
             # Stop the other layers
             for other in running.values():
                 other[1].kill()
                 other[1].wait()
             with open(f"{parts}/{name}.log") as log:
                 print(log.read()[-3000:])
-            fail(f"{name} failed, log in {parts}/{name}.log")
+            fail(f"{name} failed or wrote no part file, log in {parts}/{name}.log")
 
     # Insert the parts in layer order
     for name, number, *_ in layers:
