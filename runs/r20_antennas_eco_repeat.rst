@@ -1,0 +1,174 @@
+Run 20: antenna repair at both levels and an ECO that repeats
+=============================================================
+
+Release 1.0.1 leaves two faults of the layout. The stricter antenna deck
+(``make strict-antenna-<level>``, run 19) marks memory inputs of the
+partition and four gates of the top. The top's ECO does not place the same
+way twice on the same inputs. This run finds the cause of each, changes the
+flow, and tries the changes on trial builds. The trials are builds of their
+own, restarted from the stage that a change reached. They are not the
+one-piece ``make signoff`` from a clean checkout that a release needs.
+
+Every stage of the trials ran at 14 threads, the flow's new default.
+
+20a: the ECO's legalization
+---------------------------
+
+The ECO's first round ran twice side by side with ``ECO_LEGAL_TRIAL`` set,
+each on its own copy of run 18's routed top, its SPEF, its router report
+and the partition's views, at 8 threads. A line added to a scratch copy of
+``flow/eco.tcl`` wrote every cell's place, orientation and status before
+legalization and after it.
+
+=======================================  ==============  ==============
+Placement                                Copy 1          Copy 2
+=======================================  ==============  ==============
+after repair, before legalization        93ee562996e4    93ee562996e4
+after legalization (run 18's flow)       84dcde059fae    32ee5c18c9f5
+unchanged cells moved                    42              43
+=======================================  ==============  ==============
+
+Repair gave the same database in both copies, so the difference arises in
+legalization. Both logs hold the same three failed attempts (DPL-0036 on
+``u_capture/place20340`` and ``place20396``) before the fourth passes. A
+failed ``detailed_placement`` still writes back the cells that it did
+place before it stops, and those moves were not the same in the two
+copies. The first five differing cells in the listings are four tie
+cells and a buffer of ``u_capture`` at x = 640 to 643 um, y = 11 to 23 um,
+beside the failing cells. The listings were not kept, so the full count of
+differing cells was not taken.
+
+The ECO now keeps each cell's place, orientation and status before an
+attempt and puts them back when the attempt fails, so that each attempt
+starts from the repaired placement. The same two copies with that change:
+
+=======================================  ==============  ==============
+Placement                                Copy 1          Copy 2
+=======================================  ==============  ==============
+after legalization (undo of failures)    20b9bf3636c7    20b9bf3636c7
+unchanged cells moved                    149             149
+farthest move                            43.9 um         43.9 um
+=======================================  ==============  ==============
+
+The fourth attempt now starts from the unlegalized cells, so it moves more
+of their neighbours (149 against 43), all within its reach of 40 by 15 um.
+
+20b: the partition with memory-input diodes and short tie nets
+--------------------------------------------------------------
+
+The partition was rebuilt from synthesis with two changes:
+
+- ``flow/block_antennas.tcl`` puts a diode at each memory input that no
+  tie cell holds, before global routing (trial 19b's patch, now a step of
+  the route stage at both levels): 189 diodes.
+- ``flow/scan.tcl`` ends a tie cell's group of pins where the next pin lies
+  more than ``tie_span`` (50 um) from the group's first. Run 19a's marked
+  top register ``u_solver/u_levinson/resp_wr_data[13]_reg`` sat on a tie
+  net of 8 registers, 2 of them 1.3 mm away. A tie cell's output diffusion
+  is under the deck's 0.16 um2 for a diode, so such a net has none. The
+  partition's scan step adds 521 tie cells, where run 18's added 349.
+
+============================  =========================================================
+Step                          Result
+============================  =========================================================
+route stage                   0 violations, 0 antenna nets; extracted setup +0.215 ns, hold -0.003 ns (fast)
+ECO                           legalization moved 109 cells, 1 antenna net repaired; setup +0.211 ns, hold +0.043 ns
+fill                          7 min 19 s (the old single process)
+GDS                           sha256 07cf1a688f46
+``signoff run -j 4``          ``SIGNOFF PASS erl_corr``, 29 checks: setup +0.182 ns, hold +0.047 ns, 29.27 mW, 245,630 um2 of cells
+stricter deck                 FAIL: 2 gates over 200
+============================  =========================================================
+
+The two gates, with the layers' ratios from the deck's report:
+
+- ``u_delay/g_256x16.u_macro/A_DIN[15]``, 218.3: Metal3 62.2 and Metal4
+  134.1. A tie cell holds the pin, about 150 um away, and had no diode,
+  since the step left tied pins out.
+- ``u_lags/g_256x48.u_macro/A_DIN[3]``, 203.8: Metal4 191.1. Its diode
+  stands 57 um from the pin and joins the net above Metal4. The router's
+  checker reads this gate at 193.6 against 200, so no repair round saw it.
+
+The route stage and the ECO then repaired only where the router's checker
+read a net over the rule. A repair with ``-ratio_margin 10`` on the final
+database found no net either: the margin does not reach the cumulative
+ratios, which are the only metal ratios in the kit's LEF. Lowering the
+Metal4 cumulative ratio to 180 in a scratch session made the checker report
+the net.
+
+The partition's setup slack (+0.182 ns) is under 1.0.1's +0.204 ns. The
+flow's own final timing reads +0.211 ns against +0.202 ns for run 18's
+partition, so the loss shows only in sign-off's extraction. Its path was
+not read.
+
+20c: the partition with repair aimed at 90%
+-------------------------------------------
+
+Two more changes, on 20b's placed and stitched partition:
+
+- ``flow/antenna_aim.tcl`` sets each layer's cumulative ratio to 90% of
+  the kit's for the repair steps of the global route, detailed route and
+  ECO stages, and puts the kit's back before a database is written and
+  before the stage's own count.
+- Memory inputs held by a tie cell get a diode too: 392 diodes in all.
+
+============================  =========================================================
+Step                          Result
+============================  =========================================================
+global route                  overflow 0; setup -0.123 ns, hold +0.116 ns (fast) on the global routes
+route stage                   1 repair round on 12 nets over 90% of a ratio, then none; 0 violations, 0 antenna nets; extracted setup +0.251 ns, hold +0.020 ns (fast); 20 min
+ECO                           legalization moved 32 cells, the farthest 11.3 um; 57 nets routed again; no net over 90% after repair; setup +0.251 ns, hold +0.022 ns (fast); 6.5 min
+fill                          6 min 3 s (one process; the Makefile's rule with ``jobs`` came later)
+GDS                           sha256 05372fca4165
+``signoff run -j 4``          ``SIGNOFF PASS erl_corr``, 29 checks: setup +0.231 ns, hold +0.024 ns, 29.27 mW, 246,769 um2 of cells
+stricter deck                 PASS: no gate marked, 7 min 31 s
+============================  =========================================================
+
+The partition's hold slack (+0.024 ns) is 3 ps under 1.0.1's +0.027 ns.
+Its worst hold path runs into an input of the two-port memory
+``u_delay/g_256x16.u_macro`` (from ``chain_q[9]_reg``), as run 18's did (from
+``u_delay_collar/bist_wdata[0]_reg``, +0.024 ns in the flow's report), and
+the ECO's hold repair did not raise either to its margin of 0.06 ns. The
+setup slack rose from +0.204 to +0.231 ns.
+
+20d: the top on 20b's partition
+-------------------------------
+
+The top was rebuilt from its floorplan on 20b's partition views with the
+memory-input diodes, short tie nets and the undo of failed legalization
+attempts. Its detailed route and ECO then ran with 20c's aimed repair. It
+has no diodes on tied memory pins, since its global route ran before that
+change.
+
+========================  ===========================================================
+Stage                     Result
+========================  ===========================================================
+scan                      1,572 tie cells added (run 18: 1,092)
+clock tree                setup +0.005 ns, hold +0.084 ns (fast)
+global route              902 diodes at memory inputs, 424 at block pins; overflow 13 at the first pass; setup -0.097 ns, hold -0.296 ns (fast) on the global routes; 30 min
+========================  ===========================================================
+
+Results are added below as the run goes on.
+
+20e: a faster fill
+------------------
+
+``flow/fill.py`` spent 30 of the top's 54 fill minutes on Metal1, where
+each sized power rail is one merged polygon of up to 5,726 points that
+runs across a whole row, so that every fill box of the row was tested
+against it. The script now cuts such polygons into pieces of at most 64
+points before the test, and carves the device layers in two steps. With
+``-rd jobs=N`` it runs one KLayout process per layer, N at a time, and
+inserts their boxes in the order a single process finds them.
+
+On run 18's streamed GDS files (``klayout -zz -r flow/fill.py ... -rd
+jobs=5``):
+
+==========  ===================  ==========================  ==========================
+Level       Before               After                       GDS sha256
+==========  ===================  ==========================  ==========================
+top         54 min               8 min 57 s, 10.5 GB in all  b9fc3d948a8e, the same
+partition   11 min 19 s          1 min 52 s                  839bd3836d2c, the same
+==========  ===================  ==========================  ==========================
+
+A killed layer process and a layer process that wrote no part file each
+made the step fail.
