@@ -8,7 +8,8 @@ the specification now carry and the run that covers it. The status comes
 from the sign-off bench run of both levels at the commit that the README
 names. Findings O are from
 ordinary operation, L from limits, errors and mode changes, B from the
-budgets, and R from further cases worked through the specification. The
+budgets, R from further cases worked through the specification, and I from
+the implementation's runs. The
 testbench runs are listed in the interface specification, and the status is
 updated as the runs are made.
 
@@ -222,6 +223,26 @@ updated as the runs are made.
        acknowledged it.
      - ``resets``
      - passes
+   * - I1
+     - A memory input gate, or a gate on a long tie net, is reached by a
+       lower-metal wire before any diffusion joins its net, and stands over
+       the cumulative antenna ratio of 200 in the filled GDS. Sign-off's
+       check and the kit's deck do not see it (run 19a: 9 partition memory
+       inputs at up to 265.6, 4 top gates at up to 209.3).
+     - high
+     - A diode at each memory input before global routing, tie nets kept
+       within 50 um, and antenna repair aimed at 90% of each cumulative
+       ratio.
+     - ``make strict-antenna-<level>``
+     - partition passes (run 20c); top open until its rebuild
+   * - I2
+     - Two ECO runs on the same routed top give different placements, so
+       the top cannot be rebuilt bit for bit (runs 17a and 18).
+     - medium
+     - Each failed legalization attempt is undone before the next.
+     - two ECO legalizations on copies of the same inputs (run 20a)
+     - the same placement in both copies (run 20a); full ECO and clean
+       rebuild open
 
 
 Recursion read-after-write cases

@@ -40,7 +40,8 @@ detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 # Repair antennas on the detailed routes
 # Each round puts diodes on the nets over 90% of a ratio and reroutes them
 # (flow/antenna_aim.tcl), and the stage then counts the nets over the
-# kit's own ratios.
+# kit's own ratios. The top needed more than three rounds: 134 nets, then 6,
+# then 2, and one net stood over the kit's ratio after the third (run 20d).
 source flow/antenna_aim.tcl
 proc count_antennas {} {
   tee -variable log -quiet {check_antennas}
@@ -49,7 +50,7 @@ proc count_antennas {} {
   return $nets
 }
 aim_antennas
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
   tee -variable log [list repair_antennas $antenna_diode -ratio_margin 10 -allow_congestion]
   set margin_nets 0
   regexp {Found (\d+) antenna violations} $log match margin_nets

@@ -688,7 +688,7 @@ proc count_antennas {} {
 # Repair each net over 90% of a ratio, as the route stage does
 source flow/antenna_aim.tcl
 aim_antennas
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
   if {$overflow > 0} {
     # Carry on over the few overflowing edges that the global route may
     # keep, as the route stage does (GRT-0232 stopped it in run 9)
