@@ -53,6 +53,21 @@ farthest move                            43.9 um         43.9 um
 The fourth attempt now starts from the unlegalized cells, so it moves more
 of their neighbours (149 against 43), all within its reach of 40 by 15 um.
 
+The same test on 20d's routed top (below), at 14 threads, with the flow of
+this record: both copies failed five attempts and passed the sixth, and
+their placements after legalization are the same (sha256 1ce56d636cde, 507
+unchanged cells moved, the farthest 83.2 um).
+
+The whole first round does not yet repeat. A second copy of 20d's ECO
+round 1, started five minutes after the flow's own on copies of the same
+inputs at 14 threads, printed the same lines up to the incremental global
+route (507 cells moved, 854 nets to route again, overflow 0), and then
+found 13 nets over 90% of an antenna ratio after its first detailed route,
+where the flow's found 14. It was stopped there to free the machine, so no
+database of it was compared. Legalization is the same in both, so the
+difference arises in the incremental global route or the detailed route of
+the 854 freed nets; which one was not traced.
+
 20b: the partition with memory-input diodes and short tie nets
 --------------------------------------------------------------
 
@@ -145,9 +160,27 @@ Stage                     Result
 scan                      1,572 tie cells added (run 18: 1,092)
 clock tree                setup +0.005 ns, hold +0.084 ns (fast)
 global route              902 diodes at memory inputs, 424 at block pins; overflow 13 at the first pass; setup -0.097 ns, hold -0.296 ns (fast) on the global routes; 30 min
+detailed route            3 aimed repair rounds: 134 nets over 90% of a ratio, then 6, then 2; 1 net left over 90% and 1 over the kit's ratio; 0 violations; extracted setup +0.073 ns, hold +0.011 ns (slow) and -0.131 ns (fast); 87 min beside two other runs
+ECO round 1               legalization failed five attempts and passed the sixth (registers, clock cells and diodes held, reach 200 by 60 um): 507 unchanged cells moved, the farthest 83.2 um; 854 nets routed again, overflow 0; 3 aimed rounds (14, 1, 1 nets); 0 violations, 1 net over the kit's ratio; setup +0.065 ns, hold +0.130 ns (slow) and +0.025 ns (fast); 2 pins over their slew limit and 5 over their load limit
+ECO round 2               stopped with a Tcl error (``invalid command name "NULL"``) in the step that splits the loads of a driver without a stronger cell, after two delay cells ``u_capture/hold22287`` and ``u_capture/u_buffer0/hold23228`` were found over their limits
 ========================  ===========================================================
 
-Results are added below as the run goes on.
+The top's trial therefore ends without a final database. The detailed route
+shows that the aimed repair converges at the top's size. Three faults stand
+in the ECO:
+
+- With each failed attempt undone, the sixth attempt starts from the
+  unlegalized cells and moves 507 of their neighbours up to 83.2 um, where
+  run 18's passed at the fourth with 43 cells and 40.1 um. The new diodes
+  and tie cells crowd the capture strips' collar columns, where the first
+  attempts fail.
+- Those moves leave 7 slew and load misses after round 1, which the
+  flow's route stage had not.
+- Round 2's split step fails on a net of a delay cell; the cause was not
+  traced.
+
+The detailed route ran after 20c's changes but before the limit of five
+repair rounds, so it stopped after three.
 
 20e: a faster fill
 ------------------

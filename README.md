@@ -25,6 +25,14 @@ Release 1.0.1 replaces 1.0 (tag `v1.0`, run 17), whose top cannot be rebuilt bit
 legalization does not repeat exactly, and run 18's top differs from run 17's in the places of about 40
 cells (`runs/r18_clean_checkout.rst`).
 
+**Since 1.0.1** the flow has changed to repair the antennas that the stricter deck marks and to make the
+ECO repeat (`runs/r20_antennas_eco_repeat.rst`). Release 1.1 is not made yet, and the layouts of 1.0.1 stand.
+The changes are a diode at each memory input before global routing, tie nets kept within 50 um, antenna
+repair aimed at 90% of each cumulative ratio in up to five rounds, failed ECO legalization attempts undone,
+a fill five times faster with the same GDS, and a `make signoff` that runs stages and checks side by side at
+14 threads. On trial builds, the rebuilt partition passes sign-off (29 checks, setup +0.231 ns, hold +0.024
+ns) and the stricter deck marks none of its gates (run 20c). TOPTRIAL
+
 The layouts were made by three runs before run 18 rebuilt them in one pass (`runs/`). Run 15 built the top
 from synthesis at its outline of 2,845.44 x 1,973.16 um, with a release stage for each core unit's reset, a
 register stage on the solver's rounded forward error (`runs/rtl_after_freeze.rst`) and a clock tree whose
@@ -122,10 +130,11 @@ the IHP SG13G2 kit in `$PDK_ROOT`, and the installed `signoff` command, which is
 | `make place` | both levels to a placed database in `build/<level>/place.odb` |
 | `make erl_corr-final`, `make pitaya_erl-final` | a level through scan, clock tree, routing and ECO to `build/<level>/final.odb` |
 | `make gds` | both levels streamed and filled to `build/<level>/final.gds`, the fill with `FILL_JOBS` KLayout processes at a time (5 by default, up to 4 GB each on the top) |
-| `make signoff` | rebuilds both levels to GDS, runs `signoff` at both levels and the project's own checks, BIST simulation and the stricter antenna check included (about 6 hours at 8 threads) |
+| `make signoff` | rebuilds both levels to GDS and runs `signoff` at both levels and the project's own checks, BIST simulation and the stricter antenna check included. Stages and checks run side by side as their inputs allow (`SIGNOFF_JOBS`, 6 by default), the flow's stages at `THREADS` (14 by default), each check at its own pinned count. Each step logs to `build/steps/` with its time, and the last lines list every step's result |
 | `make scan-sim-<level>`, `make reset-sim` | scan shift through every chain, four-state reset simulation |
 | `make flat-timing`, `make idle-power` | flat timing of both netlists, idle against full-load power |
 | `make check-physical-<level>` | decap, spare groups and utilization of the final database |
+| `make step-<check>` | one check of `make signoff` as that target runs it, with its log and result in `build/steps/` |
 | `make strict-antenna-<level>` | antenna ratios of the filled GDS with a stricter copy of the kit's deck, which counts a gate's driver only from the layer at which it joins (about 10 minutes for the partition, 40 for the top) |
 | `make mbist-sim` | memory BIST on the final netlists of both levels, clean and with a forced fault on each kind of macro |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF by corner and SDC by mode of both levels in `build/handoff/<level>/`, checked against each other |
