@@ -159,7 +159,7 @@ Stage                     Result
 ========================  ===========================================================
 scan                      1,572 tie cells added (run 18: 1,092)
 clock tree                setup +0.005 ns, hold +0.084 ns (fast)
-global route              902 diodes at memory inputs, 424 at block pins; overflow 13 at the first pass; setup -0.097 ns, hold -0.296 ns (fast) on the global routes; 30 min
+global route              902 diodes at memory inputs, 424 at block pins; overflow 13 at the first pass and 12 at the last; setup -0.097 ns, hold -0.296 ns (fast) on the global routes; 30 min
 detailed route            3 aimed repair rounds: 134 nets over 90% of a ratio, then 6, then 2; 1 net left over 90% and 1 over the kit's ratio; 0 violations; extracted setup +0.073 ns, hold +0.011 ns (slow) and -0.131 ns (fast); 87 min beside two other runs
 ECO round 1               legalization failed five attempts and passed the sixth (registers, clock cells and diodes held, reach 200 by 60 um): 507 unchanged cells moved, the farthest 83.2 um; 854 nets routed again, overflow 0; 3 aimed rounds (14, 1, 1 nets); 0 violations, 1 net over the kit's ratio; setup +0.065 ns, hold +0.130 ns (slow) and +0.025 ns (fast); 2 pins over their slew limit and 5 over their load limit
 ECO round 2               stopped with a Tcl error (``invalid command name "NULL"``) in the step that splits the loads of a driver without a stronger cell, after two delay cells ``u_capture/hold22287`` and ``u_capture/u_buffer0/hold23228`` were found over their limits

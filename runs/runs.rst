@@ -83,4 +83,10 @@ Run   Level                       Stage         WNS (ns)   TNS (ns)   Hold    Ov
 18s   pitaya_erl (release run)    sign-off      +0.118     0.000      +0.037  n/a       0      855,127              r18_clean_checkout.rst
 19a   both (stricter antenna)     GDS           n/a        n/a        n/a     n/a       n/a    n/a                  r19_strict_antenna.rst
 19b   erl_corr (memory diodes)    sign-off      +0.159     n/a        +0.029  0         0      244,240              r19_strict_antenna.rst
+20a   pitaya_erl (ECO repeat)     ECO legal     n/a        n/a        n/a     n/a       n/a    n/a                  r20_antennas_eco_repeat.rst
+20b   erl_corr (short tie nets)   sign-off      +0.182     0.000      +0.047  n/a       0      245,630              r20_antennas_eco_repeat.rst
+20c   erl_corr (aimed repair)     sign-off      +0.231     0.000      +0.024  n/a       0      246,769              r20_antennas_eco_repeat.rst
+20d   pitaya_erl (on 20b)         global route  -0.097     -3.208     -0.296  12        n/a    n/a                  r20_antennas_eco_repeat.rst
+20d   pitaya_erl (on 20b)         routed        +0.073     0.000      -0.131  0         0      n/a                  r20_antennas_eco_repeat.rst
+20d   pitaya_erl (on 20b)         ECO round 1   +0.065     n/a        +0.025  0         0      n/a                  r20_antennas_eco_repeat.rst
 ====  ==========================  ============  =========  =========  ======  ========  =====  ===================  ================================

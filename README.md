@@ -31,7 +31,11 @@ The changes are a diode at each memory input before global routing, tie nets kep
 repair aimed at 90% of each cumulative ratio in up to five rounds, failed ECO legalization attempts undone,
 a fill five times faster with the same GDS, and a `make signoff` that runs stages and checks side by side at
 14 threads. On trial builds, the rebuilt partition passes sign-off (29 checks, setup +0.231 ns, hold +0.024
-ns) and the stricter deck marks none of its gates (run 20c). TOPTRIAL
+ns) and the stricter deck marks none of its gates (run 20c). A trial of the top on the partition of
+run 20b routed clean with the aimed repair, one net still over the antenna rule after three rounds (now
+five), but its ECO is not done: legalization now repeats, but it moved 507 cells up to 83.2 um, its first
+round left 7 slew and load misses, and its second round stopped with a script error (run 20d). A second
+trial of the top on run 20c's partition was still being routed when this was written.
 
 The layouts were made by three runs before run 18 rebuilt them in one pass (`runs/`). Run 15 built the top
 from synthesis at its outline of 2,845.44 x 1,973.16 um, with a release stage for each core unit's reset, a
@@ -65,7 +69,7 @@ the `Makefile` gained content stamps for the stream and fill steps and the stric
 | Partition setup and hold, signed off | slack not negative | setup +0.204 ns, hold +0.027 ns (every mode and corner, slow at maximum RC) | partition sign-off runs 15a and 18, release run 18r |
 | Partition clock | built tree, port skew under 0.5 ns | clocks check passes (15 of 15), port skew 0.146 ns | partition sign-off runs 15a and 18, release run 18r |
 | Partition DRC, LVS, antennas | clean, no waiver | DRC with density, LVS, routing and antenna pass | partition sign-off runs 15a and 18, release run 18r |
-| Antennas in the filled GDS, driver counted from the layer it joins | cumulative ratio at most 200 (rule Ant.b), no waiver | open: 9 inputs of the partition's two-port memory at 220.1 to 265.6 (in each of the four copies); in the top's own cells, 3 memory inputs at 200.5 to 209.3 and one register at 200.8. A diode beside each memory input cleared the partition's 9 in trial 19b | `make strict-antenna-<level>` (`scripts/strict_antenna/run.sh`), run 19a on the GDS files of runs 17 and 18 |
+| Antennas in the filled GDS, driver counted from the layer it joins | cumulative ratio at most 200 (rule Ant.b), no waiver | open: 9 inputs of the partition's two-port memory at 220.1 to 265.6 (in each of the four copies); in the top's own cells, 3 memory inputs at 200.5 to 209.3 and one register at 200.8. A diode beside each memory input cleared the partition's 9 in trial 19b. The partition rebuilt with the new repairs: no gate marked (run 20c); its top not yet rebuilt | `make strict-antenna-<level>` (`scripts/strict_antenna/run.sh`), run 19a on the GDS files of runs 17 and 18; run 20c |
 | Partition power and IR drop | 0.64% drop | 29.28 mW over the peak window; static drop 0.037% on VDD, 0.039% on VSS | partition sign-off runs 15a and 18, release run 18r |
 | Decap | at least 8% of cell area | 9.00% in the partition; 8.90% in the final top (76,136 um2; run 17: 8.81%) | `scripts/check_physical.tcl` on run 18 |
 | Spare groups | 1% of cell area, within 150 um | 2.15%, worst row point 122.8 um (43 groups) in the partition; 2.35%, worst 126.6 um (165 groups) in the final top | `scripts/check_physical.tcl` on run 18 |
@@ -95,7 +99,8 @@ databases (scan shift, four-state reset, memory BIST, flat timing, idle power, d
 utilization), each seen to fail on a bad input; the hand-off views (`make handoff`) and the
 integration notes (`doc/integration.rst`).
 
-Open (`signoff/pending` holds two rows, both for the first item):
+Open (`signoff/pending` holds two rows, both for the first item). Release 1.1, with both levels rebuilt
+from one `make signoff` of a clean checkout, is the work that closes the first three:
 - Antennas that sign-off cannot see. Its antenna check reads the memories' LEF views, and the kit's deck
   counts a gate's driver at any layer. A stricter copy of the deck, `make strict-antenna-<level>`, which
   stands in, marks 9 inputs of the partition's two-port memory `u_delay/g_256x16.u_macro` at cumulative
@@ -104,10 +109,19 @@ Open (`signoff/pending` holds two rows, both for the first item):
   of runs 17 and 18). A diode beside each memory input cleared the partition's 9 in trial 19b
   (`runs/r19_memory_diodes.patch`, sign-off's layout checks and slack pass); the patch changes the
   partition's timing views, so the top must be rebuilt from placement with it, and the register needs a
-  repair of its own.
+  repair of its own. The flow now has those repairs, and the partition rebuilt with them passes the stricter
+  deck (run 20c); the top is not yet rebuilt on it.
 - The top's ECO does not repeat exactly: its legalization placed the same cells with a wire length 0.5 um
   apart in two runs on the same inputs, and run 17a's took a fifth attempt where run 18's passed at the
-  fourth (`runs/r18_clean_checkout.rst`). Every stage before it repeats bit for bit at 8 threads.
+  fourth (`runs/r18_clean_checkout.rst`). Every stage before it repeats bit for bit at 8 threads. Undoing each
+  failed attempt made the legalization repeat (run 20a, two pairs of runs), but two first rounds on the same
+  inputs still parted after it, at the incremental global or detailed route of the freed nets (13 against 14
+  nets near the antenna ratio); that step was not traced. The undo also makes the last attempt move many
+  more cells on the top (507, up to 83.2 um, run 20d).
+- The top's ECO on the new flow stops in its second round with a script error in the load split of a delay
+  cell's net (run 20d), not traced.
+- `make signoff` now runs its stages and checks side by side, and the fill takes 9 minutes on the top
+  instead of 54 (run 20e), but no clean checkout has yet run it in one piece, so its time is not measured.
 - The ECO's legalization still finds no gap for a stronger buffer on two memory pins with every unchanged
   cell held, and lets the other cells move up to 40.1 um once registers, clock cells and diodes are held
   (runs 16f, 17a and 18).
