@@ -205,3 +205,20 @@ partition   11 min 19 s          1 min 52 s                  839bd3836d2c, the s
 
 A killed layer process and a layer process that wrote no part file each
 made the step fail.
+
+20f: make signoff side by side
+------------------------------
+
+``make signoff`` now calls make once more with ``-k -j $(SIGNOFF_JOBS)`` on
+a step target for each check. Each step's target depends on the files
+that its check reads, so the partition's checks start once its GDS is
+written, beside the top's layout, and the top's checks start once its
+final database or GDS is written. Each step writes its log, its result and
+its time to ``build/steps/``, and the target lists every step at the end.
+
+With every check replaced by a stand-in command on the command line, and
+the reset check by ``false``, the target ran all twelve steps, listed
+``reset-sim FAILED`` and ``11 passed, 1 failed``, and exited with an
+error. With the layout targets unbuilt in an empty folder, it listed each
+step as ``FAILED (did not run)``. No real run of the new target has been
+made.
