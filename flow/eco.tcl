@@ -370,7 +370,10 @@ dict for {net_name pin_names} $no_stronger {
     # Build the buffer in the database, since insert_buffer crashed on
     # this flat netlist (signal 11 in dbBlock::makeNewInstName)
     incr split_buffers
-    set name eco_split_$split_buffers
+    # Each round names its buffers with its own tag: round 2 of run 20d's
+    # top stopped where its first buffer took the name of round 1's, and
+    # dbNet_create returned NULL
+    set name ${eco_tag}_split_$split_buffers
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $split_cell] $name]
     set branch [odb::dbNet_create $block ${name}_net]
     $branch setSigType SIGNAL
