@@ -475,35 +475,6 @@ proc lock_unchanged {block before registers_only} {
   }
   return $locked
 }
-# Keep the placement that each attempt starts from
-# A failed detailed placement still writes the cells that it did place back
-# to the database before it stops (DPL-0036), and those moves do not repeat
-# from run to run: two runs on the same repaired database held the same
-# cells after their third failed attempt but placed 42 and 43 cells apart
-# after the fourth (run 20a). Each failed attempt is therefore undone
-# before the next one clears its spacers.
-proc save_places {block} {
-  set places {}
-  foreach inst [$block getInsts] {
-    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-  }
-  return $places
-}
-proc restore_places {block places} {
-  set restored 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $places $name]} continue
-    lassign [dict get $places $name] x y orient status
-    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
-      $inst setOrient $orient
-      $inst setLocation $x $y
-      incr restored
-    }
-    $inst setPlacementStatus $status
-  }
-  return $restored
-}
 set lock [expr {[info exists eco_lock_unchanged] && $eco_lock_unchanged}]
 set legalized 0
 # Each attempt: spacer margin (um), which unchanged cells are held, reach
@@ -518,11 +489,7 @@ foreach {margin held reach} {0 all {200 60} 5 all {200 60} 20 all {200 200} 20 r
     set locked [lock_unchanged $block $before [expr {$held eq "registers"}]]
     puts "$eco_tag: [llength $locked] unchanged cells held in place for legalization ([expr {$held eq "registers" ? "registers, clock cells and diodes" : "all"}])"
   }
-  set start [save_places $block]
   set failed [catch {detailed_placement -max_displacement $reach} message]
-  if {$failed} {
-    puts "$eco_tag: failed attempt undone, [restore_places $block $start] cells put back"
-  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
