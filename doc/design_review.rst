@@ -239,10 +239,11 @@ updated as the runs are made.
      - Two ECO runs on the same routed top give different placements, so
        the top cannot be rebuilt bit for bit (runs 17a and 18).
      - medium
-     - Each failed legalization attempt is undone before the next.
+     - Open. Undoing each failed legalization attempt before the next
+       makes legalization repeat, but the top's second ECO round then
+       finds no legal placement (run 20d), so the undo is not in the flow.
      - two ECO legalizations on copies of the same inputs (run 20a)
-     - the same placement in both copies (run 20a); full ECO and clean
-       rebuild open
+     - open; the same placement in both copies with the undo (run 20a)
 
 
 Recursion read-after-write cases

@@ -38,9 +38,10 @@ cells and a buffer of ``u_capture`` at x = 640 to 643 um, y = 11 to 23 um,
 beside the failing cells. The listings were not kept, so the full count of
 differing cells was not taken.
 
-The ECO now keeps each cell's place, orientation and status before an
-attempt and puts them back when the attempt fails, so that each attempt
-starts from the repaired placement. The same two copies with that change:
+A change to the ECO kept each cell's place, orientation and status before
+an attempt and put them back when the attempt failed, so that each attempt
+started from the repaired placement (``runs/r20_eco_undo.patch``; 20d below
+shows why it is not in the flow). The same two copies with that change:
 
 =======================================  ==============  ==============
 Placement                                Copy 1          Copy 2
@@ -53,8 +54,7 @@ farthest move                            43.9 um         43.9 um
 The fourth attempt now starts from the unlegalized cells, so it moves more
 of their neighbours (149 against 43), all within its reach of 40 by 15 um.
 
-The same test on 20d's routed top (below), at 14 threads, with the flow of
-this record: both copies failed five attempts and passed the sixth, and
+The same test on 20d's routed top (below), at 14 threads, with the undo: both copies failed five attempts and passed the sixth, and
 their placements after legalization are the same (sha256 1ce56d636cde, 507
 unchanged cells moved, the farthest 83.2 um).
 
@@ -165,6 +165,18 @@ ECO round 1               legalization failed five attempts and passed the sixth
 ECO round 2               stopped with a Tcl error (``invalid command name "NULL"``) in the step that splits the loads of a driver without a stronger cell, after two delay cells ``u_capture/hold22287`` and ``u_capture/u_buffer0/hold23228`` were found over their limits
 ========================  ===========================================================
 
+Round 2's error came from a name: round 2 numbered its split buffers from
+1 again, ``eco_split_1`` stood from round 1, and ``dbNet_create`` returned
+NULL for ``eco_split_1_net`` (seen with the error's trace in a copy of round
+2 on round 1's result). Each round now tags its buffers with its own name
+(``eco2_split_1``). The same copy with that fix then failed all six
+legalization attempts of round 2 (DPL-0036; 18 new, moved or resized cells,
+up to 210 cells put back after an attempt). Without the undo, the flow's
+later attempts had built on the cells that the failed ones had placed, and
+passed. So the undo makes legalization repeat but keeps it from finishing on
+the top: it is taken out of the flow again and kept as
+``runs/r20_eco_undo.patch`` (``git apply`` puts it back).
+
 The top's trial therefore ends without a final database. The detailed route
 shows that the aimed repair converges at the top's size. Three faults stand
 in the ECO:
@@ -176,8 +188,8 @@ in the ECO:
   attempts fail.
 - Those moves leave 7 slew and load misses after round 1, which the
   flow's route stage had not.
-- Round 2's split step fails on a net of a delay cell; the cause was not
-  traced.
+- Round 2's split step failed on a name taken in round 1 (fixed), and
+  then round 2's legalization failed with the undo (taken out).
 
 The detailed route ran after 20c's changes but before the limit of five
 repair rounds, so it stopped after three.

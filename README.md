@@ -28,13 +28,12 @@ cells (`runs/r18_clean_checkout.rst`).
 **Since 1.0.1** the flow has changed to repair the antennas that the stricter deck marks and to make the
 ECO repeat (`runs/r20_antennas_eco_repeat.rst`). Release 1.1 is not made yet, and the layouts of 1.0.1 stand.
 The changes are a diode at each memory input before global routing, tie nets kept within 50 um, antenna
-repair aimed at 90% of each cumulative ratio in up to five rounds, failed ECO legalization attempts undone,
-a fill five times faster with the same GDS, and a `make signoff` that runs stages and checks side by side at
+repair aimed at 90% of each cumulative ratio in up to five rounds, a fill five times faster with the same GDS, and a `make signoff` that runs stages and checks side by side at
 14 threads. On trial builds, the rebuilt partition passes sign-off (29 checks, setup +0.231 ns, hold +0.024
 ns) and the stricter deck marks none of its gates (run 20c). A trial of the top on the partition of
 run 20b routed clean with the aimed repair, one net still over the antenna rule after three rounds (now
-five), but its ECO is not done: legalization now repeats, but it moved 507 cells up to 83.2 um, its first
-round left 7 slew and load misses, and its second round stopped with a script error (run 20d). A second
+five), but its ECO did not finish: with failed legalization attempts undone, its first round moved 507 cells
+up to 83.2 um and left 7 slew and load misses, and its second round found no legal placement (run 20d). A second
 trial of the top on run 20c's partition was still being routed when this was written.
 
 The layouts were made by three runs before run 18 rebuilt them in one pass (`runs/`). Run 15 built the top
@@ -113,13 +112,13 @@ from one `make signoff` of a clean checkout, is the work that closes the first t
   deck (run 20c); the top is not yet rebuilt on it.
 - The top's ECO does not repeat exactly: its legalization placed the same cells with a wire length 0.5 um
   apart in two runs on the same inputs, and run 17a's took a fifth attempt where run 18's passed at the
-  fourth (`runs/r18_clean_checkout.rst`). Every stage before it repeats bit for bit at 8 threads. Undoing each
-  failed attempt made the legalization repeat (run 20a, two pairs of runs), but two first rounds on the same
-  inputs still parted after it, at the incremental global or detailed route of the freed nets (13 against 14
-  nets near the antenna ratio); that step was not traced. The undo also makes the last attempt move many
-  more cells on the top (507, up to 83.2 um, run 20d).
-- The top's ECO on the new flow stops in its second round with a script error in the load split of a delay
-  cell's net (run 20d), not traced.
+  fourth (`runs/r18_clean_checkout.rst`). Every stage before it repeats bit for bit at 8 threads. The cause
+  is that a failed attempt writes back the cells it did place, which differ from run to run. Undoing each
+  failed attempt made the legalization repeat (run 20a, two pairs of runs), but the last attempt then moved
+  507 cells up to 83.2 um on the top, and the second round failed all its attempts, so the undo is kept
+  out of the flow (`runs/r20_eco_undo.patch`). Two first rounds on the same inputs also parted after an
+  equal legalization, at the incremental global or detailed route of the freed nets (13 against 14 nets
+  near the antenna ratio); that step was not traced (run 20d).
 - `make signoff` now runs its stages and checks side by side, and the fill takes 9 minutes on the top
   instead of 54 (run 20e), but no clean checkout has yet run it in one piece, so its time is not measured.
 - The ECO's legalization still finds no gap for a stronger buffer on two memory pins with every unchanged
