@@ -9,7 +9,7 @@ flow, and tries the changes on trial builds. The trials are builds of their
 own, restarted from the stage that a change reached. They are not the
 one-piece ``make signoff`` from a clean checkout that a release needs.
 
-Every stage of the trials ran at 14 threads, the flow's new default.
+The trial builds ran every stage at 14 threads, the flow's new default.
 
 20a: the ECO's legalization
 ---------------------------
@@ -51,11 +51,12 @@ unchanged cells moved                    149             149
 farthest move                            43.9 um         43.9 um
 =======================================  ==============  ==============
 
-The fourth attempt now starts from the unlegalized cells, so it moves more
+With the undo, the fourth attempt starts from the unlegalized cells and moves more
 of their neighbours (149 against 43), all within its reach of 40 by 15 um.
 
-The same test on 20d's routed top (below), at 14 threads, with the undo: both copies failed five attempts and passed the sixth, and
-their placements after legalization are the same (sha256 1ce56d636cde, 507
+The same test on 20d's routed top (below), at 14 threads, with the undo:
+both copies failed five attempts and passed the sixth, and their
+placements after legalization are the same (sha256 1ce56d636cde, 507
 unchanged cells moved, the farthest 83.2 um).
 
 The whole first round does not yet repeat. A second copy of 20d's ECO
@@ -64,9 +65,11 @@ inputs at 14 threads, printed the same lines up to the incremental global
 route (507 cells moved, 854 nets to route again, overflow 0), and then
 found 13 nets over 90% of an antenna ratio after its first detailed route,
 where the flow's found 14. It was stopped there to free the machine, so no
-database of it was compared. Legalization is the same in both, so the
-difference arises in the incremental global route or the detailed route of
-the 854 freed nets; which one was not traced.
+database of it was compared. Legalization repeats on these inputs (the
+pair of copies just above), so the difference most likely arises in the
+incremental global route or the detailed route of the 854 freed nets. The
+placements of these two full runs were not compared, and the step was not
+traced.
 
 20b: the partition with memory-input diodes and short tie nets
 --------------------------------------------------------------
@@ -97,11 +100,12 @@ stricter deck                 FAIL: 2 gates over 200
 The two gates, with the layers' ratios from the deck's report:
 
 - ``u_delay/g_256x16.u_macro/A_DIN[15]``, 218.3: Metal3 62.2 and Metal4
-  134.1. A tie cell holds the pin, about 150 um away, and had no diode,
-  since the step left tied pins out.
+  134.1. A tie cell at (281.3, 869.4) um holds the pin, and the pin had no
+  diode, since the step left tied pins out.
 - ``u_lags/g_256x48.u_macro/A_DIN[3]``, 203.8: Metal4 191.1. Its diode
-  stands 57 um from the pin and joins the net above Metal4. The router's
-  checker reads this gate at 193.6 against 200, so no repair round saw it.
+  stands at (505.9, 464.9) um, outside the macro's halo, and joins the net
+  above Metal4. The router's checker reads this gate at 193.6 against 200,
+  so no repair round saw it.
 
 The route stage and the ECO then repaired only where the router's checker
 read a net over the rule. A repair with ``-ratio_margin 10`` on the final
@@ -183,11 +187,12 @@ in the ECO:
 
 - With each failed attempt undone, the sixth attempt starts from the
   unlegalized cells and moves 507 of their neighbours up to 83.2 um, where
-  run 18's passed at the fourth with 43 cells and 40.1 um. The new diodes
-  and tie cells crowd the capture strips' collar columns, where the first
-  attempts fail.
-- Those moves leave 7 slew and load misses after round 1, which the
-  flow's route stage had not.
+  run 18's passed at the fourth with 43 cells and 40.1 um. The cells that
+  the first attempts could not place are in ``u_capture``, where the new
+  diodes and tie cells also stand; how much they add to the crowding was
+  not measured.
+- Round 1 ended with 2 slew and 5 load misses, where run 18's ended with
+  none.
 - Round 2's split step failed on a name taken in round 1 (fixed), and
   then round 2's legalization failed with the undo (taken out).
 
