@@ -48,8 +48,9 @@ slew misses (`runs/r17_leaf_buffers.rst`). Run 18 gave the partition (run 15a's,
 
 RTL freeze is declared at commit 013c768 (see `doc/plan.rst`, section RTL freeze), and run 14's report led
 to the two RTL changes since. Figures below come from the runs named beside them. `bash .ci/run` passed on a
-fresh clone with an empty HOME at commit 1d66369 in 35 min with 6 cores (8 passed, 0 failed); the commits
-after it change only documents, run records, `runs/signoff.csv` and the picture. Run 18 ran at a87329c:
+fresh clone with an empty HOME at commit 50a9420 in 40 min with 5 cores, beside a layout run (8 passed, 0
+failed); the commits after it change only documents and run records. Release 1.0.1's runs came from
+older commits. Run 18 ran at a87329c:
 from there to 1d66369, `flow/`, `rtl/`, `constraints/` and the sign-off configurations are unchanged, and
 the `Makefile` gained content stamps for the stream and fill steps and the stricter antenna check.
 
