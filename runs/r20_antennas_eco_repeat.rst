@@ -199,6 +199,24 @@ in the ECO:
 The detailed route ran after 20c's changes but before the limit of five
 repair rounds, so it stopped after three.
 
+20g: the top on 20c's partition
+-------------------------------
+
+A second trial of the top, on 20c's partition views and with every change
+in the flow at the time, was started from its floorplan:
+
+========================  ===========================================================
+Stage                     Result
+========================  ===========================================================
+placement                 setup -0.025 ns (run 16c: -0.050 ns)
+scan                      1,573 tie cells added
+clock tree                setup +0.010 ns, hold +0.093 ns (fast)
+global route              1,420 diodes at memory inputs, 424 at block pins; overflow 2 at the first pass and 31 at the last (limit 40); setup -0.104 ns, hold -0.109 ns (fast) on the global routes; 51 min beside other runs
+detailed route            aimed repair rounds on 102, 11, 2 and 1 nets; still running when this record was written
+========================  ===========================================================
+
+Its ECO will run without the undo (``flow/eco.tcl`` at 50a9420).
+
 20e: a faster fill
 ------------------
 
