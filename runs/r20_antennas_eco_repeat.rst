@@ -212,10 +212,11 @@ placement                 setup -0.025 ns (run 16c: -0.050 ns)
 scan                      1,573 tie cells added
 clock tree                setup +0.010 ns, hold +0.093 ns (fast)
 global route              1,420 diodes at memory inputs, 424 at block pins; overflow 2 at the first pass and 31 at the last (limit 40); setup -0.104 ns, hold -0.109 ns (fast) on the global routes; 51 min beside other runs
-detailed route            aimed repair rounds on 102, 11, 2 and 1 nets; still running when this record was written
+detailed route            aimed repair rounds on 102, 11, 2 and 1 nets; 0 violations, 0 antenna nets; extracted setup -0.015 ns (slow), hold -0.079 ns (fast); 2 h 10 min beside other runs
 ========================  ===========================================================
 
-Its ECO will run without the undo (``flow/eco.tcl`` at 50a9420).
+Its ECO, without the undo (``flow/eco.tcl`` at 50a9420), started as this
+record was written.
 
 20e: a faster fill
 ------------------
