@@ -215,8 +215,15 @@ global route              1,420 diodes at memory inputs, 424 at block pins; over
 detailed route            aimed repair rounds on 102, 11, 2 and 1 nets; 0 violations, 0 antenna nets; extracted setup -0.015 ns (slow), hold -0.079 ns (fast); 2 h 10 min beside other runs
 ========================  ===========================================================
 
-Its ECO, without the undo (``flow/eco.tcl`` at 50a9420), started as this
-record was written.
+Its ECO, without the undo (``flow/eco.tcl`` at 50a9420), failed: the
+extracted routes had 25 pins over their slew limit and 9 over their load
+limit, most of them inputs of the capture memories whose nets now carry a
+diode, and round 1 replaced their drivers by stronger cells (up to
+``sg13g2_buf_16``). Legalization then failed all six attempts, the last on
+10 cells of ``u_capture`` and ``u_stream`` (DPL-0036), and the stage
+stopped. So the memory-input diodes, as placed now, leave the top no room
+to repair the memory nets that they lengthen. The share of the misses that
+the diodes cause was not measured.
 
 20e: a faster fill
 ------------------

@@ -34,7 +34,9 @@ ns) and the stricter deck marks none of its gates (run 20c). A trial of the top 
 run 20b routed clean with the aimed repair, one net still over the antenna rule after three rounds (now
 five), but its ECO did not finish: with failed legalization attempts undone, its first round moved 507 cells
 up to 83.2 um and left 7 slew and load misses, and its second round found no legal placement (run 20d). A second
-trial of the top on run 20c's partition was still being routed when this was written.
+trial of the top, on run 20c's partition and with the ECO as in 1.0.1, routed clean, but its ECO stopped:
+the memory nets that now carry a diode ran over their slew and load limits, and legalization found no room
+for their stronger drivers (run 20g).
 
 The layouts were made by three runs before run 18 rebuilt them in one pass (`runs/`). Run 15 built the top
 from synthesis at its outline of 2,845.44 x 1,973.16 um, with a release stage for each core unit's reset, a
