@@ -40,19 +40,143 @@ set diode_count 0
 # cell's output diffusion is under the deck's 0.16 um2 for a diode, and the
 # rebuilt partition's tied u_delay/g_256x16.u_macro/A_DIN[15] read 218.3
 # (run 20b). Clock pins carry the tree's own rule and are left out.
+#
+# At the top the memories' 1,420 diodes, legalized in the same way, took the
+# rows beside the capture strips' and window's pins that their drivers and
+# collars had used: legalization moved those cells outward, 25 memory nets
+# then missed the slew limit and 9 the load limit after detailed routing,
+# and the ECO could not place the larger drivers it chose (trial 20g). So a
+# level may instead set memory_diode_site to "halo": each diode then stands
+# in the pin-side halo, in the rows that run from the keep-out's edge
+# (macro_halo) to the halo's edge (macro_pin_halo), at the free site nearest
+# its pin, and is held FIRM. The floorplan's keep-out is the inner band,
+# which stays empty; the outer band is kept free of logic only so that the
+# pins can escape, and a diode draws nothing above Metal1. A pin for which
+# the band has no free site stops the stage.
+proc halo_sites {memory pins} {
+  global block macro_halo macro_pin_halo diode_master
+  set box [$memory getBBox]
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set halo [ord::microns_to_dbu $macro_halo]
+  set pin_halo [ord::microns_to_dbu $macro_pin_halo]
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  # The band beside the pin edge
+  if {[llength $xs] == 1 && [lindex $xs 0] > ([$box xMin] + [$box xMax]) / 2} {
+    set band [list [expr {[$box xMax] + $halo}] [$box yMin] [expr {[$box xMax] + $pin_halo}] [$box yMax]]
+  } elseif {[llength $xs] == 1} {
+    set band [list [expr {[$box xMin] - $pin_halo}] [$box yMin] [expr {[$box xMin] - $halo}] [$box yMax]]
+  } elseif {[llength $ys] == 1 && [lindex $ys 0] > ([$box yMin] + [$box yMax]) / 2} {
+    set band [list [$box xMin] [expr {[$box yMax] + $halo}] [$box xMax] [expr {[$box yMax] + $pin_halo}]]
+  } elseif {[llength $ys] == 1} {
+    set band [list [$box xMin] [expr {[$box yMin] - $pin_halo}] [$box xMax] [expr {[$box yMin] - $halo}]]
+  } else {
+    error "route: the inputs of [$memory getName] lie on more than one edge"
+  }
+  lassign $band bx0 by0 bx1 by1
+  # Free sites of the rows that lie within the band
+  set width [$diode_master getWidth]
+  set sites {}
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    if {[$rbox yMin] < $by0 || [$rbox yMin] >= $by1} continue
+    if {[$rbox xMax] <= $bx0 || [$rbox xMin] >= $bx1} continue
+    set step [$row getSpacing]
+    set first [expr {[$rbox xMin] + (max($bx0 - [$rbox xMin], 0) + $step - 1) / $step * $step}]
+    for {set x $first} {$x + $width <= min($bx1, [$rbox xMax])} {incr x $step} {
+      lappend sites [list $x [$rbox yMin] [$rbox yMax] [$row getOrient]]
+    }
+  }
+  return [list $band $sites]
+}
+proc place_in_halo {memory pins} {
+  global block diode_master diode_count
+  lassign [halo_sites $memory $pins] band sites
+  lassign $band bx0 by0 bx1 by1
+  set width [$diode_master getWidth]
+  # The halo's hard blockage is made soft: legalization takes a site under
+  # a hard blockage as no site at all, and its check failed on each of the
+  # 1,420 diodes in the first trial. The keep-out keeps no rows (the
+  # floorplan cut them), so a cell still cannot stand in it, and the band's
+  # other sites take decap and filler cells from the later stages, as every
+  # free site does.
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft] || [$box xMax] <= $bx0 || [$box xMin] >= $bx1 || [$box yMax] <= $by0 || [$box yMin] >= $by1} continue
+    $blockage setSoft
+  }
+  # Cells already in the band
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set ibox [$inst getBBox]
+    if {[$ibox xMax] <= $bx0 || [$ibox xMin] >= $bx1 || [$ibox yMax] <= $by0 || [$ibox yMin] >= $by1} continue
+    lappend taken [list [$ibox xMin] [$ibox yMin] [$ibox xMax] [$ibox yMax]]
+  }
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found px py
+    set best {}
+    set best_distance -1
+    foreach site $sites {
+      lassign $site x y0 y1 orient
+      set distance [expr {abs($x + $width / 2 - $px) + abs(($y0 + $y1) / 2 - $py)}]
+      if {$best_distance >= 0 && $distance >= $best_distance} continue
+      set free 1
+      foreach box $taken {
+        lassign $box tx0 ty0 tx1 ty1
+        if {$x < $tx1 && $tx0 < $x + $width && $y0 < $ty1 && $ty0 < $y1} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        set best $site
+        set best_distance $distance
+      }
+    }
+    if {$best eq {}} {
+      error "route: no free site in the pin halo of [$memory getName] for [[$pin getMTerm] getName]"
+    }
+    lassign $best x y0 y1 orient
+    set diode [odb::dbInst_create $block $diode_master "block_diode_$diode_count"]
+    incr diode_count
+    [$diode findITerm A] connect [$pin getNet]
+    $diode setOrient $orient
+    $diode setLocation $x $y0
+    $diode setPlacementStatus FIRM
+    lappend taken [list $x $y0 [expr {$x + $width}] $y1]
+  }
+}
+if {$memory_diode_site ni {legalized halo}} {
+  error "route: memory_diode_site is $memory_diode_site, not legalized or halo"
+}
 set memory_diodes 0
 foreach inst [$block getInsts] {
   if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  set pins {}
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$pin isInputSignal]} continue
     if {[string match *CLK* [[$pin getMTerm] getName]]} continue
-    lassign [$pin getAvgXY] found x y
-    add_diode $net $x $y
-    incr memory_diodes
+    lappend pins $pin
   }
+  if {$memory_diode_site eq "halo"} {
+    place_in_halo $inst $pins
+  } else {
+    foreach pin $pins {
+      lassign [$pin getAvgXY] found x y
+      add_diode [$pin getNet] $x $y
+    }
+  }
+  incr memory_diodes [llength $pins]
 }
-puts "route: $memory_diodes diodes at memory inputs"
+puts "route: $memory_diodes diodes at memory inputs, placed: $memory_diode_site"
 
 # Hardened blocks
 foreach inst [$block getInsts] {

@@ -74,3 +74,5 @@ set hold_margin 0.10
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route_slack_floor -0.2
 set antenna_diode sg13g2_antennanp
+# Memory input diodes are legalized beside their pins (flow/block_antennas.tcl)
+set memory_diode_site legalized

@@ -176,3 +176,6 @@ set eco_repair_setup 0
 set eco_leaf_trunk_sinks 1
 set eco_leaf_cell sg13g2_buf_8
 set antenna_diode sg13g2_antennanp
+# Memory input diodes stand in the pin-side halo, since legalized beside the
+# pins they pushed the capture and window logic outward (flow/block_antennas.tcl)
+set memory_diode_site halo
