@@ -49,13 +49,25 @@ proc count_antennas {} {
   regexp {Found (\d+) net violations} $log match nets
   return $nets
 }
+# A round that finds no fewer nets than the last one stops the rounds (in
+# trial 20h the top's rounds found 104, 5, 1, 1 and 1 nets, the last three
+# the same gate), and each gate still over the aim then gets a diode beside
+# it (flow/antenna_aim.tcl).
 aim_antennas
+set previous -1
 for {set round 1} {$round <= 5} {incr round} {
-  tee -variable log [list repair_antennas $antenna_diode -ratio_margin 10 -allow_congestion]
-  set margin_nets 0
-  regexp {Found (\d+) antenna violations} $log match margin_nets
+  set margin_nets [count_antennas]
   if {$margin_nets == 0} break
+  if {$previous >= 0 && $margin_nets >= $previous} {
+    puts "route: antenna round $round, $margin_nets nets over 90% of a ratio as before, rounds stopped"
+    break
+  }
+  set previous $margin_nets
   puts "route: antenna round $round, $margin_nets nets over 90% of a ratio"
+  repair_antennas $antenna_diode -ratio_margin 10 -allow_congestion
+  detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+}
+if {[diodes_beside_gates route] > 0} {
   detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 }
 set aimed [count_antennas]

@@ -114,8 +114,22 @@ foreach pin [dict keys $cap_pins] {
   }
 }
 puts "$eco_tag: $slew_violations pins over their slew limit, $cap_violations over their load limit"
+# Round 2 also works on where round 1 left a router violation or a net over
+# the kit's antenna ratio: in trial 20h, round 1 left one net over the
+# ratio, and round 2 would have passed it on with a count of none.
+set input_markers 0
+set input_antennas 0
+if {$eco_round > 1} {
+  set file [open $build/reports/${eco_input}_summary.txt]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^router_violations (\d+)$} $text match input_markers] || ![regexp -line {^antenna_nets (\d+)$} $text match input_antennas]} {
+    error "$eco_tag: no router or antenna count in ${eco_input}_summary.txt"
+  }
+  puts "$eco_tag: round 1 left $input_markers router violations and $input_antennas antenna nets"
+}
 if {$eco_round > 1 && [worst_slack -corner slow -max] >= 0 && [worst_slack -corner slow -min] >= 0 && [worst_slack -corner fast -min] >= 0
-    && $slew_violations == 0 && $cap_violations == 0} {
+    && $slew_violations == 0 && $cap_violations == 0 && $input_markers == 0 && $input_antennas == 0} {
   puts "$eco_tag: timing met, no repair"
   write_summary 0 0
   file copy -force $build/$eco_input.spef $build/$eco_output.spef
@@ -657,19 +671,30 @@ proc count_antennas {} {
 }
 # Repair each net over 90% of a ratio, as the route stage does
 source flow/antenna_aim.tcl
+# A round that finds no fewer nets than the last one stops the rounds, and
+# each gate still over the aim then gets a diode beside it
+# (flow/antenna_aim.tcl).
 aim_antennas
+set previous -1
 for {set round 1} {$round <= 5} {incr round} {
+  set margin_nets [count_antennas]
+  if {$margin_nets == 0} break
+  if {$previous >= 0 && $margin_nets >= $previous} {
+    puts "$eco_tag: antenna round $round, $margin_nets nets over 90% of a ratio as before, rounds stopped"
+    break
+  }
+  set previous $margin_nets
+  puts "$eco_tag: antenna round $round, $margin_nets nets over 90% of a ratio"
   if {$overflow > 0} {
     # Carry on over the few overflowing edges that the global route may
     # keep, as the route stage does (GRT-0232 stopped it in run 9)
-    tee -variable log [list repair_antennas $antenna_diode -ratio_margin 10 -allow_congestion]
+    repair_antennas $antenna_diode -ratio_margin 10 -allow_congestion
   } else {
-    tee -variable log [list repair_antennas $antenna_diode -ratio_margin 10]
+    repair_antennas $antenna_diode -ratio_margin 10
   }
-  set margin_nets 0
-  regexp {Found (\d+) antenna violations} $log match margin_nets
-  if {$margin_nets == 0} break
-  puts "$eco_tag: antenna round $round, $margin_nets nets over 90% of a ratio"
+  detailed_route -output_drc $build/reports/${eco_output}_drc.rpt -verbose 1
+}
+if {[diodes_beside_gates $eco_tag] > 0} {
   detailed_route -output_drc $build/reports/${eco_output}_drc.rpt -verbose 1
 }
 set aimed [count_antennas]
