@@ -230,11 +230,13 @@ updated as the runs are made.
        check and the kit's deck do not see it (run 19a: 9 partition memory
        inputs at up to 265.6, 4 top gates at up to 209.3).
      - high
-     - A diode at each memory input before global routing, tie nets kept
-       within 50 um, and antenna repair aimed at 90% of each cumulative
-       ratio.
+     - A diode at each memory input before global routing (at the top in
+       the pin-side halo, next to its pin), tie nets kept within 50 um,
+       antenna repair aimed at 90% of each cumulative ratio, and a diode
+       beside any gate that the repair rounds leave over the aim.
      - ``make strict-antenna-<level>``
-     - partition passes (run 20c); top open until its rebuild
+     - passes on trial builds of both levels (runs 20c and 20h); open until
+       release 1.1 is built from a clean checkout
    * - I2
      - Two ECO runs on the same routed top give different placements, so
        the top cannot be rebuilt bit for bit (runs 17a and 18).

@@ -225,6 +225,86 @@ stopped. So the memory-input diodes, as placed now, leave the top no room
 to repair the memory nets that they lengthen. The share of the misses that
 the diodes cause was not measured.
 
+20h: the top with its memory diodes in the pin halo
+---------------------------------------------------
+
+In 20g the 1,420 memory diodes were legalized just outside the 20 um
+pin-side halo, in the rows that the capture memories' drivers and collars
+use, and the top's legalization moved 53,120 cells by 71,743 um in all to
+make room. ``flow/block_antennas.tcl`` now lets a level put each memory
+diode in the outer band of that halo instead (``memory_diode_site halo``
+in the top's configuration), the 10 um between the floorplan's 10 um
+keep-out and the halo's edge, at the free site nearest its pin, held FIRM.
+The halo's hard blockage is made soft first, since legalization's check
+takes a site under a hard blockage as no site: the first placement of the
+diodes failed it on all 1,420. The keep-out has no rows, so no cell can
+stand there still. On 20g's clock-tree database the diodes stood a mean
+13.6 um and at most 21.1 um from their pins, and the legalization after
+them moved 51,700 cells by 25,334 um in all at the global route stage.
+The partition keeps its legalized
+diodes (``memory_diode_site legalized``), with which it was signed off in
+20c.
+
+The trial restarted 20g's top at global routing, with 20g's partition,
+placement and clock tree:
+
+========================  ===========================================================
+Stage                     Result
+========================  ===========================================================
+global route              1,420 diodes at memory inputs (in the halo), 424 at block pins; overflow 3 at the first pass and 4 at the last (20g: 2 and 31); setup -0.110 ns, hold -0.270 ns (slow, one endpoint) and -0.181 ns (fast) on the global routes; 54 min, 12 of them beside the partition's ECO runs below
+detailed route            0 violations; aimed repair rounds on 104, 5, 1, 1 and 1 nets, the last three the same gate, which stayed over the kit's ratio; extracted setup +0.123 ns, hold +0.052 ns (slow) and -0.032 ns (fast) (20g: -0.015 and -0.079 ns); 99 min
+ECO round 1               8 pins over their slew limit and 7 over their load limit (20g: 25 and 9); legalization failed three attempts and passed the fourth (registers, clock cells and diodes held): 11 unchanged cells moved, the farthest 19.1 um; 219 nets routed again, overflow 0; aimed rounds on 6, 1, 1, 1 and 1 nets; 0 violations, 1 net over the kit's ratio; setup +0.140 ns, hold +0.135 ns (slow) and +0.054 ns (fast); 1 pin over its slew limit; 86 min, on 10 cores beside the copy below
+ECO round 2               read round 1's one antenna net; split one load of ``u_capture/wire20857`` behind a ``sg13g2_buf_16``; legalization passed at the first attempt with every unchanged cell held; 4 nets routed again; 0 nets over 90% of a ratio, so no round and no diode beside a gate; 0 violations, 0 antenna nets; setup +0.141 ns, hold +0.137 ns (slow) and +0.053 ns (fast); no slew or load miss; 17 min
+final                     setup +0.141 ns, hold +0.054 ns (fast); database e4e28d2cddb4
+GDS and fill              803 cells streamed; fill 11 min (5 layer processes beside the copy below); final GDS 2c41b2bd8c24
+stricter antenna check    ``scripts/strict_antenna/run.sh -j 4 pitaya_erl`` on the final GDS: 0 gate shapes marked, 0 over 200, PASS; 42 min beside sign-off
+========================  ===========================================================
+
+The net that stayed over the ratio, ``u_capture/u_buffer2/net20272``, runs
+133 um on Metal2 up a capture collar column from its driver to the input of
+the hold delay cell ``u_capture/u_buffer2/hold22214``, and joins the driver
+only through Metal3: the kit's check read a cumulative Metal2 ratio of
+266.9 against 200. Each of the five diodes that the route stage's rounds put
+on it was legalized 68 to 94 um from the gate, where a site was free, and
+joined through Metal3 as well, so none counted. Two changes follow:
+
+- After the aimed rounds, a gate still over the aim gets a diode beside it
+  (``diodes_beside_gates`` in ``flow/antenna_aim.tcl``): the decap and
+  filler cells within a few um of it, in its row and the rows beside it,
+  are taken out, and the diode is legalized there with every other cell
+  held. On the route stage's database the diode for ``hold22214`` stood
+  7.1 um from its first place, one row above the gate.
+- A round that finds no fewer nets than the one before stops the rounds,
+  which had spent three detailed routes on the one net at each stage.
+
+Round 2 of the ECO also passed round 1's result on unchanged whenever
+timing and the slew and load limits were met, with an antenna count of
+none in its summary, whatever round 1 had left. It now reads round 1's
+router and antenna counts and repairs on where either is above zero.
+
+Repeat of the ECO. The partition's ECO ran twice more on copies of 20c's
+routed database at 14 threads (``flow/eco.tcl`` at 50a9420, one round
+each, since round 2 found timing met): both gave ``eco.odb`` with sha256
+87fb875c6b85, the same as 20c's own. The top's round 1 ran a second time
+on a copy of 20h's routed database, at 14 threads on 5 cores beside the
+first on 10: its log lines and its ``eco1.odb`` (sha256 003611765371) are
+the same as the first's, and its SPEF differs only in the date line. Both
+took the fourth legalization attempt after three failed ones, so on this
+database the failed attempts left the same cells in the same places.
+Whether that holds in general was not shown: run 20a's pairs parted after
+a failed attempt. The copy's round 2 had not finished when this was written.
+
+The three changes went into the trial's source while round 1 ran. OpenROAD
+reads its script as it runs it, so round 1 ran the earlier rounds to the
+end of the earlier script, then read a fragment of the new one past that
+point and stopped with ``invalid command name "LL"}"``, after it had
+written its database and summary. Round 2 and the stages after it ran the
+new scripts. So this top is not the one that the flow now makes: round 1
+would stop its rounds after the third and put a diode beside
+``hold22214``. Round 2 found the net under the aim after it routed its 4
+nets again; which change cleared it was not traced, and the step that puts
+a diode beside a gate has not yet run in a stage.
+
 20e: a faster fill
 ------------------
 

@@ -89,4 +89,9 @@ Run   Level                       Stage         WNS (ns)   TNS (ns)   Hold    Ov
 20d   pitaya_erl (on 20b)         global route  -0.097     -3.208     -0.296  12        n/a    n/a                  r20_antennas_eco_repeat.rst
 20d   pitaya_erl (on 20b)         routed        +0.073     0.000      -0.131  0         0      n/a                  r20_antennas_eco_repeat.rst
 20d   pitaya_erl (on 20b)         ECO round 1   +0.065     n/a        +0.025  0         0      n/a                  r20_antennas_eco_repeat.rst
+20g   pitaya_erl (on 20c)         global route  -0.104     -0.462     -0.109  31        n/a    n/a                  r20_antennas_eco_repeat.rst
+20g   pitaya_erl (on 20c)         routed        -0.015     -0.015     -0.079  0         0      n/a                  r20_antennas_eco_repeat.rst
+20h   pitaya_erl (halo diodes)    global route  -0.110     -1.138     -0.270  4         n/a    n/a                  r20_antennas_eco_repeat.rst
+20h   pitaya_erl (halo diodes)    routed        +0.123     0.000      -0.032  0         0      n/a                  r20_antennas_eco_repeat.rst
+20h   pitaya_erl (halo diodes)    final         +0.141     0.000      +0.054  0         0      n/a                  r20_antennas_eco_repeat.rst
 ====  ==========================  ============  =========  =========  ======  ========  =====  ===================  ================================

@@ -27,16 +27,18 @@ cells (`runs/r18_clean_checkout.rst`).
 
 **Since 1.0.1** the flow has changed to repair the antennas that the stricter deck marks and to make the
 ECO repeat (`runs/r20_antennas_eco_repeat.rst`). Release 1.1 is not made yet, and the layouts of 1.0.1 stand.
-The changes are a diode at each memory input before global routing, tie nets kept within 50 um, antenna
-repair aimed at 90% of each cumulative ratio in up to five rounds, a fill five times faster with the same GDS, and a `make signoff` that runs stages and checks side by side at
-14 threads. On trial builds, the rebuilt partition passes sign-off (29 checks, setup +0.231 ns, hold +0.024
-ns) and the stricter deck marks none of its gates (run 20c). A trial of the top on the partition of
-run 20b routed clean with the aimed repair, one net still over the antenna rule after three rounds (now
-five), but its ECO did not finish: with failed legalization attempts undone, its first round moved 507 cells
-up to 83.2 um and left 7 slew and load misses, and its second round found no legal placement (run 20d). A second
-trial of the top, on run 20c's partition and with the ECO as in 1.0.1, routed clean, but its ECO stopped:
-the memory nets that now carry a diode ran over their slew and load limits, and legalization found no room
-for their stronger drivers (run 20g).
+The changes are a diode at each memory input before global routing (at the top in the pin-side halo, next
+to its pin), tie nets kept within 50 um, antenna repair aimed at 90% of each cumulative ratio with a diode
+put beside any gate that the rounds leave over the aim, an ECO round 2 that also works on what round 1 left
+over the antenna rule, a fill five times faster with the same GDS, and a `make signoff` that runs stages
+and checks side by side at 14 threads. On trial builds, the rebuilt partition passes sign-off (29 checks,
+setup +0.231 ns, hold +0.024 ns), the stricter deck marks none of its gates (run 20c), and two ECO runs on
+copies of its routed database give the same database (sha256 87fb875c6b85, run 20h). The top, restarted
+at global routing on run 20c's partition with its memory diodes in the halo, went through both ECO rounds
+to a filled GDS for the first time since 1.0.1: global route overflow 4, detailed route and ECO with 0
+violations and 0 antenna nets, final setup +0.141 ns and hold +0.054 ns, and the stricter deck marks no
+gate of its filled GDS (run 20h). Its round 1 ran twice on copies of the same routed database and gave the
+same database. Earlier top trials did not finish their ECO (runs 20d and 20g). Sign-off of this top had not finished at this commit.
 
 The layouts were made by three runs before run 18 rebuilt them in one pass (`runs/`). Run 15 built the top
 from synthesis at its outline of 2,845.44 x 1,973.16 um, with a release stage for each core unit's reset, a
@@ -51,7 +53,8 @@ slew misses (`runs/r17_leaf_buffers.rst`). Run 18 gave the partition (run 15a's,
 RTL freeze is declared at commit 013c768 (see `doc/plan.rst`, section RTL freeze), and run 14's report led
 to the two RTL changes since. Figures below come from the runs named beside them. `bash .ci/run` passed on a
 fresh clone with an empty HOME at commit 50a9420 in 40 min with 5 cores, beside a layout run (8 passed, 0
-failed); the commits after it change only documents and run records. Release 1.0.1's runs came from
+failed). The flow changed after it (3b873e1 and a9a8b1f), and CI had not run on those changes at this
+commit. Release 1.0.1's runs came from
 older commits. Run 18 ran at a87329c:
 from there to 1d66369, `flow/`, `rtl/`, `constraints/` and the sign-off configurations are unchanged, and
 the `Makefile` gained content stamps for the stream and fill steps and the stricter antenna check.
@@ -71,7 +74,7 @@ the `Makefile` gained content stamps for the stream and fill steps and the stric
 | Partition setup and hold, signed off | slack not negative | setup +0.204 ns, hold +0.027 ns (every mode and corner, slow at maximum RC) | partition sign-off runs 15a and 18, release run 18r |
 | Partition clock | built tree, port skew under 0.5 ns | clocks check passes (15 of 15), port skew 0.146 ns | partition sign-off runs 15a and 18, release run 18r |
 | Partition DRC, LVS, antennas | clean, no waiver | DRC with density, LVS, routing and antenna pass | partition sign-off runs 15a and 18, release run 18r |
-| Antennas in the filled GDS, driver counted from the layer it joins | cumulative ratio at most 200 (rule Ant.b), no waiver | open: 9 inputs of the partition's two-port memory at 220.1 to 265.6 (in each of the four copies); in the top's own cells, 3 memory inputs at 200.5 to 209.3 and one register at 200.8. A diode beside each memory input cleared the partition's 9 in trial 19b. The partition rebuilt with the new repairs: no gate marked (run 20c); its top not yet rebuilt | `make strict-antenna-<level>` (`scripts/strict_antenna/run.sh`), run 19a on the GDS files of runs 17 and 18; run 20c |
+| Antennas in the filled GDS, driver counted from the layer it joins | cumulative ratio at most 200 (rule Ant.b), no waiver | open for the released layouts: 9 inputs of the partition's two-port memory at 220.1 to 265.6 (in each of the four copies); in the top's own cells, 3 memory inputs at 200.5 to 209.3 and one register at 200.8. Trial builds with the new repairs: no gate marked on the partition (run 20c) nor on the top built on it (run 20h); release 1.1 is not yet built from them | `make strict-antenna-<level>` (`scripts/strict_antenna/run.sh`), run 19a on the GDS files of runs 17 and 18; runs 20c and 20h |
 | Partition power and IR drop | 0.64% drop | 29.28 mW over the peak window; static drop 0.037% on VDD, 0.039% on VSS | partition sign-off runs 15a and 18, release run 18r |
 | Decap | at least 8% of cell area | 9.00% in the partition; 8.90% in the final top (76,136 um2; run 17: 8.81%) | `scripts/check_physical.tcl` on run 18 |
 | Spare groups | 1% of cell area, within 150 um | 2.15%, worst row point 122.8 um (43 groups) in the partition; 2.35%, worst 126.6 um (165 groups) in the final top | `scripts/check_physical.tcl` on run 18 |
@@ -111,8 +114,8 @@ from one `make signoff` of a clean checkout, is the work that closes the first t
   of runs 17 and 18). A diode beside each memory input cleared the partition's 9 in trial 19b
   (`runs/r19_memory_diodes.patch`, sign-off's layout checks and slack pass); the patch changes the
   partition's timing views, so the top must be rebuilt from placement with it, and the register needs a
-  repair of its own. The flow now has those repairs, and the partition rebuilt with them passes the stricter
-  deck (run 20c); the top is not yet rebuilt on it.
+  repair of its own. The flow now has those repairs, and on trial builds the stricter deck marks no gate of
+  the partition (run 20c) nor of the top built on it (run 20h); release 1.1 is not yet built with them.
 - The top's ECO does not repeat exactly: its legalization placed the same cells with a wire length 0.5 um
   apart in two runs on the same inputs, and run 17a's took a fifth attempt where run 18's passed at the
   fourth (`runs/r18_clean_checkout.rst`). Every stage before it repeats bit for bit at 8 threads. The cause
@@ -121,7 +124,10 @@ from one `make signoff` of a clean checkout, is the work that closes the first t
   507 cells up to 83.2 um on the top, and the second round failed all its attempts, so the undo is kept
   out of the flow (`runs/r20_eco_undo.patch`). Two first rounds on the same inputs also parted after an
   equal legalization, at the incremental global or detailed route of the freed nets (13 against 14 nets
-  near the antenna ratio); that step was not traced (run 20d).
+  near the antenna ratio); that step was not traced (run 20d). On trial 20h's top, with its diodes in the
+  halo, two first rounds on copies of the same routed database gave the same database after three failed
+  legalization attempts, and two partition ECOs gave the same database as the build's own; whether failed
+  attempts repeat in general is not shown.
 - `make signoff` now runs its stages and checks side by side, and the fill takes 9 minutes on the top
   instead of 54 (run 20e), but no clean checkout has yet run it in one piece, so its time is not measured.
 - The ECO's legalization still finds no gap for a stronger buffer on two memory pins with every unchanged
