@@ -244,8 +244,12 @@ updated as the runs are made.
      - Open. Undoing each failed legalization attempt before the next
        makes legalization repeat, but the top's second ECO round then
        finds no legal placement (run 20d), so the undo is not in the flow.
-     - two ECO legalizations on copies of the same inputs (run 20a)
-     - open; the same placement in both copies with the undo (run 20a)
+     - two ECO legalizations on copies of the same inputs (run 20a); two
+       whole ECOs on copies of a routed top (run 20h)
+     - open; the same placement in both copies with the undo (run 20a);
+       the same database from both whole ECOs on trial 20h's top, without
+       the undo, and from two partition ECOs (run 20h); the release
+       rebuild is not yet compared
 
 
 Recursion read-after-write cases

@@ -292,7 +292,7 @@ the same as the first's, and its SPEF differs only in the date line. Both
 took the fourth legalization attempt after three failed ones, so on this
 database the failed attempts left the same cells in the same places.
 Whether that holds in general was not shown: run 20a's pairs parted after
-a failed attempt. The copy's round 2 had not finished when this was written.
+a failed attempt. The copy's round 2 (with the new round 2 script, as the first's) then gave ``eco.odb`` with sha256 52d169090566, the same as the first's, so the whole ECO repeated on this top.
 
 The three changes went into the trial's source while round 1 ran. OpenROAD
 reads its script as it runs it, so round 1 ran the earlier rounds to the

@@ -37,8 +37,8 @@ copies of its routed database give the same database (sha256 87fb875c6b85, run 2
 at global routing on run 20c's partition with its memory diodes in the halo, went through both ECO rounds
 to a filled GDS for the first time since 1.0.1: global route overflow 4, detailed route and ECO with 0
 violations and 0 antenna nets, final setup +0.141 ns and hold +0.054 ns, and the stricter deck marks no
-gate of its filled GDS (run 20h). Its round 1 ran twice on copies of the same routed database and gave the
-same database. Earlier top trials did not finish their ECO (runs 20d and 20g). Sign-off of this top had not finished at this commit.
+gate of its filled GDS (run 20h). Its ECO (both rounds) ran twice on copies of the same routed database and
+gave the same database. Earlier top trials did not finish their ECO (runs 20d and 20g). Sign-off of this top had not finished at this commit.
 
 The layouts were made by three runs before run 18 rebuilt them in one pass (`runs/`). Run 15 built the top
 from synthesis at its outline of 2,845.44 x 1,973.16 um, with a release stage for each core unit's reset, a
@@ -125,8 +125,8 @@ from one `make signoff` of a clean checkout, is the work that closes the first t
   out of the flow (`runs/r20_eco_undo.patch`). Two first rounds on the same inputs also parted after an
   equal legalization, at the incremental global or detailed route of the freed nets (13 against 14 nets
   near the antenna ratio); that step was not traced (run 20d). On trial 20h's top, with its diodes in the
-  halo, two first rounds on copies of the same routed database gave the same database after three failed
-  legalization attempts, and two partition ECOs gave the same database as the build's own; whether failed
+  halo, two ECOs (both rounds) on copies of the same routed database gave the same database, the first
+  rounds after three failed legalization attempts each, and two partition ECOs gave the same database as the build's own; whether failed
   attempts repeat in general is not shown.
 - `make signoff` now runs its stages and checks side by side, and the fill takes 9 minutes on the top
   instead of 54 (run 20e), but no clean checkout has yet run it in one piece, so its time is not measured.
