@@ -258,7 +258,18 @@ ECO round 2               read round 1's one antenna net; split one load of ``u_
 final                     setup +0.141 ns, hold +0.054 ns (fast); database e4e28d2cddb4
 GDS and fill              803 cells streamed; fill 11 min (5 layer processes beside the copy below); final GDS 2c41b2bd8c24
 stricter antenna check    ``scripts/strict_antenna/run.sh -j 4 pitaya_erl`` on the final GDS: 0 gate shapes marked, 0 over 200, PASS; 42 min beside sign-off
+sign-off                  ``signoff run -j 6 signoff/pitaya_erl.toml --out`` a scratch folder: ``SIGNOFF FAIL``, 29 checks passed (slack, clocks, electrical, DRC, LVS, antenna, IR drop, power, routing, gate-level simulation, equivalence, bench, coverage, mutants among them) and one failed: ``record``, since the wire length of 3,301,241 um lies outside the 67,500 um window around the 3,374,220 um recorded for 1.0.1's layout in ``runs/signoff.csv``; setup +0.1176 ns, hold +0.0571 ns, power 193.41 mW; 88 min
 ========================  ===========================================================
+
+The figures against 1.0.1's as recorded in ``runs/signoff.csv``: hold
++0.0571 ns against +0.0366 ns, and setup +0.1176 ns against +0.1179 ns,
+0.35 ps less. That is a finding: the worst setup path is the port path from
+the input ``clus_ready`` to ``u_link/clus_data[4]_reg``; why it reads
+0.35 ps less than 1.0.1's worst was not traced, and 1.0.1's worst path
+was not compared. ``record`` fails because the record still holds 1.0.1's
+layout; a release records its own figures (``make signoff`` runs sign-off
+with ``--record``). The partition's sign-off was not run again: its layout
+is 20c's, which passed.
 
 The net that stayed over the ratio, ``u_capture/u_buffer2/net20272``, runs
 133 um on Metal2 up a capture collar column from its driver to the input of

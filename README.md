@@ -38,7 +38,8 @@ at global routing on run 20c's partition with its memory diodes in the halo, wen
 to a filled GDS for the first time since 1.0.1: global route overflow 4, detailed route and ECO with 0
 violations and 0 antenna nets, final setup +0.141 ns and hold +0.054 ns, and the stricter deck marks no
 gate of its filled GDS (run 20h). Its ECO (both rounds) ran twice on copies of the same routed database and
-gave the same database. Earlier top trials did not finish their ECO (runs 20d and 20g). Sign-off of this top had not finished at this commit.
+gave the same database. Earlier top trials did not finish their ECO (runs 20d and 20g). Its sign-off passed 29 checks, setup +0.1176 ns and hold +0.0571 ns (1.0.1: +0.1179 and +0.0366), and
+failed only `record`, whose wire length is still 1.0.1's.
 
 The layouts were made by three runs before run 18 rebuilt them in one pass (`runs/`). Run 15 built the top
 from synthesis at its outline of 2,845.44 x 1,973.16 um, with a release stage for each core unit's reset, a
@@ -52,9 +53,8 @@ slew misses (`runs/r17_leaf_buffers.rst`). Run 18 gave the partition (run 15a's,
 
 RTL freeze is declared at commit 013c768 (see `doc/plan.rst`, section RTL freeze), and run 14's report led
 to the two RTL changes since. Figures below come from the runs named beside them. `bash .ci/run` passed on a
-fresh clone with an empty HOME at commit 50a9420 in 40 min with 5 cores, beside a layout run (8 passed, 0
-failed). The flow changed after it (3b873e1 and a9a8b1f), and CI had not run on those changes at this
-commit. Release 1.0.1's runs came from
+fresh clone with an empty HOME at commit 7b4c140 in 52 min with 4 cores, beside other runs (8 passed, 0
+failed); the commits after it change only documents and run records. Release 1.0.1's runs came from
 older commits. Run 18 ran at a87329c:
 from there to 1d66369, `flow/`, `rtl/`, `constraints/` and the sign-off configurations are unchanged, and
 the `Makefile` gained content stamps for the stream and fill steps and the stricter antenna check.
