@@ -19,6 +19,7 @@ module erl_capture
   input  logic         cap_enable,
   output logic         cap_full,
   output logic         cap_restart,
+  output logic         cap_armed,
   output logic [15:0]  cap_dropped,
 
   input  logic [3:0]   buf_rd_en,
@@ -125,9 +126,16 @@ module erl_capture
   end
 
   // Bring the drop count to the free-running core clock
+  // Gray code protects a count that steps by one. A capture reset clears the
+  // count at once, so many bits change together and a first stage can take a
+  // mixture. As for the FIFO pointers, the count therefore takes three stages
+  // here, and the core copy is held at 0 while the capture reset's core-side
+  // clear (read_clear_n, two stages from rst_cap_n) is active. That clear is
+  // active before a mixture leaves the third stage, so the core copy never
+  // takes one.
   erl_sync #(
     .WIDTH  (16),
-    .STAGES (2)
+    .STAGES (3)
   ) u_dropped_sync (
     .clk   (clk_core),
     .rst_n (rst_n),
@@ -143,6 +151,8 @@ module erl_capture
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
+      cap_dropped <= '0;
+    end else if (!read_clear_n) begin
       cap_dropped <= '0;
     end else begin
       cap_dropped <= dropped_at_core;
@@ -218,6 +228,10 @@ module erl_capture
   end
 
   // Report the last word and a capture reset
+  // The unit is armed from cap_start until it stores the last word, and the
+  // control unit counts a capture reset as a restart only until then.
+  assign cap_armed = armed;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       full_pending <= 1'b0;

@@ -19,6 +19,7 @@ module erl_control
   output logic        cap_enable,
   input  logic        cap_full,
   input  logic        cap_restart,
+  input  logic        cap_armed,
   input  logic [15:0] cap_dropped,
   input  logic        cap_clear_n,
 
@@ -130,6 +131,7 @@ module erl_control
   logic        status_write;
   logic        threshold_write;
   logic        arm_accept;
+  logic        capture_waiting;
   logic        update_end;
 
   // Mark the register file out of reset
@@ -285,6 +287,12 @@ module erl_control
 
   // Arm only when idle
   assign arm_accept = arm_write & (state == S_IDLE);
+
+  // The capture waits for its last word from the accepted arm until the capture unit stores
+  // that word: through the gate opening, in the cycle of cap_start and while the unit is armed.
+  // A capture reset restarts the capture only in this time. Later in S_CAPTURE the last word is
+  // stored and the reset leaves the capture as it is.
+  assign capture_waiting = (state == S_OPEN_MISC) | ((state == S_CAPTURE) & (cap_start | cap_armed));
   assign update_end = last_sent & ((state == S_PICK) | (state == S_OUTPUT));
 
   // Hold the threshold and copy it at arm
@@ -317,22 +325,16 @@ module erl_control
         arm_dropped <= 1'b0;
       end
 
-      if (cap_restart && (state == S_CAPTURE)) begin
+      if (cap_restart && capture_waiting) begin
         capture_restarted <= 1'b1;
       end else if (status_write && req_wdata[9]) begin
         capture_restarted <= 1'b0;
       end
 
+      // R0_LOW and WINDOW_FLAGGED are read-only: only an update's end changes them
       if (update_end) begin
         status_r0_low <= hdr_r0_low;
-      end else if (status_write && req_wdata[10]) begin
-        status_r0_low <= 1'b0;
-      end
-
-      if (update_end) begin
         status_window_flagged <= (hdr_flagged != 6'd0);
-      end else if (status_write && req_wdata[11]) begin
-        status_window_flagged <= 1'b0;
       end
 
       if (update_end) begin

@@ -87,6 +87,7 @@ module pitaya_erl
   logic         cap_enable;
   logic         cap_full;
   logic         cap_restart;
+  logic         cap_armed;
   logic [15:0]  cap_dropped;
   logic [3:0]   buf_rd_en;
   logic [31:0]  buf_rd_addr;
@@ -245,6 +246,7 @@ module pitaya_erl
     .cap_enable       (cap_enable),
     .cap_full         (cap_full),
     .cap_restart      (cap_restart),
+    .cap_armed        (cap_armed),
     .cap_dropped      (cap_dropped),
     .cap_clear_n      (cap_read_clear_n),
     .pass_start       (pass_start),
@@ -292,6 +294,7 @@ module pitaya_erl
     .cap_enable    (cap_enable),
     .cap_full      (cap_full),
     .cap_restart   (cap_restart),
+    .cap_armed     (cap_armed),
     .cap_dropped   (cap_dropped),
     .buf_rd_en     (buf_rd_en),
     .buf_rd_addr   (buf_rd_addr),
