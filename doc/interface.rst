@@ -80,7 +80,9 @@ The first pair admitted is sample 0 of the update and the 2,048th is sample
 - Admission starts within 8 ``clk_cap`` cycles after ``s_axi_bvalid`` of the
   accepted arm rises, and never before the arm's write handshake. To place
   sample 0 exactly, you keep ``cap_valid`` low from the arm until those
-  8 cycles have passed.
+  8 cycles have passed. If ``rst_axi_n`` removes the response of an arm that
+  took effect, admission starts within 8 ``clk_cap`` cycles after
+  4 ``clk_axi`` cycles from the fall of ``rst_axi_n``.
 - Every valid pair that is not admitted is dropped and counted, including
   pairs while no update is armed and pairs after the 2,048th. The count is the
   DROPPED register. It is 16 bits wide and wraps.
@@ -149,8 +151,9 @@ free. Otherwise accesses are served in the order in which they are accepted.
 
 Each access is passed to the core as a four-phase request and is answered
 when the core has acknowledged it, so you see it as latency. The response
-comes within 32 ``clk_axi`` cycles of the handshake that completes the
-access's address and data, response reads included, unless ``rst_n``
+comes within 32 ``clk_axi`` cycles of the later of the handshake that
+completes the access's address and data and the response handshake of the
+access served before it, response reads included, unless ``rst_n``
 intervenes. The readies are low while an access is in progress and until the
 core has withdrawn its acknowledge, and they rise again within 16 ``clk_axi``
 cycles after the response handshake. ``s_axi_bvalid`` and ``s_axi_rvalid``
@@ -203,11 +206,12 @@ R0_LOW, WINDOW_FLAGGED, UPDATES, CYCLES, STEP32 and FLAGGED take the values of
 an update, and UPDATE_DONE is set, at the transfer of its last cluster word.
 Until then they keep the values of the update before. STEP32 counts from the
 cycle in which step m = 31 starts to the cycle in which its forward and
-solution vectors are complete, and it is 0 when no window reached that step.
+solution vectors are complete, and it is 0 when no window completed that step.
 After an R0_LOW update STEP32 and FLAGGED are 0.
 
-DROPPED comes from the capture clock through a Gray-coded synchronizer, so a
-read returns a count from a few cycles before.
+DROPPED comes from the capture clock through a Gray-coded synchronizer. A read
+counts every pair offered at least 2 ``clk_cap`` cycles before its address
+handshake, and may count later ones.
 
 
 Response readback
@@ -216,7 +220,8 @@ Response readback
 A read at 0x800 + 4a, for a = 0 to 511, returns lag 2a in bits 15:0 and lag
 2a + 1 in bits 31:16. Each tap is Q2.13 two's complement, as stitched in the
 plan's Numerics section. The response memory is not cleared by any reset. Its
-content is undefined after power-up and after BIST, until an update that
+content is undefined after power-up, after BIST and after ``rst_n`` abandons
+an update in its recursion or pick phase, until an update that
 passes the r[0] check writes it, and an R0_LOW update leaves it unchanged.
 
 Between updates a response read opens the response clock gate for the
@@ -238,7 +243,7 @@ response read during an update                                  SLVERR, the memo
 register read during an update                                  OKAY, the last-update registers still hold the previous update
 THRESHOLD write during an update                                takes effect at the next accepted arm
 arm while the block is not idle                                 dropped, ARM_DROPPED set, OKAY response, the update continues
-arm near the end of an update                                   accepted if its write handshake comes after the last cluster transfer, dropped if it comes more than 8 ``clk`` cycles before it, either in between
+arm near the end of an update                                   accepted if its write handshake (the later of address and data) comes after the last cluster transfer, dropped if it comes more than 8 ``clk`` cycles before it, either in between
 second arm while idle                                           the first is accepted, the second is dropped
 W1C write in the cycle an event sets the same bit               the bit stays set
 cluster back-pressure                                           words held, the update waits in phase 5, arms are dropped
@@ -263,13 +268,13 @@ minimum length is assumed below.
    * - ``rst_n`` alone
      - The update in progress is abandoned. ``clus_valid`` falls at once, even in the middle of a list, and the receiver drops the partial list. The registers and the drop count return to their reset values, and the next header carries update 1. The AXI readies fall within 3 ``clk_axi`` cycles.
    * - AXI access accepted before the readies fall
-     - It is always answered. A response while ``rst_n`` is low belongs to an access that the core took before or as the reset began, so a write's effect is cleared by the reset and read data is the old or the reset value. A response after ``rst_n`` rises means that the core performed the access on the reset values.
+     - It is always answered. A response while ``rst_n`` is low belongs to an access that the core took before or as the reset began, so a write's effect is cleared by the reset and read data is the old or the reset value (for the response range, the memory's word). A response after ``rst_n`` rises comes within 32 ``clk_axi`` cycles of the release and means that the core performed the access on the reset values.
    * - AXI access offered during ``rst_n``
      - It is not accepted until the readies rise after the reset.
    * - ``rst_axi_n`` alone
      - An access not yet answered gets no response, and a write among them has taken effect once or not at all. The registers and the update in progress are not affected. ``s_axi_bvalid`` and ``s_axi_rvalid`` fall within 3 ``clk_axi`` cycles.
    * - ``rst_cap_n`` during capture
-     - Both FIFO sides are cleared, CAP_RESTART is set, and the capture restarts at sample 0 with the pairs admitted after the reset.
+     - Both FIFO sides are cleared, CAP_RESTART is set, and the capture restarts at sample 0 with the pairs admitted after the reset. An arm accepted while ``rst_cap_n`` is low, or one whose ``s_axi_bvalid`` rises after ``rst_cap_n`` falls, starts its capture after the release, and CAP_RESTART may stay clear.
    * - ``rst_cap_n`` after the buffer is full
      - The drop count is cleared and the update is not affected. Pairs offered afterwards are dropped and counted.
    * - ``rst_cap_n`` while idle
