@@ -83,7 +83,11 @@ The write side of the capture FIFO runs on ``clk_cap``. It admits a pair when
 ``clk_cap``) is high, and its own count of pairs admitted since that level
 rose is below 2,048. Every other valid pair is dropped and counted in a
 16-bit Gray counter that is read in the core domain. The FIFO has 8 entries
-of 24 bits with Gray pointers. The read side packs two pairs into each
+of 24 bits with Gray pointers. The count and the pointers cross through three
+flops. A reset of one side clears its count or pointer at once, which Gray
+code does not protect, but the same reset reaches the other side through two
+flops and clears or holds it there first. The core's copy of the count reads
+0 while that clear is active. The read side packs two pairs into each
 48-bit word and writes words 0 to 1023 into the four buffer macros. Word w is
 in buffer w >> 8 at address w & 255, with pair 2w in bits 23:0 and pair
 2w + 1 in bits 47:24. When word 1023 is stored, control drops the
@@ -419,7 +423,7 @@ From               Synchronizer                                Resets
 ``rst_n``          three flops in ``clk``                      the core-side handshake flops that the AXI unit samples, synchronously
 ``rst_axi_n``      two flops in ``clk_axi``                    every AXI-unit flop, synchronously
 ``rst_cap_n``      capture reset synchronizer in ``clk_cap``   the FIFO write side and its drop counter, with asynchronous assertion
-``rst_cap_n``      two flops in ``clk``                        the FIFO read side, which restarts the capture at word 0
+``rst_cap_n``      two flops in ``clk``                        the FIFO read side, which restarts the capture at word 0, and the core's copy of the drop count
 =================  ==========================================  ===========================================================================
 
 The core reset synchronizer drives only the release stages in ``u_resets``,
@@ -744,4 +748,8 @@ The RTL is frozen as of commit 013c768. A later change needs a reason from
 a report, a review finding or a failing test, and is recorded in the run
 records with that reason. Two changes followed run 14's sign-off report
 (``runs/rtl_after_freeze.rst``): a release stage for each core unit, and a
-register for the rounded forward error ahead of its square.
+register for the rounded forward error ahead of its square. Three more mend
+faults in the status that software reads, recorded in the same file: R0_LOW
+and WINDOW_FLAGGED are read-only, a capture reset sets CAP_RESTART only
+until the last capture word is stored, and the core's copy of the drop count
+takes three synchronizer flops and reads 0 through the capture reset's clear.

@@ -134,7 +134,7 @@ load_ff = 10
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_capture.dropped_gray[*]_reg", "u_capture.u_fifo.read_gray[*]_reg", "u_capture.u_fifo.write_gray[*]_reg", "u_control.cap_enable_reg"]
-reason = "Gray-coded pointers and count, and a level that changes once per update, each bit through two flops"
+reason = "Gray-coded pointers and count, each bit through three flops, and a level that changes once per update, through two; a reset that clears a count or pointer at once reaches the far side first through two flops and clears or holds it there"
 
 # FIFO words read by the core
 [[crossing]]
