@@ -85,7 +85,8 @@
       "+test=many",
       "+test=resets",
       "+test=axi",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=status_write"
     ]
   },
   "spec": "doc/plan.rst",

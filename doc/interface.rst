@@ -411,6 +411,7 @@ Run                Content
 ``resets``         Each reset alone in mid-traffic, at its minimum length, all together, and an access in the first cycle after each.
 ``axi``            Every register and its reset value, the SLVERR cases, requests that meet, and response reads during and between updates.
 ``mbist``          The BIST procedure above, with all 14 fail bits clear.
+``status_write``   Cases ``silent`` and ``tone``, each after ``rst_n``. STATUS writes of the result bit and of all ones clear only UPDATE_DONE.
 =================  ====================================================================================================
 
 The workload run prints these figures, one per line as ``FIGURE NAME VALUE``.

@@ -1668,6 +1668,39 @@ module pitaya_erl_tb;
     check_registers();
   endtask
 
+  // Write the read-only STATUS bits after an update that sets one of them
+  task automatic status_after_update(input string name, input logic [31:0] result);
+    int first_word;
+    int lasts_before;
+
+    reset_all();
+    load_case(name);
+    first_word = u_sink.word_count;
+    lasts_before = u_sink.last_count;
+    arm_update();
+    stream_case(0, SAMPLES, 1'b0);
+    wait_update_end(lasts_before);
+    check_clusters(first_word);
+    reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, result | (32'h1 << BIT_UPDATE_DONE), {"STATUS after case ", name});
+
+    // Write the result bit alone, which must change nothing
+    reg_write(ADDR_STATUS, result);
+    reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, result | (32'h1 << BIT_UPDATE_DONE),
+               $sformatf("STATUS after writing 0x%08h", result));
+
+    // Write all ones, which must clear UPDATE_DONE alone
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, result, "STATUS after writing 0xffffffff");
+    $display("Case %s: R0_LOW and WINDOW_FLAGGED kept through STATUS writes", name);
+  endtask
+
+  task automatic test_status_write();
+    watchdog_ns = 2000000;
+    u_sink.mode = READY_HIGH;
+    status_after_update("silent", 32'h1 << BIT_R0_LOW);
+    status_after_update("tone", 32'h1 << BIT_WINDOW_FLAGGED);
+  endtask
+
   // Memory BIST
   logic [31:0] bist_read_data;
   int          bist_read_resp;
@@ -1774,6 +1807,7 @@ module pitaya_erl_tb;
       "resets": test_resets();
       "axi": test_axi();
       "mbist": test_mbist();
+      "status_write": test_status_write();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     core_cycles(20);
