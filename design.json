@@ -86,7 +86,8 @@
       "+test=resets",
       "+test=axi",
       "+test=mbist",
-      "+test=status_write"
+      "+test=status_write",
+      "+test=cap_restart"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1701,6 +1701,164 @@ module pitaya_erl_tb;
     status_after_update("tone", 32'h1 << BIT_WINDOW_FLAGGED);
   endtask
 
+  // Arm, offer the loaded record in every clk_cap cycle from 8 cycles after the arm's write response, and pulse
+  // rst_cap_n a given time after the edge that offers pair 2047, with pairs offered until the reset ends. With no
+  // pairs after the reset, a restarted capture stays in phase 1 and a kept one goes on.
+  task automatic reset_after_capture(input real offset_ns, output bit restarted);
+    logic [31:0] status;
+    realtime release_time;
+    string outcome;
+
+    reg_write(ADDR_THRESHOLD, {16'h0, threshold_file[0]});
+    fork
+      reg_write(ADDR_CTRL, 32'h1);
+      begin
+        @(posedge s_axi_bvalid);
+        capture_cycles(CAPTURE_SETTLE);
+        for (int i = 0; i < SAMPLES; i++) begin
+          send_pair(capture[i]);
+        end
+        @(posedge clk_cap);
+        pair_last_time = $realtime;
+        release_time = pair_last_time + offset_ns + minimum_reset_ns();
+        fork
+          begin
+            #(offset_ns);
+            rst_cap_n = 1'b0;
+            #(minimum_reset_ns());
+            rst_cap_n = 1'b1;
+          end
+          begin
+            @(negedge clk_cap);
+            while ($realtime + CLK_CAP_PERIOD / 2.0 < release_time) begin
+              cap_valid = 1'b1;
+              cap_data = 24'($urandom);
+              @(negedge clk_cap);
+            end
+            cap_valid = 1'b0;
+          end
+        join
+      end
+    join
+
+    // Judge the capture by its phase and compare CAP_RESTART
+    capture_idle(CAPTURE_SETTLE + 20);
+    reg_read(ADDR_STATUS, status);
+    restarted = (int'(status[2:0]) == PHASE_CAPTURE);
+    outcome = "kept";
+    if (restarted) begin
+      outcome = "restarted";
+    end
+    if (int'(status[2:0]) != PHASE_CAPTURE && int'(status[2:0]) != PHASE_CORRELATE) begin
+      fail($sformatf("STATUS 0x%08h after rst_cap_n %0.1f ns after pair 2047, expected phase 1 or 2", status,
+                     offset_ns));
+    end
+    if (status[BIT_CAP_RESTART] != restarted) begin
+      fail($sformatf("STATUS 0x%08h after rst_cap_n %0.1f ns after pair 2047: capture %s, CAP_RESTART %0d", status,
+                     offset_ns, outcome, status[BIT_CAP_RESTART]));
+    end
+    $display("rst_cap_n %0.1f ns after pair 2047: capture %s, STATUS 0x%08h", offset_ns, outcome, status);
+  endtask
+
+  // Run a whole update with a capture reset after pair 2047, and check it against the case
+  task automatic restart_update(input string name, input real offset_ns, output bit restarted);
+    int first_word;
+    int lasts_before;
+
+    reset_all();
+    load_case(name);
+    first_word = u_sink.word_count;
+    lasts_before = u_sink.last_count;
+    reset_after_capture(offset_ns, restarted);
+
+    // Send the record again to a restarted capture, or dropped pairs to a kept one
+    expect_cap_restart = restarted;
+    if (restarted) begin
+      stream_case(0, SAMPLES, 1'b0);
+    end
+    else begin
+      noise_pairs = 0;
+      noise_start();
+    end
+    wait_update_end(lasts_before);
+    noise_stop();
+    $display("Case %s update %0d ended at %0t ns", name, update_number, $time);
+    check_clusters(first_word);
+    check_registers();
+    if (!restarted) begin
+      reg_expect(ADDR_DROPPED, 32'hFFFF_FFFF, 32'(noise_pairs[15:0]), "DROPPED after a kept capture");
+    end
+    check_response();
+  endtask
+
+  // Arm and pulse rst_cap_n a given time after the arm's write response, then check that the capture starts
+  // again and ends exactly at its 2,048th pair
+  task automatic reset_after_arm(input real offset_ns);
+    logic [31:0] status;
+
+    fork
+      reg_write(ADDR_CTRL, 32'h1);
+      begin
+        @(posedge s_axi_bvalid);
+        #(offset_ns);
+        rst_cap_n = 1'b0;
+        #(minimum_reset_ns());
+        rst_cap_n = 1'b1;
+      end
+    join
+    capture_idle(CAPTURE_SETTLE + 2);
+    reg_read(ADDR_STATUS, status);
+    if (!status[BIT_CAP_RESTART] || int'(status[2:0]) != PHASE_CAPTURE) begin
+      fail($sformatf("STATUS 0x%08h after rst_cap_n %0.1f ns after the arm's response, expected CAP_RESTART in phase 1",
+                     status, offset_ns));
+    end
+    finish_capture(0);
+    wait_phase(PHASE_CORRELATE, 10);
+    $display("rst_cap_n %0.1f ns after the arm's response: STATUS 0x%08h, capture ended at pair 2047", offset_ns,
+             status);
+  endtask
+
+  // Capture resets near both ends of a capture
+  task automatic test_cap_restart();
+    bit restarted;
+    bit restart_seen;
+    int points;
+
+    watchdog_ns = 8000000;
+    u_sink.mode = READY_HIGH;
+
+    // Sweep the reset over the end of the capture, abandoning each update with rst_n
+    restart_seen = 1'b0;
+    points = 0;
+    load_case("silent");
+    for (real offset = 0.0; offset <= 60.0; offset += 2.0) begin
+      reset_all();
+      reset_after_capture(offset, restarted);
+      restart_seen |= restarted;
+      points++;
+    end
+    if (!restart_seen) begin
+      fail("no capture reset after pair 2047 restarted the capture");
+    end
+    $display("rst_cap_n swept over %0d points after pair 2047", points);
+
+    // Run whole updates with the reset 30.5 ns and 2 ns after pair 2047, the second before the pair can be stored
+    restart_update("workload", 30.5, restarted);
+    restart_update("workload", 2.0, restarted);
+    if (!restarted) begin
+      fail("rst_cap_n 2 ns after pair 2047 kept the capture");
+    end
+
+    // Sweep the reset over the start of the capture
+    points = 0;
+    for (real offset = 0.0; offset <= 60.0; offset += 2.0) begin
+      reset_all();
+      reset_after_arm(offset);
+      points++;
+    end
+    $display("rst_cap_n swept over %0d points after the arm's response", points);
+  endtask
+
   // Memory BIST
   logic [31:0] bist_read_data;
   int          bist_read_resp;
@@ -1808,6 +1966,7 @@ module pitaya_erl_tb;
       "axi": test_axi();
       "mbist": test_mbist();
       "status_write": test_status_write();
+      "cap_restart": test_cap_restart();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     core_cycles(20);
