@@ -87,7 +87,8 @@
       "+test=axi",
       "+test=mbist",
       "+test=status_write",
-      "+test=cap_restart"
+      "+test=cap_restart",
+      "+test=dropped_bound"
     ]
   },
   "spec": "doc/plan.rst",

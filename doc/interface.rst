@@ -413,6 +413,7 @@ Run                Content
 ``mbist``          The BIST procedure above, with all 14 fail bits clear.
 ``status_write``   Cases ``silent`` and ``tone``, each after ``rst_n``. STATUS writes of the result bit and of all ones clear only UPDATE_DONE.
 ``cap_restart``    ``rst_cap_n`` swept from 0 to 60 ns after pair 2047 and after the arm's write response. CAP_RESTART must agree with whether the capture was kept or restarted, and two whole ``workload`` updates check the list.
+``dropped_bound``  DROPPED reads while pairs stream, with the address handshake at every 1 ns of the ``clk_cap`` cycle, against the pairs offered before the handshake and before the response.
 =================  ====================================================================================================
 
 The workload run prints these figures, one per line as ``FIGURE NAME VALUE``.

@@ -205,6 +205,13 @@ module pitaya_erl_tb;
   bit          response_valid;
   longint      watchdog_ns = 3000000;
 
+  // Port event times
+  realtime     read_handshake_time;
+  realtime     read_response_rise;
+  int          read_handshakes;
+  bit          offer_log;
+  realtime     offer_times [$];
+
   // Case data
   logic [23:0] capture [0:SAMPLES-1];
   logic [31:0] expected [0:CLUSTERS];
@@ -248,6 +255,31 @@ module pitaya_erl_tb;
     $display("ERROR: watchdog expired at %0t ns in test %s", $time, test_name);
     $display("BENCH FAIL");
     $finish;
+  end
+
+  // Note the bus events at the master's sample point, half a core cycle before the clk_axi edge that follows
+  always @(negedge clk iff !clk_axi) begin
+    if (s_axi_arvalid && s_axi_arready) begin
+      read_handshake_time = $realtime + period_ns / 2.0;
+      read_handshakes++;
+    end
+  end
+
+  // Note when a read response rises, at the clk_axi edge one and a half core cycles before the sample point
+  bit rvalid_seen;
+
+  always @(negedge clk iff !clk_axi) begin
+    if (s_axi_rvalid && !rvalid_seen) begin
+      read_response_rise = $realtime - 1.5 * period_ns;
+    end
+    rvalid_seen = s_axi_rvalid;
+  end
+
+  // Log the clk_cap edge of every pair offered outside the capture reset
+  always @(posedge clk_cap) begin
+    if (offer_log && cap_valid && rst_cap_n) begin
+      offer_times.push_back($realtime);
+    end
   end
 
   // Report one failure
@@ -1859,6 +1891,94 @@ module pitaya_erl_tb;
     $display("rst_cap_n swept over %0d points after the arm's response", points);
   endtask
 
+  // Offer a pair in every clk_cap cycle while the stream is on
+  task automatic dense_stream();
+    while (noise_on) begin
+      send_pair(24'($urandom));
+      noise_pairs++;
+    end
+    capture_idle(1);
+  endtask
+
+  // Count the logged pairs offered at or before a time
+  function automatic int offered_by(input realtime limit);
+    int count;
+
+    count = 0;
+    foreach (offer_times[i]) begin
+      if (offer_times[i] > limit) begin
+        break;
+      end
+      count++;
+    end
+    return count;
+  endfunction
+
+  // DROPPED read at offsets across the clk_cap cycle while pairs stream
+  task automatic test_dropped_bound();
+    localparam int READS = 160;
+    localparam real MARGIN_NS = 0.001;
+    logic [31:0] data;
+    realtime pair_edge;
+    real offset;
+    int counted_least;
+    int counted_most;
+    int offset_bins [10];
+    int covered;
+    int tightest;
+
+    watchdog_ns = 1000000;
+    reset_all();
+    offer_times.delete();
+    offer_log = 1'b1;
+    noise_pairs = 0;
+    noise_on = 1'b1;
+    fork
+      dense_stream();
+    join_none
+    @(posedge clk_cap);
+    pair_edge = $realtime;
+    capture_cycles(4);
+
+    // Step the read start so that the handshakes fall at changing offsets to the clk_cap edges
+    foreach (offset_bins[b]) begin
+      offset_bins[b] = 0;
+    end
+    tightest = 1 << 30;
+    for (int i = 0; i < READS; i++) begin
+      axi_cycles(i % 7);
+      reg_read(ADDR_DROPPED, data);
+      offset = read_handshake_time - pair_edge;
+      offset = offset - CLK_CAP_PERIOD * $floor(offset / CLK_CAP_PERIOD);
+      offset_bins[int'($floor(offset)) % 10]++;
+      counted_least = offered_by(read_handshake_time - 2.0 * CLK_CAP_PERIOD + MARGIN_NS);
+      counted_most = offered_by(read_response_rise);
+      if (int'(data[15:0]) < counted_least || int'(data[15:0]) > counted_most) begin
+        fail($sformatf("DROPPED read %0d with its handshake %0.2f ns after a clk_cap edge returned %0d, expected %0d to %0d",
+                       i, offset, data[15:0], counted_least, counted_most));
+      end
+      if (int'(data[15:0]) - counted_least < tightest) begin
+        tightest = int'(data[15:0]) - counted_least;
+      end
+    end
+    noise_stop();
+    offer_log = 1'b0;
+
+    // Check that every 1 ns of the clk_cap cycle saw a handshake
+    covered = 0;
+    foreach (offset_bins[b]) begin
+      if (offset_bins[b] > 0) begin
+        covered++;
+      end
+    end
+    if (covered != 10) begin
+      fail($sformatf("DROPPED reads covered %0d of 10 ns of the clk_cap cycle", covered));
+    end
+    $display("DROPPED read %0d times over %0d pairs, handshakes in each 1 ns of the clk_cap cycle: %p", READS,
+             noise_pairs, offset_bins);
+    $display("Closest read %0d pairs above the bound", tightest);
+  endtask
+
   // Memory BIST
   logic [31:0] bist_read_data;
   int          bist_read_resp;
@@ -1941,6 +2061,8 @@ module pitaya_erl_tb;
     response_valid = 1'b0;
     expect_arm_dropped = 1'b0;
     expect_cap_restart = 1'b0;
+    offer_log = 1'b0;
+    read_handshakes = 0;
     rst_n = 1'b1;
     rst_axi_n = 1'b1;
     rst_cap_n = 1'b1;
@@ -1967,6 +2089,7 @@ module pitaya_erl_tb;
       "mbist": test_mbist();
       "status_write": test_status_write();
       "cap_restart": test_cap_restart();
+      "dropped_bound": test_dropped_bound();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     core_cycles(20);
