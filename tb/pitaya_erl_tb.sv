@@ -1979,6 +1979,86 @@ module pitaya_erl_tb;
     $display("Closest read %0d pairs above the bound", tightest);
   endtask
 
+  // DROPPED read back to back across a capture reset that clears a count of 21,845 (Gray 0x7FFF), with the reset
+  // placed one core cycle later at each point, so that one read in a point meets each cycle of the clear
+  task automatic test_dropped_clear();
+    localparam int OLD_COUNT = 21845;
+    logic [31:0] data;
+    logic [31:0] values [$];
+    realtime first_handshake;
+    int period_cycles;
+    int start_handshakes;
+    int old_reads;
+    int cleared_reads;
+    bit reading;
+
+    watchdog_ns = 20000000;
+    reset_all();
+
+    // Measure the period of back-to-back reads in core cycles
+    reg_read(ADDR_DROPPED, data);
+    first_handshake = read_handshake_time;
+    reg_read(ADDR_DROPPED, data);
+    period_cycles = int'($floor((read_handshake_time - first_handshake) / period_ns + 0.5));
+    $display("Back-to-back DROPPED reads every %0d core cycles", period_cycles);
+
+    for (int delay = 0; delay < period_cycles; delay++) begin
+      noise_pairs = 0;
+      for (int i = 0; i < OLD_COUNT; i++) begin
+        send_pair(24'($urandom));
+      end
+      capture_idle(4);
+      core_cycles(30);
+      reg_expect(ADDR_DROPPED, 32'hFFFF_FFFF, 32'(OLD_COUNT), "DROPPED before the capture reset");
+
+      // Read back to back and pull rst_cap_n low in the middle of a core cycle
+      values.delete();
+      reading = 1'b1;
+      start_handshakes = read_handshakes;
+      fork
+        begin
+          while (reading) begin
+            reg_read(ADDR_DROPPED, data);
+            values.push_back(data);
+          end
+        end
+        begin
+          wait (read_handshakes >= start_handshakes + 3);
+          core_cycles(delay);
+          @(negedge clk);
+          rst_cap_n = 1'b0;
+          #(minimum_reset_ns());
+          rst_cap_n = 1'b1;
+          capture_idle(CAPTURE_SETTLE + 4);
+          core_cycles(4 * period_cycles);
+          reading = 1'b0;
+        end
+      join
+
+      // Allow only the old count and the cleared one, with the old count first and 0 last
+      old_reads = 0;
+      cleared_reads = 0;
+      foreach (values[i]) begin
+        if (values[i] === 32'(OLD_COUNT)) begin
+          old_reads++;
+        end
+        else if (values[i] === 32'h0) begin
+          cleared_reads++;
+        end
+        else begin
+          fail($sformatf("DROPPED read %0d across rst_cap_n at delay %0d returned %0d, expected %0d or 0", i, delay,
+                         values[i], OLD_COUNT));
+        end
+      end
+      if (values.size() < 2 || values[0] !== 32'(OLD_COUNT) || values[values.size() - 1] !== 32'h0) begin
+        fail($sformatf("DROPPED reads at delay %0d do not run from %0d before rst_cap_n to 0 after it", delay,
+                       OLD_COUNT));
+      end
+      $display("rst_cap_n at delay %0d: %0d DROPPED reads, %0d of %0d and %0d of 0", delay, values.size(), old_reads,
+               OLD_COUNT, cleared_reads);
+    end
+  endtask
+
   // Memory BIST
   logic [31:0] bist_read_data;
   int          bist_read_resp;
@@ -2090,6 +2170,7 @@ module pitaya_erl_tb;
       "status_write": test_status_write();
       "cap_restart": test_cap_restart();
       "dropped_bound": test_dropped_bound();
+      "dropped_clear": test_dropped_clear();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     core_cycles(20);

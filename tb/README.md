@@ -66,6 +66,28 @@ past the first assertion. Without the change both runs passed on each copy.
 With the early square and `ef_round`, `workload` differs only in the last bits of its taps, while `coloured_mild`
 flags every window, because the square takes the previous step's forward error, which is large in that record.
 
+## Drop-count crossing check
+
+The capture reset clears the Gray-coded drop count at once, so many bits change in one step, and the first
+stage of the count's synchronizer in `erl_capture` (`u_dropped_sync`) can take a mixture of the old and the
+cleared count. A port run cannot make a flop take such a value, so `erl_crossing_force.sv` binds into the bench
+and forces the first stage to Gray 0x3FFF (count 10,922) for the core cycle after each `rst_cap_n` fall of the
+run `dropped_clear`. That run streams 21,845 dropped pairs (Gray 0x7FFF), reads DROPPED back to back and pulls
+`rst_cap_n` low. Each read must return 21,845 or 0. The reset moves by one core cycle from point to point over
+one read period, so some read meets every cycle of the clear. The force reaches inside the design, which
+sign-off's bench refuses, so `dropped_clear` is not in `design.json`. You run it with
+
+    tb/crossing_checks.sh
+
+which builds the bench with the force bound in and prints `CROSSING CHECKS PASS` only when the run ends with
+`BENCH PASS`, each reset point logged its force and no error was printed. A missing file, a failed build or a
+time-out fails. The build took about 16 minutes with one job on a loaded machine, and the run takes about 3 s.
+
+On the RTL of 404c0b2, whose core copy of the count followed a two-stage synchronizer through the clear, the
+check failed at the first two of its 14 points with
+`DROPPED read 2 across rst_cap_n at delay 0 returned 10922, expected 21845 or 0`. The forces came at the same
+times on both copies.
+
 ## Mutant survivors
 
 The mutation run at commit 602802c caught 26 of 30 mutants over all modules and 17 of 20 in control logic at
