@@ -303,7 +303,7 @@ check-floorplan: build/erl_corr/place.odb
 
 # Continuous integration
 # Each step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS := model bench-erl_corr bench-pitaya_erl solver-checks flow-erl_corr early-erl_corr early-pitaya_erl floorplan-check
+CI_STEPS := model bench-erl_corr bench-pitaya_erl solver-checks crossing-checks flow-erl_corr early-erl_corr early-pitaya_erl floorplan-check
 CI_CORES ?= 14
 
 ci:
@@ -327,6 +327,9 @@ ci-model:
 
 ci-solver-checks:
 	SOLVER_CHECKS_JOBS=$(CI_CORES) tb/solver_checks.sh
+
+ci-crossing-checks:
+	CROSSING_CHECKS_JOBS=$(CI_CORES) tb/crossing_checks.sh
 
 ci-flow-erl_corr: build/erl_corr/place.odb
 

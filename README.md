@@ -148,7 +148,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`, and the installed `signoff` command, which is
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | installs what is missing, then runs `make ci`, the test command |
-| `make ci` | model tests, lock, design, bench and mutants at both levels, the solver's bound assertions (`tb/solver_checks.sh`), the partition flow to placement, the early sign-off at both levels, the floorplan check |
+| `make ci` | model tests, lock, design, bench and mutants at both levels, the solver's bound assertions (`tb/solver_checks.sh`), the drop-count crossing check (`tb/crossing_checks.sh`), the partition flow to placement, the early sign-off at both levels, the floorplan check |
 | `make place` | both levels to a placed database in `build/<level>/place.odb` |
 | `make erl_corr-final`, `make pitaya_erl-final` | a level through scan, clock tree, routing and ECO to `build/<level>/final.odb` |
 | `make gds` | both levels streamed and filled to `build/<level>/final.gds`, the fill with `FILL_JOBS` KLayout processes at a time (5 by default, up to 4 GB each on the top) |

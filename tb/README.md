@@ -83,10 +83,8 @@ which builds the bench with the force bound in and prints `CROSSING CHECKS PASS`
 `BENCH PASS`, each reset point logged its force and no error was printed. A missing file, a failed build or a
 time-out fails. The build took about 16 minutes with one job on a loaded machine, and the run takes about 3 s.
 
-On the RTL of 404c0b2, whose core copy of the count followed a two-stage synchronizer through the clear, the
-check failed at the first two of its 14 points with
-`DROPPED read 2 across rst_cap_n at delay 0 returned 10922, expected 21845 or 0`. The forces came at the same
-times on both copies.
+The check fails on the RTL before the mend of the drop count, as `runs/rtl_after_freeze.rst` records. `make ci`
+runs it.
 
 ## Mutant survivors
 
