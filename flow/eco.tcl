@@ -222,12 +222,18 @@ repair_design -slew_margin 10 -cap_margin 20
 # top's routed database the first removal stopped the stage (GRT-0703, run
 # 12a). Without removal, the top's repair strung 38 rebuffer cells in series
 # on the solver's recursion, read -0.696 ns on its own estimate and -3.029
-# ns on the extraction (run 14b). So the top leaves setup to its route
+# ns on the extraction (run 14b). So the top leaves buffering to its route
 # stage, which removes such chains, and the partition repairs as before.
+# Here the top only sizes cells up and swaps their inputs, which adds no
+# cell: run 21's routed top read -0.129 ns on the solver's recursion, and
+# 4 cells sized up and 13 swaps reached +0.117 ns on the extraction. The
+# margin of 0.12 ns aims at 1.0.1's signed-off setup slack of +0.118 ns.
 if {![info exists eco_repair_setup] || $eco_repair_setup eq "1"} {
   repair_setup
 } elseif {$eco_repair_setup eq "skip_buffer_removal"} {
   repair_timing -setup -skip_buffer_removal -max_passes 200
+} else {
+  repair_timing -setup -sequence sizeup,swap -setup_margin 0.12 -max_passes 200
 }
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
 
