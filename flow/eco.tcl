@@ -327,6 +327,47 @@ proc pin_location {block pin_name} {
   }
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
+
+# Split the wire of a weak driver on a path below the setup margin
+# Sizing and swaps cannot speed up a cell that the library holds in one
+# drive strength. In run 21's routed top every path below the margin ran
+# through u_solver/u_levinson/_36256_, an sg13g2_xnor2_1 that drove 279 um
+# of wire to one buffer and took 0.707 ns. Such a driver, with a load more
+# than setup_split_reach away, gets a buffer beside it as a driver over its
+# slew limit does.
+set setup_split_reach 100.0
+set setup_splits 0
+foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0.12 -group_path_count 200 -endpoint_path_count 1] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set pin_name [get_full_name $pin]
+    set iterm [find_pin $block $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "FIRM" || [string match sg13g2_buf_* $master] || [stronger_master $master] ne ""} continue
+    lassign [pin_location $block $pin_name] x y
+    set reach 0.0
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lassign [$load getAvgXY] found lx ly
+        if {!$found} {
+          lassign [[$load getInst] getLocation] lx ly
+        }
+        set reach [expr {max($reach, abs([ord::dbu_to_microns $lx] - $x) + abs([ord::dbu_to_microns $ly] - $y))}]
+      }
+    }
+    set net_name [[$iterm getNet] getName]
+    if {$reach > $setup_split_reach && !([dict exists $no_stronger $net_name] && $pin_name in [dict get $no_stronger $net_name])} {
+      dict lappend no_stronger $net_name $pin_name
+      incr setup_splits
+      puts "$eco_tag: $pin_name ($master) on a path at [format %.3f [get_property $path_end slack]] ns reaches [format %.1f $reach] um, split"
+    }
+  }
+}
+puts "$eco_tag: $setup_splits weak drivers on setup paths split"
+
 set split_buffers 0
 dict for {net_name pin_names} $no_stronger {
   set net [$block findNet $net_name]
