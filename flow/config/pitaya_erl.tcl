@@ -169,7 +169,8 @@ set eco_lock_unchanged 1
 # round, 41 pins were over their slew limit and 16 over their load limit on
 # the extraction of the round's own changes.
 set eco_rounds 2
-# The ECO repairs slew, load and hold, and no setup (see flow/eco.tcl)
+# The ECO repairs slew, load and hold, and setup only by sizing, input swaps
+# and buffers beside weak drivers (see flow/eco.tcl)
 set eco_repair_setup 0
 # The ECO puts each register that the tree left on a trunk behind a leaf
 # buffer of its own (see flow/eco.tcl)
