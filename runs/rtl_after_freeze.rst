@@ -1,5 +1,5 @@
 RTL changes after the freeze
-===========================
+============================
 
 The RTL was frozen at commit 013c768. Run 14 took the top to a filled GDS,
 and two of the misses in its reports can only be closed in the RTL. Both
@@ -123,19 +123,27 @@ mended in 9c49637 and laid out in run 21 (``runs/r21_status_capture_reset.rst``)
   offered 2 ``clk_cap`` cycles before its address handshake
   (``dropped_bound`` passes, its tightest read one pair above the bound).
 
+The other places where the same causes could stand were read in the RTL
+and are left as they were. STATUS bits 8, 9 and 12 are the only sticky
+bits, and PHASE, the counters and MBIST have no write path. ``cap_full`` is
+taken only in S_CAPTURE and rises only after a stored last word. The only
+other crossing between asynchronous clocks that a reset of one side clears
+at once is the FIFO's pair of Gray pointers, which already take three
+flops against a two-flop clear, and ``clk_axi`` is synchronous to ``clk``.
+
 Each fault has a test that fails on the RTL of 404c0b2 and passes on
 9c49637. The runs on 404c0b2 used a bench built with sign-off's own
 Verilator command from that commit's RTL and the new bench, outside the
 repository.
 
-==================================  ===================================================================================================================  ==========================================
-Test                                404c0b2                                                                                                              9c49637
-==================================  ===================================================================================================================  ==========================================
-``status_write``                    FAIL, 4 errors: ``STATUS after writing 0x00000400 reads 0x00001000 under mask 0xffffffff, expected 0x00001400``     pass
-``cap_restart``                     FAIL, 6 errors: ``STATUS 0x00000202 after rst_cap_n 30.0 ns after pair 2047: capture kept, CAP_RESTART 1``          pass
-``dropped_bound``                   pass                                                                                                                 pass
-``tb/crossing_checks.sh``           FAIL at points 0 and 1 of 14: ``DROPPED read 2 across rst_cap_n at delay 0 returned 10922, expected 21845 or 0``   ``CROSSING CHECKS PASS``, 14 points
-==================================  ===================================================================================================================  ==========================================
+=========================  ================================================================================================================  ===================================
+Test                       404c0b2                                                                                                           9c49637
+=========================  ================================================================================================================  ===================================
+``status_write``           FAIL, 4 errors: ``STATUS after writing 0x00000400 reads 0x00001000 under mask 0xffffffff, expected 0x00001400``   pass
+``cap_restart``            FAIL, 6 errors: ``STATUS 0x00000202 after rst_cap_n 30.0 ns after pair 2047: capture kept, CAP_RESTART 1``        pass
+``dropped_bound``          pass                                                                                                              pass
+``tb/crossing_checks.sh``  FAIL at points 0 and 1 of 14: ``DROPPED read 2 across rst_cap_n at delay 0 returned 10922, expected 21845 or 0``  ``CROSSING CHECKS PASS``, 14 points
+=========================  ================================================================================================================  ===================================
 
 On 404c0b2, ``cap_restart`` failed at the kept points from 30 to 36 ns and
 at the stimulus of the report (a fall 30.5 ns after the edge that offered

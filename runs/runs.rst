@@ -94,4 +94,10 @@ Run   Level                       Stage         WNS (ns)   TNS (ns)   Hold    Ov
 20h   pitaya_erl (halo diodes)    global route  -0.110     -1.138     -0.270  4         n/a    n/a                  r20_antennas_eco_repeat.rst
 20h   pitaya_erl (halo diodes)    routed        +0.123     0.000      -0.032  0         0      n/a                  r20_antennas_eco_repeat.rst
 20h   pitaya_erl (halo diodes)    final         +0.141     0.000      +0.054  0         0      n/a                  r20_antennas_eco_repeat.rst
+21d   erl_corr (make signoff)     sign-off      +0.231     0.000      +0.024  n/a       0      246,769              r21_status_capture_reset.rst
+21b   pitaya_erl (status mends)   global route  -0.076     -0.748     -0.166  2         n/a    n/a                  r21_status_capture_reset.rst
+21b   pitaya_erl (status mends)   routed        -0.130     -0.267     -0.019  0         0      n/a                  r21_status_capture_reset.rst
+21c   pitaya_erl (sizing, swaps)  ECO           -0.042     n/a        +0.060  0         0      n/a                  r21_status_capture_reset.rst
+21d   pitaya_erl (weak driver)    ECO           +0.206     n/a        +0.060  0         0      n/a                  r21_status_capture_reset.rst
+21d   pitaya_erl (make signoff)   sign-off      +0.209     0.000      +0.054  n/a       0      877,066              r21_status_capture_reset.rst
 ====  ==========================  ============  =========  =========  ======  ========  =====  ===================  ================================
