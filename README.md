@@ -43,7 +43,9 @@ each going on from the last completed stage. Its last part, `make signoff` at 0e
 checks, setup +0.209 ns, hold +0.054 ns, 193.04 mW), and the stricter antenna deck marks no gate at either
 level. The project's checks pass except the partition's utilization, 54.71% against 54% with a tolerance
 of 0.5% (run 18: 54.22%), which the short tie nets and memory diodes of run 20 raised. Release 1.1 is not
-made, and release runs, the hand-off views and a second build of run 21 are not done.
+made, and release runs and the hand-off views are not done. A second build of the top at 52bd667 gave
+run 21's databases bit for bit from synthesis through global routing and had not ended when this was
+written.
 
 The layouts were made by three runs before run 18 rebuilt them in one pass (`runs/`). Run 15 built the top
 from synthesis at its outline of 2,845.44 x 1,973.16 um, with a release stage for each core unit's reset, a
@@ -56,10 +58,12 @@ slew misses (`runs/r17_leaf_buffers.rst`). Run 18 gave the partition (run 15a's,
 705,729 um2 of die) and the top up to its routed database bit for bit, and its own ECO.
 
 RTL freeze is declared at commit 013c768 (see `doc/plan.rst`, section RTL freeze). Run 14's report led
-to two RTL changes, and the status faults to those of 9c49637. Figures below come from the runs named beside them. `bash .ci/run` passed on a
-fresh clone with an empty HOME at commit 7b4c140 in 52 min with 4 cores, beside other runs (8 passed, 0
-failed); the commits after it change only documents and run records. Release 1.0.1's runs came from
-older commits. Run 18 ran at a87329c:
+to two RTL changes, and the status faults to those of 9c49637. Figures below come from the runs named
+beside them. `bash .ci/run` passed on a fresh clone with an empty HOME at commit 52bd667 in 33 min with 4
+cores, beside other runs (9 passed, 0 failed); the commits after it change only documents and run records.
+Run 21's parts ran at 404c0b2, 9c49637, d990185, 922950d and 0e6a559. From 0e6a559 to 52bd667 the flow
+changes only in a comment of `flow/config/pitaya_erl.tcl`, which restamps every stage of the top. Release
+1.0.1's runs came from older commits. Run 18 ran at a87329c:
 from there to 1d66369, `flow/`, `rtl/`, `constraints/` and the sign-off configurations are unchanged, and
 the `Makefile` gained content stamps for the stream and fill steps and the stricter antenna check.
 
