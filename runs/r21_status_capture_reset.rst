@@ -138,14 +138,15 @@ Not run or not checked
 - The trial sizing of part 21c ran on a copy of the first ECO round's
   database outside the flow; only the ECO's own runs are figures of the
   layout.
-- Two ECO runs on copies of run 21's routed top were not compared, nor was
-  the GDS compared with a second build. A rebuild of the top at 52bd667,
+- The GDS was not compared with a second build. A rebuild of the top at 52bd667,
   whose config differs from 0e6a559 by a comment that restamps every top
   stage, ran at 14 threads beside CI in a folder of its own, on a copy of
   run 21's partition. Its ``synth.v`` (a1649107eb69), floorplan, power grid,
   placement (baaa8d0798cc), scan, clock tree (c792ee7f3476) and global
-  route (9bf3192451ed) equal run 21's by sha256. Its detailed route was
-  running when this record was written.
+  route (9bf3192451ed), detailed route (1ad3ec121c6b) and first ECO
+  round (24bc257ae619) equal run 21's by sha256, so the ECO's first round
+  repeated on the same routed database. Its second round was running when
+  this record was written.
 - ``signoff run --release`` was not run, and ``make handoff`` was not run
   on these layouts. Release 1.1 is not made.
 - The partition's utilization stays failed (see above).

@@ -44,8 +44,8 @@ checks, setup +0.209 ns, hold +0.054 ns, 193.04 mW), and the stricter antenna de
 level. The project's checks pass except the partition's utilization, 54.71% against 54% with a tolerance
 of 0.5% (run 18: 54.22%), which the short tie nets and memory diodes of run 20 raised. Release 1.1 is not
 made, and release runs and the hand-off views are not done. A second build of the top at 52bd667 gave
-run 21's databases bit for bit from synthesis through global routing and had not ended when this was
-written.
+run 21's databases bit for bit from synthesis through the first ECO round and had not ended when this
+was written.
 
 The layouts were made by three runs before run 18 rebuilt them in one pass (`runs/`). Run 15 built the top
 from synthesis at its outline of 2,845.44 x 1,973.16 um, with a release stage for each core unit's reset, a
@@ -146,7 +146,7 @@ Open (`signoff/pending` holds two rows, both for the antenna item):
 - `make signoff` now runs its stages and checks side by side, and the fill takes 9 minutes on the top
   instead of 54 (run 20e), but no clean checkout has yet run it in one piece, so its time is not measured.
   Run 21 built both levels in four parts; its last, from the top's ECO through every check, took 77 minutes.
-  Run 21's ECOs were not run twice.
+  The second build repeated run 21's first ECO round; its second round and the GDS were not compared.
 - `runs/r19_memory_diodes.patch` and `runs/r20_eco_undo.patch` are trials kept outside the build and CI.
   Both apply with `git apply` at 44ed5fd (tag `v1.0.1`), and the flow has since taken the diodes in its own
   form.
