@@ -18,7 +18,7 @@ levels: `erl_corr` with 28 checks and `pitaya_erl` with 29 (`lock` has nothing t
 project's own checks pass on run 18's layouts (scan shift, four-state reset, memory BIST, flat timing, idle
 power, decap, spares, utilization). The release runs on run 18's layouts,
 `signoff run --release` at 1d66369, end in `SIGNOFF PASS erl_corr` (30 checks, run 18r) and `SIGNOFF PASS
-pitaya_erl` (31 checks, run 18s). Two rows stand in `signoff/pending`, both for antennas that sign-off
+pitaya_erl` (31 checks, run 18s). At that release two rows stood in `signoff/pending`, both for antennas that sign-off
 cannot see: a stricter copy of the kit's deck marks 9 inputs of the partition's two-port memory and 4 gates
 of the top's own over the rule's cumulative ratio of 200 (run 19a; see What is closed and what is open).
 Release 1.0.1 replaces 1.0 (tag `v1.0`, run 17), whose top cannot be rebuilt bit for bit: the ECO's
@@ -113,7 +113,7 @@ utilization), each seen to fail on a bad input; the hand-off views (`make handof
 integration notes (`doc/integration.rst`); run 21's layouts of the mended RTL, with `SIGNOFF PASS` at
 both levels in `make signoff` and no gate marked by the stricter antenna deck.
 
-Open (`signoff/pending` holds two rows, both for the antenna item):
+Open (`signoff/pending` holds one row, `erl_corr_utilization`, for the first item):
 - The partition's utilization on run 21's layout is 54.71%, over the plan's 54% and the check's tolerance of
   0.5%, so `make check-physical-erl_corr` fails. Its cells grew by 3,396 um2 since run 18 with the short tie
   nets and memory diodes of run 20, and the die has no room for a larger core (`runs/r21_status_capture_reset.rst`).
@@ -130,7 +130,7 @@ Open (`signoff/pending` holds two rows, both for the antenna item):
   partition's timing views, so the top must be rebuilt from placement with it, and the register needs a
   repair of its own. The flow now has those repairs, and on trial builds the stricter deck marks no gate of
   the partition (run 20c) nor of the top built on it (run 20h), nor of either level of run 21; no release is
-  built with them, so the two rows stay.
+  built with them. `signoff/pending` has no antenna row, since the stricter deck marks nothing on main's layouts (run 21).
 - The top's ECO does not repeat exactly: its legalization placed the same cells with a wire length 0.5 um
   apart in two runs on the same inputs, and run 17a's took a fifth attempt where run 18's passed at the
   fourth (`runs/r18_clean_checkout.rst`). Every stage before it repeats bit for bit at 8 threads. The cause
