@@ -31,28 +31,36 @@ set diode_count 0
 # 209.3 (run 19a). A diode has a diffusion of its own, which that deck counts
 # at the lowest layer that joins it to the gate.
 #
-# Each diode is put at its pin and placed by the legalization below, before
-# global routing, so that the router joins it to the net as it reaches the
-# pin. The pin-side halo keeps cells 20 um from the macro, so the diode lands
-# just outside it: in trial 19b, 187 of the partition's 189 stood 20.9 to
-# 104 um from their pin, on the wire's own path to it, and the stricter deck
-# then marked no memory input. Pins held by a tie cell get one too: the tie
-# cell's output diffusion is under the deck's 0.16 um2 for a diode, and the
-# rebuilt partition's tied u_delay/g_256x16.u_macro/A_DIN[15] read 218.3
-# (run 20b). Clock pins carry the tree's own rule and are left out.
+# With memory_diode_site "legalized", each diode is put at its pin and placed
+# by the legalization below, before global routing, so that the router joins
+# it to the net as it reaches the pin. The pin-side halo keeps cells 20 um
+# from the macro, so the diode lands just outside it: in trial 19b, 187 of
+# the partition's 189 stood 20.9 to 104 um from their pin, on the wire's own
+# path to it, and the stricter deck then marked no memory input. At the top
+# the memories' 1,420 diodes, legalized in this way, took the rows beside the
+# capture strips' and window's pins that their drivers and collars had used:
+# legalization moved those cells outward, 25 memory nets then missed the slew
+# limit and 9 the load limit after detailed routing, and the ECO could not
+# place the larger drivers it chose (trial 20g).
 #
-# At the top the memories' 1,420 diodes, legalized in the same way, took the
-# rows beside the capture strips' and window's pins that their drivers and
-# collars had used: legalization moved those cells outward, 25 memory nets
-# then missed the slew limit and 9 the load limit after detailed routing,
-# and the ECO could not place the larger drivers it chose (trial 20g). So a
-# level may instead set memory_diode_site to "halo": each diode then stands
-# in the pin-side halo, in the rows that run from the keep-out's edge
-# (macro_halo) to the halo's edge (macro_pin_halo), at the free site nearest
-# its pin, and is held FIRM. The floorplan's keep-out is the inner band,
-# which stays empty; the outer band is kept free of logic only so that the
-# pins can escape, and a diode draws nothing above Metal1. A pin for which
-# the band has no free site stops the stage.
+# With memory_diode_site "halo", each diode stands in the pin-side halo, in
+# the rows that run from the keep-out's edge (macro_halo) to the halo's edge
+# (macro_pin_halo), at the free site nearest its pin, and is held FIRM. The
+# floorplan's keep-out is the inner band, which stays empty; the outer band
+# is kept free of logic only so that the pins can escape, and a diode or a
+# tie cell draws nothing above Metal1. A pin for which the band has no free
+# site stops the stage. Clock pins carry the tree's own rule and are left
+# out.
+#
+# A pin held by a tie cell has no diffusion on its net that the deck counts
+# (the tie cell's output is under the deck's 0.16 um2 for a diode), so its
+# wire must stay short. Legalized outside the halo, a tie cell did not keep
+# it short: u_delay/g_256x16.u_macro/A_DIN[15] read 218.3 on a tie net that
+# ran on Metal3 and Metal4 (run 20b), and in run 21's partition 5 of the 203
+# memory tie cells stood 210 to 410 um from their pins. In the halo mode each
+# memory's tie cells are placed first, each at the free band site nearest the
+# middle of its pins, 10 to 20 um from them, and the tied pins get no diode.
+# In the legalized mode the tied pins get a diode like the others.
 proc halo_sites {memory pins} {
   global block macro_halo macro_pin_halo diode_master
   set box [$memory getBBox]
@@ -80,8 +88,12 @@ proc halo_sites {memory pins} {
     error "route: the inputs of [$memory getName] lie on more than one edge"
   }
   lassign $band bx0 by0 bx1 by1
-  # Free sites of the rows that lie within the band
+  # Free sites of the rows that lie within the band, wide enough for a
+  # diode or a tie cell
   set width [$diode_master getWidth]
+  foreach name {sg13g2_tiehi sg13g2_tielo} {
+    set width [expr {max($width, [[[ord::get_db] findMaster $name] getWidth])}]
+  }
   set sites {}
   foreach row [$block getRows] {
     set rbox [$row getBBox]
@@ -95,9 +107,31 @@ proc halo_sites {memory pins} {
   }
   return [list $band $sites]
 }
-proc place_in_halo {memory pins} {
+proc nearest_site {sites taken width px py} {
+  set best {}
+  set best_distance -1
+  foreach site $sites {
+    lassign $site x y0 y1 orient
+    set distance [expr {abs($x + $width / 2 - $px) + abs(($y0 + $y1) / 2 - $py)}]
+    if {$best_distance >= 0 && $distance >= $best_distance} continue
+    set free 1
+    foreach box $taken {
+      lassign $box tx0 ty0 tx1 ty1
+      if {$x < $tx1 && $tx0 < $x + $width && $y0 < $ty1 && $ty0 < $y1} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      set best $site
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+proc place_in_halo {memory pins ties} {
   global block diode_master diode_count
-  lassign [halo_sites $memory $pins] band sites
+  lassign [halo_sites $memory [concat $pins [join [dict values $ties]]]] band sites
   lassign $band bx0 by0 bx1 by1
   set width [$diode_master getWidth]
   # The halo's hard blockage is made soft: legalization takes a site under
@@ -119,27 +153,31 @@ proc place_in_halo {memory pins} {
     if {[$ibox xMax] <= $bx0 || [$ibox xMin] >= $bx1 || [$ibox yMax] <= $by0 || [$ibox yMin] >= $by1} continue
     lappend taken [list [$ibox xMin] [$ibox yMin] [$ibox xMax] [$ibox yMax]]
   }
+  # The tie cells, each at the free site nearest the middle of its pins
+  dict for {tie tied} $ties {
+    set px 0
+    set py 0
+    foreach pin $tied {
+      lassign [$pin getAvgXY] found x y
+      incr px $x
+      incr py $y
+    }
+    set px [expr {$px / [llength $tied]}]
+    set py [expr {$py / [llength $tied]}]
+    set tie_width [[$tie getMaster] getWidth]
+    set best [nearest_site $sites $taken $tie_width $px $py]
+    if {$best eq {}} {
+      error "route: no free site in the pin halo of [$memory getName] for [$tie getName]"
+    }
+    lassign $best x y0 y1 orient
+    $tie setOrient $orient
+    $tie setLocation $x $y0
+    $tie setPlacementStatus FIRM
+    lappend taken [list $x $y0 [expr {$x + $tie_width}] $y1]
+  }
   foreach pin $pins {
     lassign [$pin getAvgXY] found px py
-    set best {}
-    set best_distance -1
-    foreach site $sites {
-      lassign $site x y0 y1 orient
-      set distance [expr {abs($x + $width / 2 - $px) + abs(($y0 + $y1) / 2 - $py)}]
-      if {$best_distance >= 0 && $distance >= $best_distance} continue
-      set free 1
-      foreach box $taken {
-        lassign $box tx0 ty0 tx1 ty1
-        if {$x < $tx1 && $tx0 < $x + $width && $y0 < $ty1 && $ty0 < $y1} {
-          set free 0
-          break
-        }
-      }
-      if {$free} {
-        set best $site
-        set best_distance $distance
-      }
-    }
+    set best [nearest_site $sites $taken $width $px $py]
     if {$best eq {}} {
       error "route: no free site in the pin halo of [$memory getName] for [[$pin getMTerm] getName]"
     }
@@ -156,18 +194,42 @@ proc place_in_halo {memory pins} {
 if {$memory_diode_site ni {legalized halo}} {
   error "route: memory_diode_site is $memory_diode_site, not legalized or halo"
 }
+# The tie cell that drives a net whose loads are all pins of the memory
+proc tie_of {net memory} {
+  set tie ""
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      if {[[[$pin getInst] getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+        set tie [$pin getInst]
+      }
+    } elseif {[$pin getInst] ne $memory} {
+      return ""
+    }
+  }
+  return $tie
+}
 set memory_diodes 0
+set memory_ties 0
+set memory_tied 0
 foreach inst [$block getInsts] {
   if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
   set pins {}
+  set ties {}
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$pin isInputSignal]} continue
     if {[string match *CLK* [[$pin getMTerm] getName]]} continue
-    lappend pins $pin
+    set tie [tie_of $net $inst]
+    if {$memory_diode_site eq "halo" && $tie ne ""} {
+      dict lappend ties $tie $pin
+    } else {
+      lappend pins $pin
+    }
   }
   if {$memory_diode_site eq "halo"} {
-    place_in_halo $inst $pins
+    place_in_halo $inst $pins $ties
+    incr memory_ties [dict size $ties]
+    incr memory_tied [llength [join [dict values $ties]]]
   } else {
     foreach pin $pins {
       lassign [$pin getAvgXY] found x y
@@ -177,6 +239,7 @@ foreach inst [$block getInsts] {
   incr memory_diodes [llength $pins]
 }
 puts "route: $memory_diodes diodes at memory inputs, placed: $memory_diode_site"
+puts "route: $memory_ties tie cells of $memory_tied memory inputs in the pin-side halo"
 
 # Hardened blocks
 foreach inst [$block getInsts] {

@@ -99,17 +99,23 @@ if {[llength [$tied getITerms]] == [llength $ties]} {
 # Share out the tie cells
 # Synthesis ties each constant from one cell, whose net then reaches hundreds
 # of flop and SRAM pins with a slew that repair leaves alone, since the net is
-# constant. Neighbouring pins are taken in groups, each from a tie cell of its own.
-# A group ends after tie_fanout pins, or where the next pin lies farther than
-# tie_span from its first pin, by which the tie cell stands. A row bin with
-# few tied pins otherwise made one group of pins 1.3 mm apart: a tie cell's
-# output diffusion is below the kit's deck's 0.16 um2 for a diode, so such a
-# net has no protection, and the stricter antenna deck marked one of its
-# registers, u_solver/u_levinson/resp_wr_data[13]_reg, at a cumulative
-# ratio of 200.8 against 200 (run 19a).
-# Each macro pin gets a tie cell to itself: a shared net would run along the
-# macro's pin row, where global routing has no track (the window memory's
-# tied pins in run 7).
+# constant. The pins are taken in groups, each from a tie cell of its own that
+# is put at the group's first pin and legalized beside it.
+# A group of cell pins holds at most tie_fanout pins, all within tie_span of
+# its first pin: a tie cell's output diffusion is below the kit's deck's
+# 0.16 um2 for a diode, so a tie net has no protection, and the stricter
+# antenna deck marked a register on a tie net whose pins lay 1.3 mm apart,
+# u_solver/u_levinson/resp_wr_data[13]_reg, at a cumulative ratio of 200.8
+# against 200 (run 19a). Each group starts at the first pin left in the order
+# of row bins and x, and takes the nearest pins left within tie_span, so that
+# a group does not end where the order steps from one row bin to the next.
+# A group of macro pins holds the pins of one macro that lie within
+# tie_macro_span of its first pin along the macro's edge: the write mask bits
+# and their BIST twins stand side by side, 1.4 to 1.6 um apart. Pins farther
+# apart get a tie cell each, since a shared net would run along the macro's
+# pin row, where global routing has no track (the window memory's tied pins
+# in run 7). The route stage moves these tie cells into the pin-side halo
+# (flow/block_antennas.tcl).
 proc pin_xy {pin} {
   lassign [$pin getAvgXY] found x y
   if {!$found} {
@@ -117,53 +123,125 @@ proc pin_xy {pin} {
   }
   return [list $x $y]
 }
-set split 0
-foreach tie [$block getInsts] {
-  if {[[$tie getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}} continue
-  set output [lindex [$tie getITerms] [lsearch -exact [lmap pin [$tie getITerms] {$pin isOutputSignal}] 1]]
-  set net [$output getNet]
-  if {$net eq "NULL"} continue
-  set keyed {}
-  set groups {}
-  foreach pin [$net getITerms] {
-    if {![$pin isInputSignal]} continue
-    if {[[[$pin getInst] getMaster] isBlock]} {
-      lappend groups [list $pin]
-    } else {
-      lassign [pin_xy $pin] x y
-      lappend keyed [list [expr {int([um $y] / $scan_row_bin)}] $x $pin]
-    }
+proc cell_groups {entries} {
+  global tie_fanout tie_span
+  set span [ord::microns_to_dbu $tie_span]
+  set grid [dict create]
+  for {set i 0} {$i < [llength $entries]} {incr i} {
+    lassign [lindex $entries $i] x y
+    dict lappend grid "[expr {$x / $span}],[expr {$y / $span}]" $i
   }
-  set loads [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+  set used [lrepeat [llength $entries] 0]
+  set groups {}
+  for {set i 0} {$i < [llength $entries]} {incr i} {
+    if {[lindex $used $i]} continue
+    lassign [lindex $entries $i] sx sy pin
+    set near {}
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key "[expr {$sx / $span + $dx}],[expr {$sy / $span + $dy}]"
+        if {![dict exists $grid $key]} continue
+        foreach j [dict get $grid $key] {
+          if {[lindex $used $j] || $j == $i} continue
+          lassign [lindex $entries $j] x y
+          set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+          if {$distance <= $span} {
+            lappend near [list $distance $j]
+          }
+        }
+      }
+    }
+    set group [list $pin]
+    lset used $i 1
+    foreach entry [lrange [lsort -integer -index 0 [lsort -integer -index 1 $near]] 0 [expr {$tie_fanout - 2}]] {
+      set j [lindex $entry 1]
+      lappend group [lindex $entries $j 2]
+      lset used $j 1
+    }
+    lappend groups $group
+  }
+  return $groups
+}
+proc macro_groups {entries} {
+  global tie_fanout tie_macro_span
+  set span [ord::microns_to_dbu $tie_macro_span]
+  set groups {}
   set group {}
-  foreach pin $loads {
-    lassign [pin_xy $pin] x y
-    if {[llength $group] == $tie_fanout || ([llength $group] > 0 && [um [expr {abs($x - $group_x) + abs($y - $group_y)}]] > $tie_span)} {
+  foreach entry $entries {
+    lassign $entry macro x y pin
+    if {[llength $group] == $tie_fanout || ([llength $group] > 0 && ($macro ne $group_macro || abs($x - $group_x) + abs($y - $group_y) > $span))} {
       lappend groups $group
       set group {}
     }
     if {![llength $group]} {
-      lassign [list $x $y] group_x group_y
+      lassign [list $macro $x $y] group_macro group_x group_y
     }
     lappend group $pin
   }
   if {[llength $group]} {
     lappend groups $group
   }
-  foreach group [lrange $groups 1 end] {
-    set copy [odb::dbInst_create $block [$tie getMaster] "[$tie getName]_split$split"]
-    set copy_net [odb::dbNet_create $block "[$net getName]_split$split"]
-    [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
-    foreach pin $group {
-      $pin disconnect
-      $pin connect $copy_net
+  return $groups
+}
+# The pins of every tie net of one constant are pooled, since synthesis
+# leaves a tie cell in each module, and the groups are shared out over that
+# constant's tie cells, with new ones for the groups left.
+set split 0
+set tie_groups 0
+foreach constant {sg13g2_tiehi sg13g2_tielo} {
+  set ties {}
+  set cells {}
+  set macros {}
+  foreach tie [$block getInsts] {
+    if {[[$tie getMaster] getName] ne $constant} continue
+    set output [lindex [$tie getITerms] [lsearch -exact [lmap pin [$tie getITerms] {$pin isOutputSignal}] 1]]
+    set net [$output getNet]
+    # A tie net that reaches ports (constant outputs) keeps its cell
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    lappend ties [list $tie $output $net]
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      lassign [pin_xy $pin] x y
+      if {[[[$pin getInst] getMaster] isBlock]} {
+        lappend macros [list [[$pin getInst] getName] $x $y $pin]
+      } else {
+        lappend cells [list [expr {int([um $y] / $scan_row_bin)}] $x $y $pin]
+      }
     }
-    $copy setLocation {*}[pin_xy [lindex $group 0]]
-    $copy setPlacementStatus PLACED
-    incr split
+  }
+  if {![llength $ties]} continue
+  set cells [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $cells]] {lrange $entry 1 end}]
+  set macros [lsort -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $macros]]]
+  set groups [concat [macro_groups $macros] [cell_groups $cells]]
+  lassign [lindex $ties 0] first_tie first_output first_net
+  for {set index 0} {$index < max([llength $groups], [llength $ties])} {incr index} {
+    if {$index < [llength $ties]} {
+      lassign [lindex $ties $index] tie output net
+    } else {
+      set tie [odb::dbInst_create $block [$first_tie getMaster] "[$first_tie getName]_split$split"]
+      set net [odb::dbNet_create $block "[$first_net getName]_split$split"]
+      [$tie findITerm [[$first_output getMTerm] getName]] connect $net
+      incr split
+    }
+    if {$index >= [llength $groups]} {
+      # A tie cell left over
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+      continue
+    }
+    set group [lindex $groups $index]
+    foreach pin $group {
+      if {[$pin getNet] ne $net} {
+        $pin disconnect
+        $pin connect $net
+      }
+    }
+    $tie setLocation {*}[pin_xy [lindex $group 0]]
+    $tie setPlacementStatus PLACED
+    incr tie_groups
   }
 }
-puts "scan: $split tie cells added, one for every $tie_fanout tied cell pins within $tie_span um and one for each tied macro pin"
+puts "scan: $split tie cells added, $tie_groups tie nets: at most $tie_fanout cell pins within $tie_span um, macro pins within $tie_macro_span um"
 
 # Find each flop's clock port
 # The clock net is traced back through buffers and clock gates.

@@ -55,6 +55,7 @@ set scan_row_bin 20.0
 set scan_end_forbidden {u_sync\w*[./]stage\\?\[0\\?\]}
 set tie_fanout 8
 set tie_span 50.0
+set tie_macro_span 2.0
 
 # Clock tree
 # The kit's fanout limit of 8 binds the tree's leaves too, and the root needs
@@ -74,5 +75,6 @@ set hold_margin 0.10
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route_slack_floor -0.2
 set antenna_diode sg13g2_antennanp
-# Memory input diodes are legalized beside their pins (flow/block_antennas.tcl)
-set memory_diode_site legalized
+# Memory input diodes and the memories' tie cells stand in the pin-side halo
+# (flow/block_antennas.tcl)
+set memory_diode_site halo

@@ -88,6 +88,7 @@ set scan_end_forbidden {sync|u_resets/}
 set scan_excluded {^u_resets/u_(core|capture|release_\w+)/}
 set tie_fanout 8
 set tie_span 50.0
+set tie_macro_span 2.0
 
 # Clock tree
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
@@ -177,6 +178,7 @@ set eco_repair_setup 0
 set eco_leaf_trunk_sinks 1
 set eco_leaf_cell sg13g2_buf_8
 set antenna_diode sg13g2_antennanp
-# Memory input diodes stand in the pin-side halo, since legalized beside the
-# pins they pushed the capture and window logic outward (flow/block_antennas.tcl)
+# Memory input diodes and the memories' tie cells stand in the pin-side halo,
+# since legalized beside the pins the diodes pushed the capture and window
+# logic outward (flow/block_antennas.tcl)
 set memory_diode_site halo
