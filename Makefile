@@ -100,6 +100,7 @@ build/$(1)/eco.stamp: build/$(1)/route.odb flow/eco.tcl flow/antenna_aim.tcl $$(
 build/$(1)/eco.odb: build/$(1)/eco.stamp
 	$$(call run,$(1),eco,$(OPENROAD) flow/eco.tcl,ECO_ROUND=1)
 	$$(call run,$(1),eco2,$(OPENROAD) flow/eco.tcl,ECO_ROUND=2)
+	$$(call run,$(1),eco3,$(OPENROAD) flow/eco.tcl,ECO_ROUND=3)
 
 build/$(1)/final.stamp: build/$(1)/eco.odb flow/final.tcl $$(LAYOUT_INPUTS_$(1)) FORCE
 	$$(stamp)

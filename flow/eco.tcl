@@ -1,27 +1,28 @@
 # Timing ECO on the routed database
-# The stage runs in two rounds, each a session of its own, since extraction
-# drops the router's patches from the database in memory. Round 1 repairs
-# the routed database on its extraction. Round 2 reads round 1's result on
-# a fresh extraction and repairs again only where timing still misses: the
-# partition's first round left hold at -0.016 ns at the fast corner where
-# repair had read +0.060 ns, since the new hold buffers' wires were estimated
-# longer than they were routed.
+# The stage runs in up to three rounds, each a session of its own, since
+# extraction drops the router's patches from the database in memory. Round 1
+# repairs the routed database on its extraction. Each later round reads the
+# round before on a fresh extraction and repairs again only where timing
+# still misses or a pin is over its slew or load limit: the partition's first
+# round left hold at -0.016 ns at the fast corner where repair had read
+# +0.060 ns, since the new hold buffers' wires were estimated longer than
+# they were routed. Round N writes ecoN, and the last round writes eco.
 
 source flow/common.tcl
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-if {$eco_round == 1} {
-  set eco_input route
-  set eco_output eco1
-  set eco_tag eco
-} else {
-  set eco_input eco1
-  set eco_output eco
-  set eco_tag eco2
-}
+set eco_last_round 3
+set eco_input [expr {$eco_round == 1 ? "route" : "eco[expr {$eco_round - 1}]"}]
+set eco_output [expr {$eco_round == $eco_last_round ? "eco" : "eco$eco_round"}]
+set eco_tag [expr {$eco_round == 1 ? "eco" : "eco$eco_round"}]
 
-# Pass round 1's result on where the level runs one round
-if {$eco_round > [expr {[info exists eco_rounds] ? $eco_rounds : 2}]} {
-  puts "$eco_tag: the level runs one round, round 1's result passed on"
+# Pass the last result on where the level runs fewer rounds
+# A level runs eco_rounds rounds, and one more that repairs only where the
+# last of them leaves a miss: the top's second round in run 22 left one
+# memory input, u_capture/u_buffer2/g_256x48.u_macro/A_DIN[7], at 0.615 ns
+# of slew against 0.595 ns, where round 1's extraction had read it within
+# its limit.
+if {$eco_round > [expr {[info exists eco_rounds] ? $eco_rounds : 2}] + 1} {
+  puts "$eco_tag: the level runs fewer rounds, $eco_input passed on"
   file copy -force $build/$eco_input.odb $build/$eco_output.odb
   file copy -force $build/$eco_input.spef $build/$eco_output.spef
   foreach report {summary.txt timing.rpt} {
@@ -70,7 +71,7 @@ proc write_summary {markers antennas} {
   report_checks -corner slow -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3 >> $build/reports/${eco_output}_timing.rpt
 }
 
-# Round 2 passes round 1's result on unchanged where timing is met
+# A later round passes the round before on unchanged where timing is met
 # and no pin is over its slew or load limit on the extracted routes: run 10's
 # partition passed round 2 with the lag memory's A_DIN[26] at 0.64 ns of slew
 # against the macro's 0.60, where round 1's repair had judged the net on its
@@ -114,9 +115,9 @@ foreach pin [dict keys $cap_pins] {
   }
 }
 puts "$eco_tag: $slew_violations pins over their slew limit, $cap_violations over their load limit"
-# Round 2 also works on where round 1 left a router violation or a net over
-# the kit's antenna ratio: in trial 20h, round 1 left one net over the
-# ratio, and round 2 would have passed it on with a count of none.
+# A later round also works on where the round before left a router violation
+# or a net over the kit's antenna ratio: in trial 20h, round 1 left one net
+# over the ratio, and round 2 would have passed it on with a count of none.
 set input_markers 0
 set input_antennas 0
 if {$eco_round > 1} {
@@ -126,7 +127,7 @@ if {$eco_round > 1} {
   if {![regexp -line {^router_violations (\d+)$} $text match input_markers] || ![regexp -line {^antenna_nets (\d+)$} $text match input_antennas]} {
     error "$eco_tag: no router or antenna count in ${eco_input}_summary.txt"
   }
-  puts "$eco_tag: round 1 left $input_markers router violations and $input_antennas antenna nets"
+  puts "$eco_tag: round [expr {$eco_round - 1}] left $input_markers router violations and $input_antennas antenna nets"
 }
 if {$eco_round > 1 && [worst_slack -corner slow -max] >= 0 && [worst_slack -corner slow -min] >= 0 && [worst_slack -corner fast -min] >= 0
     && $slew_violations == 0 && $cap_violations == 0 && $input_markers == 0 && $input_antennas == 0} {
