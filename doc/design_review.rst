@@ -230,13 +230,14 @@ updated as the runs are made.
        check and the kit's deck do not see it (run 19a: 9 partition memory
        inputs at up to 265.6, 4 top gates at up to 209.3).
      - high
-     - A diode at each memory input before global routing (at the top in
-       the pin-side halo, next to its pin), tie nets kept within 50 um,
+     - A diode in the pin-side halo next to each memory input that no tie
+       cell holds, before global routing; each memory tie cell in that
+       halo next to its pins; tie nets of cell pins kept within 50 um;
        antenna repair aimed at 90% of each cumulative ratio, and a diode
        beside any gate that the repair rounds leave over the aim.
      - ``make strict-antenna-<level>``
-     - passes on trial builds of both levels (runs 20c and 20h); open until
-       release 1.1 is built from a clean checkout
+     - passes on run 22's layouts of both levels; open until release 1.1
+       is built from a clean checkout
    * - I2
      - Two ECO runs on the same routed top give different placements, so
        the top cannot be rebuilt bit for bit (runs 17a and 18).

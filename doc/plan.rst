@@ -528,26 +528,26 @@ measured, not from an estimate of growth. Sized from the synthesized cells
 with a growth of 1.33, it came out at 52.22%.
 
 ===============================================  ==========================  ==========================
-Item                                             Planned                     Run 15a, final
+Item                                             Planned                     Run 22, final
 ===============================================  ==========================  ==========================
-cells with signal pins, signed-off layout        242,810 um2                 243,373 um2
+cells with signal pins, signed-off layout        242,810 um2                 243,855 um2
 delay line, 2P 256x16, 419.95 x 136.97 um        57,521 um2                  57,521 um2
 lag results, 1P 256x48, 596.48 x 118.78 um       70,850 um2                  70,850 um2
-cells and macros                                 371,180 um2                 371,743 um2
-core area at 54%, 371,180 / 0.54                 687,370 um2                 54.22% of the core
+cells and macros                                 371,180 um2                 372,225 um2
+core area at 54%, 371,180 / 0.54                 687,370 um2                 54.29% of the core
 core width, sqrt(687,370 x 2 / 3), site grid     676.80 um                   676.80 um
 core height, 676.80 x 3 / 2, row grid            1,013.04 um (268 rows)      1,013.04 um (268 rows)
 core area                                        685,625 um2                 685,625 um2
 die, core and margins of 4.8 and 7.56 um         686.40 x 1,028.16 um        686.40 x 1,028.16 um
 die area, goal at most 707,500 um2               705,729 um2                 705,729 um2
-decap, 9% of the cells                           21,900 um2                  21,898 um2 (9.00%)
-spare groups, 1% of the cells                    2,430 um2                   5,227 um2 (2.15%)
+decap, 9% of the cells                           21,900 um2                  21,807 um2 (8.94%)
+spare groups, 1% of the cells                    2,430 um2                   5,227 um2 (2.14%)
 ===============================================  ==========================  ==========================
 
-The measured column is the partition's signed-off layout of run 15a, which
-runs 16 and 17 use unchanged. Its areas come from the partition's sign-off
-report and ``scripts/check_physical.tcl``, and its core and rows were read
-from its final database.
+The measured column is the partition's signed-off layout of run 22. Its
+areas come from the partition's sign-off report and
+``scripts/check_physical.tcl``, and its core and rows were read from its
+final database. The check allows the utilization 0.5% either way of 54%.
 
 The two macros are strips turned by 90 degrees, placed from the north edge
 down. The delay line lies on the west edge with its pins facing east, 137 um

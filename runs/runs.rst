@@ -100,4 +100,10 @@ Run   Level                       Stage         WNS (ns)   TNS (ns)   Hold    Ov
 21c   pitaya_erl (sizing, swaps)  ECO           -0.042     n/a        +0.060  0         0      n/a                  r21_status_capture_reset.rst
 21d   pitaya_erl (weak driver)    ECO           +0.206     n/a        +0.060  0         0      n/a                  r21_status_capture_reset.rst
 21d   pitaya_erl (make signoff)   sign-off      +0.209     0.000      +0.054  n/a       0      877,066              r21_status_capture_reset.rst
+22a   erl_corr (tie cells, halo)  sign-off      +0.304     0.000      +0.047  n/a       0      243,855              r22_partition_utilization.rst
+22a   pitaya_erl (on 22a)         global route  -0.216     -6.542     -0.185  0         n/a    n/a                  r22_partition_utilization.rst
+22a   pitaya_erl (on 22a)         routed        -0.006     -0.006     -0.034  0         0      n/a                  r22_partition_utilization.rst
+22a   pitaya_erl (two rounds)     ECO           +0.140     n/a        +0.065  0         0      n/a                  r22_partition_utilization.rst
+22b   pitaya_erl (third round)    ECO           +0.140     n/a        +0.065  0         0      n/a                  r22_partition_utilization.rst
+22b   pitaya_erl (make signoff)   sign-off      +0.140     0.000      +0.040  n/a       0      871,416              r22_partition_utilization.rst
 ====  ==========================  ============  =========  =========  ======  ========  =====  ===================  ================================

@@ -7,9 +7,9 @@ normal equations of 63 half-overlapping windows by Levinson recursion, and sends
 32-bit valid/ready link. The top level `pitaya_erl` holds four copies of the hardened correlator partition
 `erl_corr` and 14 SRAM macros, with an AXI4-Lite slave for control and readback.
 
-![Final top level (run 21): four partitions along the north edge, capture strips with their collar columns at the south-west, window and response memories on the south edge, and the signal routes on Metal4 and Metal5](doc/final_top.png)
+![Final top level (run 22): four partitions along the north edge, capture strips with their collar columns at the south-west, window and response memories on the south edge, and the signal routes on Metal4 and Metal5](doc/final_top.png)
 
-The picture is drawn from the final database of run 21 by `make image-final` (`flow/image.tcl` with
+The picture is drawn from the final database of run 22 by `make image-final` (`flow/image.tcl` with
 `IMAGE_STAGE=final`), with the filler cells and supply nets hidden.
 
 **Release 1.0.1** (tag `v1.0.1`, `doc/release.rst`). `make THREADS=8 signoff` from a clean checkout of
@@ -27,43 +27,34 @@ cells (`runs/r18_clean_checkout.rst`). Its RTL is the RTL before 9c49637, so it 
 status faults that the RTL mends since.
 
 **Since 1.0.1** the RTL mends three faults in the status that software reads (9c49637,
-`runs/rtl_after_freeze.rst`). A STATUS write no longer clears R0_LOW or WINDOW_FLAGGED, which are
-read-only. A capture reset sets CAP_RESTART only while the capture still waits for its last word. The drop
-count crosses into the core through three flops and reads 0 through the capture reset's clear, so a DROPPED
-read never returns a mixture of the old and the cleared count. The bench runs `status_write` and
-`cap_restart`, and `tb/crossing_checks.sh` forces a mixture into the drop count's synchronizer. Each of the
-three fails on the RTL before the mend. A third run, `dropped_bound`, holds DROPPED reads to the bound that
-the interface specification now gives, whose response-time bound is also corrected and eight of whose open
-cases are closed. The flow has run 20's antenna repairs and the ECO that repeated in trial 20h
-(`runs/r20_antennas_eco_repeat.rst`), and the top's ECO now also repairs setup, by sizing cells up,
-swapping inputs and putting a buffer beside a single-strength driver of a long wire. Run 21
-(`runs/r21_status_capture_reset.rst`) built both levels with them in one new build folder, in four parts,
-each going on from the last completed stage. Its last part, `make signoff` at 0e6a559, ended with
-`SIGNOFF PASS erl_corr` (28 checks, setup +0.231 ns, hold +0.024 ns) and `SIGNOFF PASS pitaya_erl` (29
-checks, setup +0.209 ns, hold +0.054 ns, 193.04 mW), and the stricter antenna deck marks no gate at either
-level. The project's checks pass except the partition's utilization, 54.71% against 54% with a tolerance
-of 0.5% (run 18: 54.22%), which the short tie nets and memory diodes of run 20 raised. Release 1.1 is not
-made, and release runs and the hand-off views are not done. A second build of the top at 52bd667 gave
-run 21's databases bit for bit from synthesis through the first ECO round and had not ended when this
-was written.
+`runs/rtl_after_freeze.rst`). A STATUS write no longer clears R0_LOW or WINDOW_FLAGGED, which are read-only.
+A capture reset sets CAP_RESTART only while the capture still waits for its last word. The drop count
+crosses into the core through three flops and reads 0 through the capture reset's clear, so a DROPPED read
+never returns a mixture of the old and the cleared count. The bench runs `status_write` and `cap_restart`,
+and `tb/crossing_checks.sh` forces a mixture into the drop count's synchronizer. Each of the three fails on
+the RTL before the mend. A third run, `dropped_bound`, holds DROPPED reads to the bound that the interface
+specification now gives, whose response-time bound is also corrected and eight of whose open cases are
+closed. The flow has run 20's antenna repairs and the ECO that repeated in trial 20h
+(`runs/r20_antennas_eco_repeat.rst`); the top's ECO also repairs setup, by sizing cells up, swapping inputs
+and putting a buffer beside a single-strength driver of a long wire, and a third ECO round repairs where the
+second leaves a miss. Scan shares the tie cells out over groups of up to 8 nearest pins within 50 um, and
+pins of one memory within 2 um share a cell; each memory's tie cells stand in its pin-side halo beside their
+pins, where its diodes stand too, and a tied memory input has no diode
+(`runs/r22_partition_utilization.rst`). Run 22 built both levels with this flow in one build folder, in
+three parts, the last `make signoff` at d6d4d8a: `SIGNOFF PASS erl_corr` (28 checks, setup +0.304 ns, hold
++0.047 ns) and `SIGNOFF PASS pitaya_erl` (29 checks, setup +0.140 ns, hold +0.040 ns, 193.95 mW). The
+partition fills 54.29% of its core (54% with a tolerance of 0.5%), the stricter antenna deck marks no gate
+at either level, and the 12 steps of `make signoff`, the project's own checks among them, all pass. Release
+1.1 is not made, and release runs and the hand-off views are not done on these layouts.
 
-The layouts were made by three runs before run 18 rebuilt them in one pass (`runs/`). Run 15 built the top
-from synthesis at its outline of 2,845.44 x 1,973.16 um, with a release stage for each core unit's reset, a
-register stage on the solver's rounded forward error (`runs/rtl_after_freeze.rst`) and a clock tree whose
-balancing delays are shared high in the tree. Run 16 rebuilt it from its floorplan with collar columns of
-45 um and an ECO whose legalization holds what it did not change, which closed the electrical check and
-port skew (`runs/r16_collar_columns.rst`). Run 17 took run 16's routed top through the ECO again, with the 9
-registers that the tree had left on upper nets behind leaf buffers of their own, and closed the last clock
-slew misses (`runs/r17_leaf_buffers.rst`). Run 18 gave the partition (run 15a's, at 54.22% utilization and
-705,729 um2 of die) and the top up to its routed database bit for bit, and its own ECO.
+Release 1.0.1's layouts are run 18's, which rebuilt the layouts of runs 15 to 17 in one pass (`runs/`).
 
 RTL freeze is declared at commit 013c768 (see `doc/plan.rst`, section RTL freeze). Run 14's report led
 to two RTL changes, and the status faults to those of 9c49637. Figures below come from the runs named
 beside them. `bash .ci/run` passed on a fresh clone with an empty HOME at commit 52bd667 in 33 min with 4
 cores, beside other runs (9 passed, 0 failed); the commits after it change only documents and run records.
-Run 21's parts ran at 404c0b2, 9c49637, d990185, 922950d and 0e6a559. From 0e6a559 to 52bd667 the flow
-changes only in a comment of `flow/config/pitaya_erl.tcl`, which restamps every stage of the top. Release
-1.0.1's runs came from older commits. Run 18 ran at a87329c:
+Run 22's parts ran at 6332310 (the partition to its final database, then `make signoff`) and d6d4d8a
+(`make signoff` again from the ECO on). Release 1.0.1's runs came from older commits. Run 18 ran at a87329c:
 from there to 1d66369, `flow/`, `rtl/`, `constraints/` and the sign-off configurations are unchanged, and
 the `Makefile` gained content stamps for the stream and fill steps and the stricter antenna check.
 
@@ -74,31 +65,31 @@ the `Makefile` gained content stamps for the stream and fill steps and the stric
 | Update latency | at most 170,000 cycles | 127,055 cycles | bench `workload`, `FIGURE update_cycles`, in `signoff run signoff/erl_corr.toml` (run 15a) and in CI |
 | Recursion step at order 32 | at most 58 cycles | 51 cycles | bench `workload`, `FIGURE step32_cycles`, the same runs |
 | Bench against the model | every run passes | every run, RTL and both netlists of the partition; the solver's bound assertions A1 to A4 pass | partition sign-off run 15a (bench, gatesim); `tb/solver_checks.sh` in CI |
-| Mutants | 85% and 70% caught | partition 86.7% and 85.0%; top 90.0% and 85.0%; run 21: top 90.0% and 85.0% | release runs 18r and 18s (the same as runs 15a and 17g); run 21d |
+| Mutants | 85% and 70% caught | partition 86.7% and 85.0%; top 90.0% and 85.0%; run 22: top 90.0% and 85.0% | release runs 18r and 18s (the same as runs 15a and 17g); run 22b |
 | Coverage | 90% of lines and branches | partition 98.8% and 97.9%; top 98.7% and 97.6% | the same runs, also in CI |
 | Cells per partition | 15,000 planned, 30,000 at most | 13,588 logic cells (14,180 synthesized) | partition sign-off runs 15a and 18, release run 18r |
 | Cells in the top's own logic | 86,000 at most | 42,044 synthesized (3,850 of them buffers) | `make pitaya_erl-synth`, run 15 |
-| Partition outline | die at most 707,500 um2, 54% utilization | 686.4 x 1,028.16 um, 705,729 um2; 54.22%; run 21: 54.71%, over the check's tolerance of 0.5% | partition sign-off runs 15a and 18 (goals), `scripts/check_physical.tcl`; run 21d (`make check-physical-erl_corr` fails) |
-| Partition setup and hold, signed off | slack not negative | setup +0.204 ns, hold +0.027 ns (every mode and corner, slow at maximum RC); run 21: setup +0.231 ns, hold +0.024 ns | partition sign-off runs 15a and 18, release run 18r; run 21d |
+| Partition outline | die at most 707,500 um2, 54% utilization | 686.4 x 1,028.16 um, 705,729 um2; 54.22%; run 22: 54.29%, within the check's tolerance of 0.5% | partition sign-off runs 15a and 18 (goals), `scripts/check_physical.tcl`; run 22b |
+| Partition setup and hold, signed off | slack not negative | setup +0.204 ns, hold +0.027 ns (every mode and corner, slow at maximum RC); run 22: setup +0.304 ns, hold +0.047 ns | partition sign-off runs 15a and 18, release run 18r; run 22b |
 | Partition clock | built tree, port skew under 0.5 ns | clocks check passes (15 of 15), port skew 0.146 ns | partition sign-off runs 15a and 18, release run 18r |
 | Partition DRC, LVS, antennas | clean, no waiver | DRC with density, LVS, routing and antenna pass | partition sign-off runs 15a and 18, release run 18r |
-| Antennas in the filled GDS, driver counted from the layer it joins | cumulative ratio at most 200 (rule Ant.b), no waiver | open for the released layouts: 9 inputs of the partition's two-port memory at 220.1 to 265.6 (in each of the four copies); in the top's own cells, 3 memory inputs at 200.5 to 209.3 and one register at 200.8. Run 21, with the new repairs: no gate marked at either level; release 1.1 is not yet built | `make strict-antenna-<level>` (`scripts/strict_antenna/run.sh`), run 19a on the GDS files of runs 17 and 18; runs 20c, 20h and 21d |
+| Antennas in the filled GDS, driver counted from the layer it joins | cumulative ratio at most 200 (rule Ant.b), no waiver | open for the released layouts: 9 inputs of the partition's two-port memory at 220.1 to 265.6 (in each of the four copies); in the top's own cells, 3 memory inputs at 200.5 to 209.3 and one register at 200.8. Run 22, with the new repairs: no gate marked at either level; release 1.1 is not yet built | `make strict-antenna-<level>` (`scripts/strict_antenna/run.sh`), run 19a on the GDS files of runs 17 and 18; run 22b |
 | Partition power and IR drop | 0.64% drop | 29.28 mW over the peak window; static drop 0.037% on VDD, 0.039% on VSS | partition sign-off runs 15a and 18, release run 18r |
-| Decap | at least 8% of cell area | 9.00% in the partition; 8.90% in the final top (76,136 um2; run 17: 8.81%); run 21: 8.99% and 8.97% | `scripts/check_physical.tcl` on run 18; run 21d |
-| Spare groups | 1% of cell area, within 150 um | 2.15%, worst row point 122.8 um (43 groups) in the partition; 2.35%, worst 126.6 um (165 groups) in the final top; run 21: 2.12% and 2.29%, worst 122.8 and 126.6 um | `scripts/check_physical.tcl` on run 18; run 21d |
-| Scan chains | at most 400 flops | partition 4 chains of 344 and 345, shifted clean; top 32 chains, 11,380 flops (147 to 389 a chain), shifted clean on the final netlists; run 21: the top's 32 chains hold 11,396 flops, shifted clean | `scripts/scan_shift/run.sh <level>` on run 18; run 21d |
-| Reset in four states | no control output unknown | 13 control outputs known after reset, on the final netlists of both levels; the same on run 21 | `scripts/reset_sim/run.sh` on run 18; run 21d |
-| Memory BIST | every macro passes, a fault is caught | all 14 macros pass on the final netlists of run 18, and a stuck read bit on one macro of each kind sets its bit and `mbist_fail` (4 of 4 caught); the same on runs 14 to 17; the same on run 21 | `scripts/mbist_sim/run.sh` (`make mbist-sim`) on run 18; run 21d |
-| Idle power | under 15% of full load | 5.55% (8.660 of 156.064 mW) on run 18's final netlists with extracted parasitics (run 17: 5.55%); run 21: 5.81% (9.054 of 155.846 mW) | `scripts/idle_power/idle_power.sh -j 3` on run 18; run 21d |
+| Decap | at least 8% of cell area | 9.00% in the partition; 8.90% in the final top (76,136 um2; run 17: 8.81%); run 22: 8.94% and 8.97% | `scripts/check_physical.tcl` on run 18; run 22b |
+| Spare groups | 1% of cell area, within 150 um | 2.15%, worst row point 122.8 um (43 groups) in the partition; 2.35%, worst 126.6 um (165 groups) in the final top; run 22: 2.14% and 2.30%, worst 122.8 and 126.6 um | `scripts/check_physical.tcl` on run 18; run 22b |
+| Scan chains | at most 400 flops | partition 4 chains of 344 and 345, shifted clean; top 32 chains, 11,380 flops (147 to 389 a chain), shifted clean on the final netlists; run 22: the top's 32 chains hold 11,396 flops, shifted clean | `scripts/scan_shift/run.sh <level>` on run 18; run 22b |
+| Reset in four states | no control output unknown | 13 control outputs known after reset, on the final netlists of both levels; the same on run 22 | `scripts/reset_sim/run.sh` on run 18; run 22b |
+| Memory BIST | every macro passes, a fault is caught | all 14 macros pass on the final netlists of run 18, and a stuck read bit on one macro of each kind sets its bit and `mbist_fail` (4 of 4 caught); the same on runs 14 to 17; the same on run 22 | `scripts/mbist_sim/run.sh` (`make mbist-sim`) on run 18; run 22b |
+| Idle power | under 15% of full load | 5.55% (8.660 of 156.064 mW) on run 18's final netlists with extracted parasitics (run 17: 5.55%); run 22: 5.77% (9.038 of 156.740 mW) | `scripts/idle_power/idle_power.sh -j 3` on run 18; run 22b |
 | Top die | at most 5,630,000 um2 | 2,845.44 x 1,973.16 um, 5,614,508 um2 | `make pitaya_erl-floorplan`, run 15 |
-| Top placement | setup at least +0.15 ns with the tree's margin | -0.050 ns after placement and -0.347 ns after scan, with 0.3 ns of margin | run 16c |
-| Top global route | no overflow | 26 edges, within the level's limit of 40 (run 15: 0); setup -0.116 ns, hold -0.207 ns (fast) | run 16d |
-| Top detailed route | 0 violations | 0 violations, 0 antenna nets; extracted setup +0.115 ns, hold +0.180 ns (slow) and -0.010 ns (fast); 4 slew and 7 load misses (run 15: 67 and 24) | run 16e |
-| Top ECO | timing met, routed clean, incremental | round 1: 9 registers taken off upper nets of the tree behind leaf buffers, 8 drivers made stronger, 3 nets split, 15 hold buffers, 43 unchanged cells moved, none more than 40.1 um, 167 changed nets routed incrementally with no overflow and 0 violations, every net with two or more pins routed; setup +0.114 ns, hold +0.226 ns (slow) and +0.057 ns (fast); 0 slew and 0 load misses; round 2 found nothing to repair (run 17a: 35 cells moved, 162 nets, fast hold +0.056 ns) | run 18 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` (29 checks; `lock` has nothing to compare in the clone) and in the release run (31 checks): slack (setup +0.118 ns, hold +0.037 ns), clocks, electrical, DRC, LVS, antenna, IR drop, power, routing, gate-level simulation, equivalence, bench, coverage, mutants, goals and levels among them (run 17g on run 17's layout: the same, hold +0.035 ns); run 21: SIGNOFF PASS in `make signoff` (29 checks), setup +0.209 ns, hold +0.054 ns | run 18, `signoff run -j 5 signoff/pitaya_erl.toml --release` (run 18s); run 21d |
-| Top clocks on the final database | clock slew and port skew | worst clock pin slew 47.2 ps at the typical corner against 150 ps (run 16: 247 ps); port skew at the slow corner `clk` 0.351 ns, `clk_axi` 0.009 ns, `clk_cap` 0.258 ns, against 0.5 ns; run 21: 46.3 ps, worst port skew 0.333 ns | release run 18s; run 21d |
-| Static IR drop, top | 0.96% | 0.743% on VDD and 0.632% on VSS at the supply points of `power.sources`, 193.2 mW (typical corner); run 21: 0.746%, 193.04 mW | release run 18s (17g: the same); run 21d |
-| Flat timing | slack not negative | passes in every mode and corner: setup +0.114 ns (func and bist, slow), hold +0.019 ns (every mode, fast); boundaries between the levels met (setup +0.915 ns, hold +0.080 ns); run 21: setup +0.084 ns, hold +0.017 ns | `scripts/flat_timing.sh -j 4` on run 18; run 21d |
+| Top placement | setup at least +0.15 ns with the tree's margin | -0.050 ns after placement and -0.347 ns after scan, with 0.3 ns of margin; run 22: -0.067 ns and -0.375 ns | run 16c; run 22a |
+| Top global route | no overflow | 26 edges, within the level's limit of 40 (run 15: 0); setup -0.116 ns, hold -0.207 ns (fast); run 22: no overflow, setup -0.216 ns, hold -0.185 ns (fast) | run 16d; run 22a |
+| Top detailed route | 0 violations | 0 violations, 0 antenna nets; extracted setup +0.115 ns, hold +0.180 ns (slow) and -0.010 ns (fast); 4 slew and 7 load misses (run 15: 67 and 24); run 22: 0 violations, 0 antenna nets, setup -0.006 ns, hold -0.034 ns (fast), 2 slew and 3 load misses | run 16e; run 22a |
+| Top ECO | timing met, routed clean, incremental | round 1: 9 registers taken off upper nets of the tree behind leaf buffers, 8 drivers made stronger, 3 nets split, 15 hold buffers, 43 unchanged cells moved, none more than 40.1 um, 167 changed nets routed incrementally with no overflow and 0 violations, every net with two or more pins routed; setup +0.114 ns, hold +0.226 ns (slow) and +0.057 ns (fast); 0 slew and 0 load misses; round 2 found nothing to repair (run 17a: 35 cells moved, 162 nets, fast hold +0.056 ns); run 22: three rounds, 9 leaf buffers, 6 drivers made stronger, 5 nets split, no unchanged cell moved, 0 violations and 0 antenna nets in each round, the third for one memory input over its slew limit; setup +0.140 ns, hold +0.192 ns (slow) and +0.065 ns (fast), 0 slew and 0 load misses | run 18; runs 22a and 22b |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` (29 checks; `lock` has nothing to compare in the clone) and in the release run (31 checks): slack (setup +0.118 ns, hold +0.037 ns), clocks, electrical, DRC, LVS, antenna, IR drop, power, routing, gate-level simulation, equivalence, bench, coverage, mutants, goals and levels among them (run 17g on run 17's layout: the same, hold +0.035 ns); run 22: SIGNOFF PASS in `make signoff` (29 checks), setup +0.140 ns, hold +0.040 ns | run 18, `signoff run -j 5 signoff/pitaya_erl.toml --release` (run 18s); run 22b |
+| Top clocks on the final database | clock slew and port skew | worst clock pin slew 47.2 ps at the typical corner against 150 ps (run 16: 247 ps); port skew at the slow corner `clk` 0.351 ns, `clk_axi` 0.009 ns, `clk_cap` 0.258 ns, against 0.5 ns; run 22: 45.8 ps, worst port skew 0.484 ns (`clk`, slow corner) | release run 18s; run 22b |
+| Static IR drop, top | 0.96% | 0.743% on VDD and 0.632% on VSS at the supply points of `power.sources`, 193.2 mW (typical corner); run 22: 0.741%, 193.95 mW | release run 18s (17g: the same); run 22b |
+| Flat timing | slack not negative | passes in every mode and corner: setup +0.114 ns (func and bist, slow), hold +0.019 ns (every mode, fast); boundaries between the levels met (setup +0.915 ns, hold +0.080 ns); run 22: setup +0.100 ns, hold +0.038 ns, boundaries setup +0.987 ns, hold +0.140 ns | `scripts/flat_timing.sh -j 4` on run 18; run 22b |
 
 ## What is closed and what is open
 
@@ -110,52 +101,36 @@ tree, global and detailed routing, ECO, fill and GDS; `make signoff` from a clea
 18's layouts (release runs 18r and 18s); the project's own checks on run 18's final netlists and
 databases (scan shift, four-state reset, memory BIST, flat timing, idle power, decap, spares and
 utilization), each seen to fail on a bad input; the hand-off views (`make handoff`) and the
-integration notes (`doc/integration.rst`); run 21's layouts of the mended RTL, with `SIGNOFF PASS` at
-both levels in `make signoff` and no gate marked by the stricter antenna deck.
+integration notes (`doc/integration.rst`); run 22's layouts of the mended RTL, with `SIGNOFF PASS` at
+both levels in `make signoff`, every one of the project's checks passing (the partition at 54.29%
+utilization) and no gate marked by the stricter antenna deck.
 
-Open (`signoff/pending` holds one row, `erl_corr_utilization`, for the first item):
-- The partition's utilization on run 21's layout is 54.71%, over the plan's 54% and the check's tolerance of
-  0.5%, so `make check-physical-erl_corr` fails. Its cells grew by 3,396 um2 since run 18 with the short tie
-  nets and memory diodes of run 20, and the die has no room for a larger core (`runs/r21_status_capture_reset.rst`).
+Open (`signoff/pending` holds no row: nothing fails on run 22's layouts):
 - No release holds the mended RTL. Release 1.0.1 has the three status faults, and release 1.1, with both
   levels rebuilt from one `make signoff` of a clean checkout, release runs and hand-off views, is not made.
-  It is also the work that closes the next three items.
+  Run 22 built both levels in three parts; its last `make signoff`, from the ECO through every check, took
+  74 minutes, so the time of one piece is not measured.
 - Antennas that sign-off cannot see. Its antenna check reads the memories' LEF views, and the kit's deck
-  counts a gate's driver at any layer. A stricter copy of the deck, `make strict-antenna-<level>`, which
-  stands in, marks 9 inputs of the partition's two-port memory `u_delay/g_256x16.u_macro` at cumulative
-  ratios of 220.1 to 265.6 against the rule's 200, in each of the four copies, and 4 gates of the top's own
-  at 200.5 to 209.3: the inputs of three capture memories and one solver register (run 19a, on the GDS files
-  of runs 17 and 18). A diode beside each memory input cleared the partition's 9 in trial 19b
-  (`runs/r19_memory_diodes.patch`, sign-off's layout checks and slack pass); the patch changes the
-  partition's timing views, so the top must be rebuilt from placement with it, and the register needs a
-  repair of its own. The flow now has those repairs, and on trial builds the stricter deck marks no gate of
-  the partition (run 20c) nor of the top built on it (run 20h), nor of either level of run 21; no release is
-  built with them. `signoff/pending` has no antenna row, since the stricter deck marks nothing on main's layouts (run 21).
+  counts a gate's driver at any layer. A stricter copy of the deck, `make strict-antenna-<level>`, stands in.
+  It marks no gate on run 22's layouts. On release 1.0.1's layouts it marks 9 inputs of the partition's
+  two-port memory at cumulative ratios of 220.1 to 265.6 against the rule's 200, in each of the four copies,
+  and 4 gates of the top's own at 200.5 to 209.3 (run 19a); only release 1.1 would replace them.
 - The top's ECO does not repeat exactly: its legalization placed the same cells with a wire length 0.5 um
   apart in two runs on the same inputs, and run 17a's took a fifth attempt where run 18's passed at the
-  fourth (`runs/r18_clean_checkout.rst`). Every stage before it repeats bit for bit at 8 threads. The cause
-  is that a failed attempt writes back the cells it did place, which differ from run to run. Undoing each
-  failed attempt made the legalization repeat (run 20a, two pairs of runs), but the last attempt then moved
-  507 cells up to 83.2 um on the top, and the second round failed all its attempts, so the undo is kept
-  out of the flow (`runs/r20_eco_undo.patch`). Two first rounds on the same inputs also parted after an
-  equal legalization, at the incremental global or detailed route of the freed nets (13 against 14 nets
-  near the antenna ratio); that step was not traced (run 20d). On trial 20h's top, with its diodes in the
-  halo, two ECOs (both rounds) on copies of the same routed database gave the same database, the first
-  rounds after three failed legalization attempts each, and two partition ECOs gave the same database as the build's own; whether failed
-  attempts repeat in general is not shown.
-- `make signoff` now runs its stages and checks side by side, and the fill takes 9 minutes on the top
-  instead of 54 (run 20e), but no clean checkout has yet run it in one piece, so its time is not measured.
-  Run 21 built both levels in four parts; its last, from the top's ECO through every check, took 77 minutes.
-  The second build repeated run 21's first ECO round; its second round and the GDS were not compared.
+  fourth (`runs/r18_clean_checkout.rst`). A failed attempt writes back the cells it did place, which differ
+  from run to run. Undoing each failed attempt made the legalization repeat (run 20a), but the top's last
+  attempt then moved 507 cells up to 83.2 um, so the undo is kept out of the flow
+  (`runs/r20_eco_undo.patch`). Two first rounds on the same inputs also parted after an equal legalization,
+  at the incremental route of the freed nets (run 20d); that step was not traced. In run 22 every
+  legalization of the top's ECO passed at its first attempt and moved no unchanged cell, and the ECO of
+  22b repeated 22a's first two rounds line for line; whether failed attempts repeat in general is not shown.
+- The top's port skew on `clk` is 0.484 ns at the slow corner against 0.5 ns (run 21: 0.333 ns), and its
+  signed-off setup slack +0.140 ns (run 21: +0.209 ns). Neither cause was traced (run 22).
 - `runs/r19_memory_diodes.patch` and `runs/r20_eco_undo.patch` are trials kept outside the build and CI.
   Both apply with `git apply` at 44ed5fd (tag `v1.0.1`), and the flow has since taken the diodes in its own
   form.
-- The ECO's legalization still finds no gap for a stronger buffer on two memory pins with every unchanged
-  cell held, and lets the other cells move up to 40.1 um once registers, clock cells and diodes are held
-  (runs 16f, 17a and 18).
-- The top's closing global route keeps 26 overflowing edges (limit 40), where run 15's had none (run 16d).
-- Placement does not reach its target of +0.15 ns with the tree's margin (-0.050 ns after placement,
-  -0.347 ns after scan), though the route stage then ended at +0.115 ns (run 16).
+- Placement does not reach its target of +0.15 ns with the tree's margin (run 22: -0.067 ns after
+  placement, -0.375 ns after scan), though the ECO then ends at +0.140 ns.
 - No placement region keeps the solver together; its placed picture shows one cluster beside the window
   memory (run 15b).
 - Seven mutants survive at each level within the bars; `tb/README.md` gives the reason for each.
