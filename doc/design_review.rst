@@ -80,7 +80,9 @@ updated as the runs are made.
      - ``mbist`` on the RTL and the final netlist
      - passes on RTL and on the partition's final netlist (gatesim), and on
        the final netlists of both levels of run 17 at 140 MHz, all 14
-       macros, with each forced fault caught (``scripts/mbist_sim/run.sh``)
+       macros, with each forced fault caught (``scripts/mbist_sim/run.sh``).
+       The four runs abandoned by ``rst_n`` that ``mbist`` now adds have run
+       on the RTL only.
    * - L2
      - A silent transmitter gives r[0] = 0 and a division by zero. A single
        tone puts 1 - e^2 a few LSB either side of zero, past a sign test, and

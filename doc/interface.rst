@@ -312,7 +312,9 @@ BIST runs March C- on all 14 macros in parallel through their BIST ports at
 
 Both ``mbist_done`` and ``mbist_fail`` are 0 while ``rst_n`` is low and while
 ``mbist_en`` is 0. ``mbist_fail`` may rise before ``mbist_done``. The BIST
-overwrites every macro.
+overwrites every macro. An ``rst_n`` during a run abandons it, and steps 1 to 4
+then run BIST again from its start, with a result that nothing of the
+abandoned run affects.
 
 =============  ================================================
 MBIST bit      Macro
@@ -410,7 +412,7 @@ Run                Content
 ``many``           Case ``many``, then a second update of the same record at threshold 32 with random back-pressure.
 ``resets``         Each reset alone in mid-traffic, at its minimum length, all together, and an access in the first cycle after each.
 ``axi``            Every register and its reset value, the SLVERR cases, requests that meet, and response reads during and between updates.
-``mbist``          The BIST procedure above, with all 14 fail bits clear.
+``mbist``          The BIST procedure above, with all 14 fail bits clear. Then four runs abandoned by ``rst_n`` at 40% and 80% of a whole run's length, at two successive cycles each, which fall in the two March C- elements that read ones, and a run to the end, again with all 14 fail bits clear.
 ``status_write``   Cases ``silent`` and ``tone``, each after ``rst_n``. STATUS writes of the result bit and of all ones clear only UPDATE_DONE.
 ``cap_restart``    ``rst_cap_n`` swept from 0 to 60 ns after pair 2047 and after the arm's write response. CAP_RESTART must agree with whether the capture was kept or restarted, and two whole ``workload`` updates check the list.
 ``dropped_bound``  DROPPED reads while pairs stream, with the address handshake at every 1 ns of the ``clk_cap`` cycle, against the pairs offered before the handshake and before the response.

@@ -2063,6 +2063,56 @@ module pitaya_erl_tb;
   logic [31:0] bist_read_data;
   int          bist_read_resp;
 
+  // Abandon BIST by rst_n at 40% and at 80% of the length of a whole run, each at two successive cycles, and
+  // then run it to the end. March C- makes 10N accesses, and the points fall in the two elements that read ones
+  // (accesses 3N to 5N and 7N to 9N). Every start is the procedure of the interface specification: rst_n low
+  // for its minimum length with mbist_en at 1, then released. No start may raise mbist_fail.
+  task automatic mbist_abandoned(input int run_cycles);
+    int points[4];
+    int cycles;
+
+    points = '{run_cycles * 4 / 10, run_cycles * 4 / 10 + 1, run_cycles * 8 / 10, run_cycles * 8 / 10 + 1};
+    foreach (points[i]) begin
+      @(posedge clk);
+      rst_n = 1'b0;
+      core_cycles(int'(minimum_reset_ns() / period_ns));
+      @(negedge clk);
+      rst_n = 1'b1;
+      for (cycles = 0; cycles < points[i]; cycles++) begin
+        @(negedge clk);
+        if (mbist_done || mbist_fail) begin
+          fail($sformatf("BIST run to be abandoned after %0d cycles: mbist_done %0d, mbist_fail %0d after %0d cycles",
+                         points[i], mbist_done, mbist_fail, cycles + 1));
+          break;
+        end
+      end
+      $display("BIST abandoned by rst_n after %0d cycles", points[i]);
+    end
+    @(posedge clk);
+    rst_n = 1'b0;
+    core_cycles(int'(minimum_reset_ns() / period_ns));
+    @(negedge clk);
+    rst_n = 1'b1;
+    cycles = 0;
+    while (!mbist_done && cycles < MBIST_LIMIT) begin
+      @(negedge clk);
+      cycles++;
+      if (mbist_fail) begin
+        fail($sformatf("mbist_fail rose after %0d cycles of the run after the abandoned ones", cycles));
+        break;
+      end
+    end
+    $display("mbist_done after %0d cycles of the run after the abandoned ones, mbist_fail %0d", cycles, mbist_fail);
+    if (!mbist_done) begin
+      fail("mbist_done never rose in the run after the abandoned ones");
+    end
+    reg_expect(ADDR_MBIST, 32'hFFFF_FFFF, 32'h0001_0000, "MBIST after the abandoned runs");
+    core_cycles(200);
+    if (!mbist_done || mbist_fail || clus_valid) begin
+      fail("mbist_done, mbist_fail or clus_valid changed after the run after the abandoned ones");
+    end
+  endtask
+
   task automatic test_mbist();
     int cycles;
 
@@ -2109,6 +2159,7 @@ module pitaya_erl_tb;
     if (!mbist_done || mbist_fail || clus_valid) begin
       fail("mbist_done, mbist_fail or clus_valid changed after the test");
     end
+    mbist_abandoned(cycles);
 
     // Return to the functional mode and run one update
     rst_n = 1'b0;

@@ -45,7 +45,10 @@ three parts, the last `make signoff` at d6d4d8a: `SIGNOFF PASS erl_corr` (28 che
 +0.047 ns) and `SIGNOFF PASS pitaya_erl` (29 checks, setup +0.140 ns, hold +0.040 ns, 193.95 mW). The
 partition fills 54.29% of its core (54% with a tolerance of 0.5%), the stricter antenna deck marks no gate
 at either level, and the 12 steps of `make signoff`, the project's own checks among them, all pass. Release
-1.1 is not made, and release runs and the hand-off views are not done on these layouts.
+1.1 is not made, and release runs and the hand-off views are not done on these layouts. The `mbist` run
+now also abandons BIST by `rst_n` four times, in the elements that read ones, and then runs it to the end
+with every fail bit clear, which a BIST collar that keeps its read-tracking flag through `rst_n` fails
+(`tb/README.md`); this longer run has run on the RTL only, not yet at gate level.
 
 Release 1.0.1's layouts are run 18's, which rebuilt the layouts of runs 15 to 17 in one pass (`runs/`).
 
@@ -95,7 +98,7 @@ the `Makefile` gained content stamps for the stream and fill steps and the stric
 
 Closed: the specification, interface specification and review table; the reference model; the RTL, frozen
 at 013c768 and changed since for run 14's report and for three status faults (9c49637); the testbench, with
-the solver's read-after-write cases and a run for each status fault; constraints for `func`, `shift` and `bist` at both levels; the make-driven flow through scan, clock
+the solver's read-after-write cases, a run for each status fault and BIST runs abandoned by `rst_n`; constraints for `func`, `shift` and `bist` at both levels; the make-driven flow through scan, clock
 tree, global and detailed routing, ECO, fill and GDS; `make signoff` from a clean checkout (run 18), with
 `SIGNOFF PASS` at both levels; the partition `erl_corr` and the top `pitaya_erl`, released as 1.0.1 on run
 18's layouts (release runs 18r and 18s); the project's own checks on run 18's final netlists and
@@ -134,6 +137,9 @@ Open (`signoff/pending` holds no row: nothing fails on run 22's layouts):
 - No placement region keeps the solver together; its placed picture shows one cluster beside the window
   memory (run 15b).
 - Seven mutants survive at each level within the bars; `tb/README.md` gives the reason for each.
+- The `mbist` run's four BIST runs abandoned by `rst_n` have run on the RTL only. Sign-off's gate-level
+  simulation has not run them on the netlists of either level, since no layout has been built since they
+  were added.
 
 ## Build and test
 

@@ -86,6 +86,22 @@ time-out fails. The build took about 16 minutes with one job on a loaded machine
 The check fails on the RTL before the mend of the drop count, as `runs/rtl_after_freeze.rst` records. `make ci`
 runs it.
 
+## BIST runs abandoned by rst_n
+
+After the whole BIST run, `mbist` abandons four runs by `rst_n` and then runs BIST to the end. March C- makes
+10N accesses, and the points, at 40% and 80% of a whole run's length (1,033, 1,034, 2,066 and 2,067 cycles
+after the release of 2,583), fall in the two elements that read ones (accesses 3N to 5N and 7N to 9N). In such
+an element a read of ones reaches a collar's compare in every other cycle, and the macros' outputs hold the
+ones through the reset, since nothing reads them then. A collar that keeps its read-tracking flags through
+`rst_n` therefore compares ones with the cleared background of zeros after the release and raises `mbist_fail`.
+Two successive points give each collar both phases of the read and write cycles.
+
+The run was seen to fail on a copy of the RTL outside the repository in which `erl_mbist_collar.sv` does not
+reset `read_returned`. The bench was built with sign-off's Verilator command, without its probe and at -O0,
+and run with `+test=mbist +period_ns=7.14 +verilator+seed+1`. The runs that follow the points at 1,033 and
+2,066 cycles raised `mbist_fail` 5 and 6 cycles after their release, and the run ended in `BENCH FAIL`. On the
+repository's RTL it passes (`signoff run signoff/pitaya_erl.toml --only design,bench`, 16 of 16 items).
+
 ## Mutant survivors
 
 The mutation run at commit 602802c caught 26 of 30 mutants over all modules and 17 of 20 in control logic at
