@@ -81,8 +81,9 @@ updated as the runs are made.
      - passes on RTL and on the partition's final netlist (gatesim), and on
        the final netlists of both levels of run 17 at 140 MHz, all 14
        macros, with each forced fault caught (``scripts/mbist_sim/run.sh``).
-       The four runs abandoned by ``rst_n`` that ``mbist`` now adds have run
-       on the RTL only.
+       The four runs abandoned by ``rst_n`` that ``mbist`` now adds pass on
+       the RTL and in sign-off's gate-level simulation of both levels
+       (run 23).
    * - L2
      - A silent transmitter gives r[0] = 0 and a division by zero. A single
        tone puts 1 - e^2 a few LSB either side of zero, past a sign test, and

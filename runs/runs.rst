@@ -106,4 +106,6 @@ Run   Level                       Stage         WNS (ns)   TNS (ns)   Hold    Ov
 22a   pitaya_erl (two rounds)     ECO           +0.140     n/a        +0.065  0         0      n/a                  r22_partition_utilization.rst
 22b   pitaya_erl (third round)    ECO           +0.140     n/a        +0.065  0         0      n/a                  r22_partition_utilization.rst
 22b   pitaya_erl (make signoff)   sign-off      +0.140     0.000      +0.040  n/a       0      871,416              r22_partition_utilization.rst
+23    erl_corr (clean clone)      sign-off      +0.304     0.000      +0.047  n/a       0      243,855              r23_clean_checkout.rst
+23    pitaya_erl (clean clone)    sign-off      +0.140     0.000      +0.040  n/a       0      871,416              r23_clean_checkout.rst
 ====  ==========================  ============  =========  =========  ======  ========  =====  ===================  ================================

@@ -48,18 +48,21 @@ at either level, and the 12 steps of `make signoff`, the project's own checks am
 1.1 is not made, and release runs and the hand-off views are not done on these layouts. The `mbist` run
 now also abandons BIST by `rst_n` four times, in the elements that read ones, and then runs it to the end
 with every fail bit clear, which a BIST collar that keeps its read-tracking flag through `rst_n` fails
-(`tb/README.md`); this longer run has run on the RTL only, not yet at gate level.
+(`tb/README.md`). Run 23, one `make THREADS=8 signoff` of a clean checkout at 31a513b, built both levels
+again in 232 minutes with all 12 steps passed and the figures of run 22, and sign-off's gate-level
+simulation passed the longer run on both netlists of both levels (`runs/r23_clean_checkout.rst`).
 
 Release 1.0.1's layouts are run 18's, which rebuilt the layouts of runs 15 to 17 in one pass (`runs/`).
 
 RTL freeze is declared at commit 013c768 (see `doc/plan.rst`, section RTL freeze). Run 14's report led
 to two RTL changes, and the status faults to those of 9c49637. Figures below come from the runs named
 beside them. `bash .ci/run` passed on a fresh clone with an empty HOME at commit 31a513b in 38 min with 7
-cores beside a layout run (9 passed, 0 failed); the commits after it change only the README.
+cores beside a layout run (9 passed, 0 failed); the commits after it change only records and the README.
 Run 22's parts ran at 6332310 (the partition to its final database, then `make signoff`) and d6d4d8a
-(`make signoff` again from the ECO on). Release 1.0.1's runs came from older commits. Run 18 ran at a87329c:
-from there to 1d66369, `flow/`, `rtl/`, `constraints/` and the sign-off configurations are unchanged, and
-the `Makefile` gained content stamps for the stream and fill steps and the stricter antenna check.
+(`make signoff` again from the ECO on), and run 23 at 31a513b, whose flow is d6d4d8a's. Release 1.0.1's
+runs came from older commits. Run 18 ran at a87329c: from there to 1d66369, `flow/`, `rtl/`,
+`constraints/` and the sign-off configurations are unchanged, and the `Makefile` gained content stamps for
+the stream and fill steps and the stricter antenna check.
 
 ## Targets and results
 
@@ -82,7 +85,7 @@ the `Makefile` gained content stamps for the stream and fill steps and the stric
 | Spare groups | 1% of cell area, within 150 um | 2.15%, worst row point 122.8 um (43 groups) in the partition; 2.35%, worst 126.6 um (165 groups) in the final top; run 22: 2.14% and 2.30%, worst 122.8 and 126.6 um | `scripts/check_physical.tcl` on run 18; run 22b |
 | Scan chains | at most 400 flops | partition 4 chains of 344 and 345, shifted clean; top 32 chains, 11,380 flops (147 to 389 a chain), shifted clean on the final netlists; run 22: the top's 32 chains hold 11,396 flops, shifted clean | `scripts/scan_shift/run.sh <level>` on run 18; run 22b |
 | Reset in four states | no control output unknown | 13 control outputs known after reset, on the final netlists of both levels; the same on run 22 | `scripts/reset_sim/run.sh` on run 18; run 22b |
-| Memory BIST | every macro passes, a fault is caught | all 14 macros pass on the final netlists of run 18, and a stuck read bit on one macro of each kind sets its bit and `mbist_fail` (4 of 4 caught); the same on runs 14 to 17; the same on run 22 | `scripts/mbist_sim/run.sh` (`make mbist-sim`) on run 18; run 22b |
+| Memory BIST | every macro passes, a fault is caught | all 14 macros pass on the final netlists of run 18, and a stuck read bit on one macro of each kind sets its bit and `mbist_fail` (4 of 4 caught); the same on runs 14 to 17; the same on runs 22 and 23 | `scripts/mbist_sim/run.sh` (`make mbist-sim`) on run 18; runs 22b and 23 |
 | Idle power | under 15% of full load | 5.55% (8.660 of 156.064 mW) on run 18's final netlists with extracted parasitics (run 17: 5.55%); run 22: 5.77% (9.038 of 156.740 mW) | `scripts/idle_power/idle_power.sh -j 3` on run 18; run 22b |
 | Top die | at most 5,630,000 um2 | 2,845.44 x 1,973.16 um, 5,614,508 um2 | `make pitaya_erl-floorplan`, run 15 |
 | Top placement | setup at least +0.15 ns with the tree's margin | -0.050 ns after placement and -0.347 ns after scan, with 0.3 ns of margin; run 22: -0.067 ns and -0.375 ns | run 16c; run 22a |
@@ -111,8 +114,8 @@ utilization) and no gate marked by the stricter antenna deck.
 Open (`signoff/pending` holds no row: nothing fails on run 22's layouts):
 - No release holds the mended RTL. Release 1.0.1 has the three status faults, and release 1.1, with both
   levels rebuilt from one `make signoff` of a clean checkout, release runs and hand-off views, is not made.
-  Run 22 built both levels in three parts; its last `make signoff`, from the ECO through every check, took
-  74 minutes, so the time of one piece is not measured.
+  Run 23 ran `make THREADS=8 signoff` in one piece from a clean checkout at 31a513b in 232 minutes, but
+  no release run or hand-off view followed it.
 - Antennas that sign-off cannot see. Its antenna check reads the memories' LEF views, and the kit's deck
   counts a gate's driver at any layer. A stricter copy of the deck, `make strict-antenna-<level>`, stands in.
   It marks no gate on run 22's layouts. On release 1.0.1's layouts it marks 9 inputs of the partition's
@@ -128,7 +131,7 @@ Open (`signoff/pending` holds no row: nothing fails on run 22's layouts):
   legalization of the top's ECO passed at its first attempt and moved no unchanged cell, and the ECO of
   22b repeated 22a's first two rounds line for line; whether failed attempts repeat in general is not shown.
 - The top's port skew on `clk` is 0.484 ns at the slow corner against 0.5 ns (run 21: 0.333 ns), and its
-  signed-off setup slack +0.140 ns (run 21: +0.209 ns). Neither cause was traced (run 22).
+  signed-off setup slack +0.140 ns (run 21: +0.209 ns). Neither cause was traced (runs 22 and 23).
 - `runs/r19_memory_diodes.patch` and `runs/r20_eco_undo.patch` are trials kept outside the build and CI.
   Both apply with `git apply` at 44ed5fd (tag `v1.0.1`), and the flow has since taken the diodes in its own
   form.
@@ -137,9 +140,6 @@ Open (`signoff/pending` holds no row: nothing fails on run 22's layouts):
 - No placement region keeps the solver together; its placed picture shows one cluster beside the window
   memory (run 15b).
 - Seven mutants survive at each level within the bars; `tb/README.md` gives the reason for each.
-- The `mbist` run's four BIST runs abandoned by `rst_n` have run on the RTL only. Sign-off's gate-level
-  simulation has not run them on the netlists of either level, since no layout has been built since they
-  were added.
 
 ## Build and test
 
