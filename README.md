@@ -56,8 +56,8 @@ Release 1.0.1's layouts are run 18's, which rebuilt the layouts of runs 15 to 17
 
 RTL freeze is declared at commit 013c768 (see `doc/plan.rst`, section RTL freeze). Run 14's report led
 to two RTL changes, and the status faults to those of 9c49637. Figures below come from the runs named
-beside them. `bash .ci/run` passed on a fresh clone with an empty HOME at commit 31a513b in 38 min with 7
-cores beside a layout run (9 passed, 0 failed); the commits after it change only records and the README.
+beside them. `bash .ci/run` passed on a fresh clone with an empty HOME at commit 1d2bddb in 44 min with
+14 cores (9 passed, 0 failed); the commits after it change only the README.
 Run 22's parts ran at 6332310 (the partition to its final database, then `make signoff`) and d6d4d8a
 (`make signoff` again from the ECO on), and run 23 at 31a513b, whose flow is d6d4d8a's. Release 1.0.1's
 runs came from older commits. Run 18 ran at a87329c: from there to 1d66369, `flow/`, `rtl/`,
